@@ -342,7 +342,7 @@ While synchronized ``cal_pgood`` is low, isolation and the region's reset are fo
 Snapshots and coefficient refresh
 ---------------------------------
 
-The snapshot unit captures a word of the corrected stream at ``jtx_data`` at pseudo-random intervals of 448 to 575 cycles, as the plan specifies under "Calibration", and drains it to the region. It runs whatever the region's state, and ``SNAP_COUNT`` counts its captures and skips.
+The snapshot unit captures a word of the corrected stream at ``jtx_data`` at pseudo-random intervals of 448 to 959 cycles, as the plan specifies under "Calibration", and drains it to the region. It runs whatever the region's state, and ``SNAP_COUNT`` counts its captures and skips.
 
 A refresh streams every coefficient of the master copy into the inactive bank of all tiles, one word a cycle, then commits. It is requested by ``COMMAND.COMMIT`` and by the end of each LMS update, and ``STATUS.REFRESH_BUSY`` is 1 from the request until the tiles may take another refresh. ``COMMIT_COUNT`` counts commits. After a commit, every position of the output switches to the new coefficients at the same word.
 
