@@ -264,6 +264,7 @@ Register rules:
 - ``COEF[s][i]`` with i of N + 2 or more reads zero and ignores writes, with OKAY.
 - A write to ``COEF`` while ``CTRL.FREEZE`` is 0 has no effect and responds SLVERR. With ``FREEZE`` at 1 the write waits until no LMS write burst and no refresh stream is in progress, then takes effect, and only then is ``s_axi_bvalid`` raised. The new value reaches the tiles only through a refresh.
 - A read of ``REGION_STATUS`` while ``STATUS.CAL_READY`` is 0 responds SLVERR with zero data.
+- A write to a read-only register or field (``ID``, ``CONFIG``, ``REGION_STATUS``, ``SNAP_COUNT`` and the bits of ``STATUS`` other than ``LIMIT``) has no effect and responds OKAY.
 - ``CTRL`` and ``STEP`` are on ``axi_clk`` and keep their values through ``rst_n``. Every other register is on ``clk``, or is read from it, and takes its reset value from ``rst_n``.
 
 AXI4-Lite behaviour
@@ -294,8 +295,12 @@ Requests that meet on one resource
      - the estimator uses only snapshots whose first beat it saw after its reset; a partial snapshot is dropped and the epoch starts at the first whole snapshot
    * - AXI read of ``REGION_STATUS`` while isolated
      - SLVERR with zero data
+   * - LMS range-limit event and a write of 1 to ``STATUS.LIMIT`` in the same cycle
+     - ``LIMIT`` stays set
    * - host power-down request during an LMS burst
      - isolation is raised when the burst ends; the epoch in progress is discarded
+   * - end of an epoch while the LMS engine is still busy with the previous update (possible only at E = 0, when a refresh holds off its write bursts)
+     - the epoch is counted in ``EPOCH_COUNT`` and not used for an update
 
 Resets
 ------
@@ -309,7 +314,7 @@ Resets
      - effect when asserted alone
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave accepts nothing while ``rst_n`` is low. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
+     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave accepts nothing while ``rst_n`` is low. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect, and so does a transfer whose handshake falls on an edge of ``s_axi_aclk`` at which ``rst_n`` is already sampled low, because its ready was raised the cycle before. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk``
      - The AXI slave returns to idle, drops any response not yet taken, and raises no ready while the reset is low. ``CTRL`` and ``STEP`` return to their reset values, so ``FREEZE`` is set and ``CAL_ON`` cleared, and the power controller starts a power-down. A request that had crossed to ``clk`` is cancelled if it has not taken effect, and its reply is dropped. The data path and the master copy are not affected.
@@ -317,7 +322,7 @@ Resets
      - the longer of the two
      - both effects above; the slave accepts nothing until both are high
 
-The first cycle after a reset ends is an ordinary cycle: an AXI transfer may be accepted in the cycle after both resets are sampled high, and an input word sampled in that cycle is corrected.
+Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low: from that edge on, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle: an AXI transfer may be accepted in the cycle after both resets are sampled high, and an input word sampled in that cycle is corrected.
 
 Power-down and power-up
 -----------------------
@@ -344,7 +349,7 @@ Snapshots and coefficient refresh
 
 The snapshot unit captures a word of the corrected stream at ``jtx_data`` at pseudo-random intervals of 448 to 959 cycles, as the plan specifies under "Calibration", and drains it to the region. It runs whatever the region's state, and ``SNAP_COUNT`` counts its captures and skips.
 
-A refresh streams every coefficient of the master copy into the inactive bank of all tiles, one word a cycle, then commits. It is requested by ``COMMAND.COMMIT`` and by the end of each LMS update, and ``STATUS.REFRESH_BUSY`` is 1 from the request until the tiles may take another refresh. ``COMMIT_COUNT`` counts commits. After a commit, every position of the output switches to the new coefficients at the same word.
+A refresh streams every coefficient of the master copy into the inactive bank of all tiles, one word a cycle, then commits. It is requested by ``COMMAND.COMMIT`` and by the end of each LMS update, and ``STATUS.REFRESH_BUSY`` is 1 from the request until the tiles may take another refresh. ``COMMIT_COUNT`` counts commits. An LMS update takes up to about 400 cycles of ``clk`` after the epoch's last snapshot has been accumulated when its write bursts are granted at once, and up to 800 cycles when each of its four bursts waits behind a refresh; ``UPDATE_COUNT`` advances and the refresh is requested at its end. The host and any test must therefore allow 800 cycles. After a commit, every position of the output switches to the new coefficients at the same word.
 
 Scan
 ----

@@ -3,7 +3,7 @@ package tic_pkg;
 `ifdef TIC_POLY_ORDER
   localparam int POLY_ORDER = `TIC_POLY_ORDER;
 `else
-  localparam int POLY_ORDER = 3;
+  localparam int POLY_ORDER = 2;
 `endif
 
   localparam int NCOEF = POLY_ORDER + 2;
