@@ -1,0 +1,4 @@
+create_clock -name clk -period $clk_period [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]

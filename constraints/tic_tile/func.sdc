@@ -1,0 +1,12 @@
+set constraints [file dirname [file normalize [info script]]]
+set clk_period 1000
+source $constraints/clocks.sdc
+
+# scan enable held low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment.sdc
+source /opt/signoff/sdc.tcl
+source $constraints/word_ports.sdc
+source $constraints/coefficient_ports.sdc
+source $constraints/scan_ports.sdc

@@ -1,0 +1,79 @@
+{
+  "top": "tic_tile",
+  "files": [
+    "rtl/common/tic_pkg.sv",
+    "rtl/common/tic_clock_gate.sv",
+    "rtl/tile/tic_carry_save_adder.sv",
+    "rtl/tile/tic_product_tree.sv",
+    "rtl/tile/tic_coefficient_bank.sv",
+    "rtl/tile/tic_position.sv",
+    "rtl/tile/tic_tile.sv"
+  ],
+  "inc": [],
+  "defines": {
+    "TIC_POLY_ORDER": "2"
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tic_tb",
+    "files": [
+      "rtl/common/tic_iso_and.sv",
+      "rtl/common/tic_sync.sv",
+      "rtl/cal/tic_cal_region.sv",
+      "rtl/cal/tic_estimator.sv",
+      "rtl/cal/tic_lms.sv",
+      "rtl/cal/tic_sram_128x64.sv",
+      "rtl/top/tic_axi_slave.sv",
+      "rtl/top/tic_bus_register.sv",
+      "rtl/top/tic_coefficient_fanout.sv",
+      "rtl/top/tic_distributor.sv",
+      "rtl/top/tic_input_stage.sv",
+      "rtl/top/tic_master_copy.sv",
+      "rtl/top/tic_power_control.sv",
+      "rtl/top/tic_register_file.sv",
+      "rtl/top/tic_snapshot.sv",
+      "rtl/top/tic_snapshot_capture.sv",
+      "rtl/top/tic_top.sv",
+      "tb/tic_ref_pkg.sv",
+      "tb/tic_axi_monitor.sv",
+      "tb/tic_tb.sv"
+    ],
+    "inc": [],
+    "defines": {
+      "TIC_POLY_ORDER": "2"
+    },
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/tic_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

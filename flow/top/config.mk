@@ -1,0 +1,18 @@
+export DESIGN_NAME = tic_top
+export DESIGN_NICKNAME = tic_top
+
+include $(TIC_ROOT)/flow/common/synth.mk
+
+# the tile comes in through its abstract, so its own sources stay out
+export VERILOG_FILES = $(addprefix $(TIC_ROOT)/,$(filter-out rtl/tile/%,$(TOP_RTL)))
+export VERILOG_DEFINES = -D TIC_POLY_ORDER=$(POLY_ORDER)
+export SDC_FILE = $(TIC_ROOT)/constraints/tic_top/func.sdc
+
+# the tiles and the SRAMs come in as macros
+export ADDITIONAL_LEFS = $(TIC_TILE_VIEWS)/tic_tile.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(TIC_TILE_VIEWS)/tic_tile_WC.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# The region stays a module of its own, so that its cells can be found by
+# hierarchy (u_cal/*) for the VDD_CAL placement region. The frontend names
+# each module after its instance.
+export SYNTH_KEEP_MODULES = tic_cal_region$$tic_top.u_cal

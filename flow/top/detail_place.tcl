@@ -1,0 +1,32 @@
+source $::env(TIC_ROOT)/flow/common/libraries.tcl
+source $::env(TIC_ROOT)/flow/top/settings.tcl
+source $::env(TIC_ROOT)/flow/top/macros.tcl
+source $::env(TIC_ROOT)/flow/top/region.tcl
+
+read_db $::env(IN)
+read_cell_liberty SS
+read_macro_liberty SS
+read_sdc $::env(TIC_ROOT)/constraints/tic_top/func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+adopt_region_buffers
+detailed_placement
+
+# setup only, since hold waits for the clock tree
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+adopt_region_buffers
+detailed_placement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the cells added here
+global_connect
+connect_region_supply
+
+write_db $::env(OUT)

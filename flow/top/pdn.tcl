@@ -1,0 +1,108 @@
+source $::env(TIC_ROOT)/flow/common/libraries.tcl
+source $::env(TIC_ROOT)/flow/top/settings.tcl
+source $::env(TIC_ROOT)/flow/top/region.tcl
+
+read_db $::env(IN)
+set block [ord::get_db_block]
+
+# supplies
+foreach {name type} {VDD POWER VDD_CAL POWER VSS GROUND} {
+  set net [odb::dbNet_create $block $name]
+  $net setSpecial
+  $net setSigType $type
+  [odb::dbBTerm_create $net $name] setSigType $type
+}
+add_global_connection -net VDD -inst_pattern {^(?!u_cal/).*} -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_CAL -inst_pattern {^u_cal/.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+connect_region_supply
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name PD_CAL -region PD_CAL -power VDD_CAL -ground VSS
+
+# core grid
+# Rails on M1 and M2 feed upright M5 straps, M6 crosses them, M7 drops onto the
+# tiles' own M6 straps, and M8 and M9 are wide interleaved straps under the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays between these layers break the deck's cut spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# region grid
+define_pdn_grid -name region -voltage_domains PD_CAL -pins M9
+add_pdn_stripe -grid region -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid region -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid region -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid region -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid region -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid region -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid region -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid region -layers {M1 M2}
+add_pdn_connect -grid region -layers {M2 M5}
+add_pdn_connect -grid region -layers {M5 M6}
+add_pdn_connect -grid region -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid region -layers {M7 M8}
+add_pdn_connect -grid region -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+define_pdn_grid -name tiles -macro -cells tic_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs
+# Their rails are horizontal M4 bars across the whole macro, which the region's
+# M5 straps cross.
+define_pdn_grid -name srams -macro -cells fakeram7_128x64 -voltage_domains PD_CAL \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# shared ground
+# pdngen leaves the region's VSS apart from the core's. Both grids draw their M9
+# straps at the same offsets, so each region strap is extended on M9 to the core
+# strap above it.
+set dbu [$block getDbUnitsPerMicron]
+set ground [$block findNet VSS]
+set region_straps {}
+set core_straps {}
+set fence [lindex [[$block findRegion PD_CAL] getBoundaries] 0]
+foreach wire [$ground getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+      continue
+    }
+    if {[$box yMax] <= [$fence yMax] + $dbu} {
+      dict set region_straps [$box xMin] [list $wire $box]
+    } else {
+      dict set core_straps [$box xMin] $box
+    }
+  }
+}
+set joined 0
+dict for {x entry} $region_straps {
+  lassign $entry wire box
+  if {![dict exists $core_straps $x]} {
+    continue
+  }
+  set above [dict get $core_straps $x]
+  odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMax] [$box xMax] [$above yMin] STRIPE
+  incr joined
+}
+if {$joined == 0} {
+  error "no M9 strap joins the region's VSS to the core's"
+}
+puts "VSS joined by $joined M9 straps across the region's edge"
+
+write_db $::env(OUT)
