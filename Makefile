@@ -164,3 +164,4 @@ signoff: place-tile views-tile check-floorplan
 	$(SIGNOFF) run signoff/tic_tile.toml -j $(NUM_CORES) || status=1; \
 	if [[ -n "$(TOP_PLACED)" ]]; then $(MAKE) --no-print-directory $(TOP_PLACED) && $(SIGNOFF) run signoff/tic_top.toml -j $(NUM_CORES) || status=1; fi; \
 	exit $$status
+-include flow/backend/backend.mk

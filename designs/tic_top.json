@@ -21,6 +21,7 @@
     "rtl/top/tic_input_stage.sv",
     "rtl/top/tic_master_copy.sv",
     "rtl/top/tic_power_control.sv",
+    "rtl/top/tic_reset_register.sv",
     "rtl/top/tic_register_file.sv",
     "rtl/top/tic_snapshot.sv",
     "rtl/top/tic_snapshot_capture.sv",
@@ -66,7 +67,20 @@
       "TIC_POLY_ORDER": "2"
     },
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=gaps",
+      "+test=lms",
+      "+test=offset",
+      "+test=tone",
+      "+test=region_reset",
+      "+test=power",
+      "+test=resets",
+      "+test=axi",
+      "+test=vectors"
+    ],
+    "data": [
+      "tests/cases/model/datapath_vectors.txt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,7 +54,7 @@ def hex_word(values, width):
     return " ".join(f"{int(value) & mask:0{digits}x}" for value in values)
 
 
-def vector_text(order=3, seed=SEED):
+def vector_text(order=2, seed=SEED):
     rng = np.random.default_rng(seed)
     blocks = list(segments(order, rng))
     lines = [HEADER, f"{order:04x} {len(blocks):04x}"]
@@ -100,7 +100,7 @@ def read_vectors(path=VECTORS):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the data path vectors for the testbench.")
-    parser.add_argument("--order", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--order", type=int, default=2, choices=(2, 3, 4))
     parser.add_argument("--output", type=Path, default=VECTORS)
     arguments = parser.parse_args()
     arguments.output.parent.mkdir(parents=True, exist_ok=True)

@@ -3,7 +3,8 @@ design = "designs/tic_tile.json"
 
 [files]
 synth = "build/tic_tile/1_synth.v"
-odb = "build/tic_tile/6_dpl.odb"
+odb = "build/tic_tile/final.odb"
+gds = "build/tic_tile/final.gds"
 
 [[mode]]
 name = "func"

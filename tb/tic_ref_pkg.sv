@@ -193,4 +193,30 @@ package tic_ref_pkg;
     return total;
   endfunction
 
+  function automatic bit word_matches(int observed [32], int expected [32], bit known [32]);
+    /*verilator no_inline_task*/
+    for (int p = 0; p < 32; p++) begin
+      if (known[p] && observed[p] != expected[p]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    /*verilator no_inline_task*/
+    logic [31:0] result;
+    result = old;
+    for (int b = 0; b < 4; b++) begin
+      if (strb[b]) result[8 * b +: 8] = data[8 * b +: 8];
+    end
+    return result;
+  endfunction
+
+  function automatic bit same_column(coef_set_t a, coef_set_t b, int i);
+    /*verilator no_inline_task*/
+    for (int s = 0; s < 16; s++) begin
+      if (coef_get(a, s, i) != coef_get(b, s, i)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
 endpackage

@@ -2,7 +2,12 @@ module tic_tb;
 
   import tic_ref_pkg::*;
 
-  localparam int ORDER = tic_pkg::POLY_ORDER;
+  // taken from the define and not from the design's package, which a netlist does not carry
+`ifdef TIC_POLY_ORDER
+  localparam int ORDER = `TIC_POLY_ORDER;
+`else
+  localparam int ORDER = 3;
+`endif
   localparam int NCOEF = ORDER + 2;
   localparam int LATENCY = 11 + 2 * ORDER;
   localparam int RING = 256;
@@ -168,7 +173,6 @@ module tic_tb;
   bit     rst_last = 1'b1;
   bit     checking = 1'b0;
   longint reset_start = -1000;
-  longint reset_end = -1000;
   bit     in_rst [RING];
   bit     in_first [RING];
 
@@ -203,7 +207,6 @@ module tic_tb;
   endfunction
 
   function automatic void on_reset_end();
-    reset_end = cycle;
     snap_lfsr = 16'hACE1;
     snap_last = cycle;
     cand_q.delete();
@@ -262,9 +265,14 @@ module tic_tb;
   longint probe_at = 0;
   longint probe_edge = -1;
 
+  // words played from the model's vector file, with the outputs the model gives for them
+  logic [319:0] play_codes [$];
+  logic [383:0] play_outputs [$];
+  logic [383:0] play_expect [longint];
+  int           play_checked = 0;
+
   int     in_x [RING][32];
   bit     in_valid [RING];
-  bit     in_driven [RING];
 
   function automatic bit stim_is_valid(longint at_output);
     if (probe_armed) return at_output == probe_at;
@@ -312,11 +320,19 @@ module tic_tb;
       void'(gap_to.pop_front());
     end
 
+    if (play_codes.size() > 0) begin
+      adc_valid = 1'b1;
+      adc_data = play_codes.pop_front();
+      play_expect[at_output] = play_outputs.pop_front();
+      in_valid[slot] = 1'b1;
+      for (int p = 0; p < 32; p++) in_x[slot][p] = int'(adc_data[10 * p +: 10]) - 512;
+      return;
+    end
+
     valid = stim_is_valid(at_output);
     if (probe_armed && valid) probe_edge = edge_in;
     adc_valid = valid;
     in_valid[slot] = valid;
-    in_driven[slot] = 1'b1;
     for (int p = 0; p < 32; p++) begin
       x = stim_code(at_output, p);
       adc_data[10 * p +: 10] = 10'(x + 512);
@@ -355,6 +371,8 @@ module tic_tb;
   longint    ver_eligible = 0;
   longint    words_checked = 0;
   int        switch_count = 0;
+  bit        cut_window = 1'b0;
+  bit        cut_reported = 1'b0;
   longint    last_switch = -1;
   bit        out_valid [RING];
   int        out_x [RING][32];
@@ -398,14 +416,6 @@ module tic_tb;
     end
   endfunction
 
-  function automatic bit word_matches(int observed [32], int expected [32], bit known [32]);
-    /*verilator no_inline_task*/
-    for (int p = 0; p < 32; p++) begin
-      if (known[p] && observed[p] != expected[p]) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
-
   function automatic void match_word(longint word, int observed [32]);
     int expected [32];
     int first [32];
@@ -427,6 +437,12 @@ module tic_tb;
       end
     end
 
+    if (hit < 0 && cut_window) begin
+      if (!cut_reported) error("tiles took a set that no whole update produced: a refresh followed the update that FREEZE cut");
+      cut_reported = 1'b1;
+      errors++;
+      return;
+    end
     if (hit < 0) begin
       detail = "";
       shown = 0;
@@ -462,6 +478,11 @@ module tic_tb;
     bit expect_valid;
 
     slot = int'(cycle % RING);
+    if (play_expect.exists(cycle)) begin
+      if (!jtx_valid || jtx_data != play_expect[cycle]) error($sformatf("output of a model vector word differs at cycle %0d", cycle));
+      play_expect.delete(cycle);
+      play_checked++;
+    end
     out_valid[slot] = jtx_valid;
     for (int p = 0; p < 32; p++) begin
       observed[p] = int'($signed(jtx_data[12 * p +: 12]));
@@ -488,8 +509,11 @@ module tic_tb;
   endproperty
   assert property (invalid_word_is_zero) else error("jtx_data not zero while jtx_valid is low");
 
+  // Host writes that no commit has covered yet collapse into one set, so that a refresh that
+  // carries only some of them shows as a set that matches nothing.
   function automatic void push_version(coef_set_t set, bit eligible);
-    vers.push_back(set);
+    if (vers.size() > 1 && latest_version() > ver_eligible) vers[vers.size() - 1] = set;
+    else vers.push_back(set);
     vers_next = vers_base + vers.size();
     if (eligible) ver_eligible = vers_next - 1;
   endfunction
@@ -511,7 +535,6 @@ module tic_tb;
   bit          snap_armed = 1'b0;
   int          snap_captures = 0;
   int          snap_skips = 0;
-  longint      last_capture = -1;
   longint      last_candidate = -1;
   event        candidate_done;
 
@@ -535,7 +558,6 @@ module tic_tb;
     last_candidate = c;
     if (taken) begin
       snap_captures++;
-      last_capture = c;
       for (int p = 0; p < 32; p++) samples[p] = out_x[int'(c % RING)][p];
       samples[32] = out_x[int'((c + 1) % RING)][0];
       region_snapshot(samples, c);
@@ -645,6 +667,12 @@ module tic_tb;
     pend_base_version = state.pend_base;
     drop_versions_after(state.latest);
     ver_eligible = state.eligible;
+  endfunction
+
+  // isolation is up, so an epoch that has not been decided on is discarded
+  function automatic void region_off();
+    region_on = 1'b0;
+    decision_pending = 1'b0;
   endfunction
 
   function automatic void region_reset_model();
@@ -875,16 +903,6 @@ module tic_tb;
     rready = 1'b0;
   endtask
 
-  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
-    /*verilator no_inline_task*/
-    logic [31:0] result;
-    result = old;
-    for (int b = 0; b < 4; b++) begin
-      if (strb[b]) result[8 * b +: 8] = data[8 * b +: 8];
-    end
-    return result;
-  endfunction
-
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data,
                            input logic [1:0] want = OKAY, input logic [3:0] strb = 4'hF);
     logic [1:0] resp;
@@ -991,9 +1009,12 @@ module tic_tb;
     if (!data[CAL_OFF] || data[CAL_READY]) begin
       error($sformatf("STATUS 0x%08h: CAL_OFF not set 200 cycles after the CAL_ON write", data));
     end
-    region_on = 1'b0;
+    region_off();
     expect_reg(A_REGION, 32'h0, 32'hFFFF_FFFF, SLVERR);
   endtask
+
+  int reconcile_applied = 0;
+  bit reconcile_partial = 1'b0;
 
   // read back adapted coefficients and settle which pending updates the design applied
   task automatic reconcile(bit [3:0] indices, bit require_all);
@@ -1063,33 +1084,37 @@ module tic_tb;
                count > 0 ? pend_version[0] : -2, vers_base);
     end
 
+    reconcile_applied = applied;
+    reconcile_partial = partial;
+
     // updates that never reached the master copy did not happen
-    for (int k = applied + (partial ? 1 : 0); k < count; k++) begin
-      rotation = (rotation + 15) % 16;
-      lms_count--;
-      if (pend_written[k]) update_count_model--;
+    if (applied != count || partial) begin
+      if (pend_after.size() > count) error("an LMS update was decided while the master copy was read back");
+      for (int k = applied + (partial ? 1 : 0); k < count; k++) begin
+        rotation = (rotation + 15) % 16;
+        lms_count--;
+        if (pend_written[k]) update_count_model--;
+      end
+      keep = pend_base_version;
+      for (int k = 0; k < applied; k++) begin
+        if (pend_version[k] >= 0) keep = pend_version[k];
+      end
+      drop_versions_after(keep);
     end
-    keep = pend_base_version;
-    for (int k = 0; k < applied; k++) begin
-      if (pend_version[k] >= 0) keep = pend_version[k];
-    end
-    if (count > 0) drop_versions_after(keep);
-    master = readback;
-    if (master != vers[vers.size() - 1]) push_version(master, 1'b0);
 
-    pend_before.delete();
-    pend_after.delete();
-    pend_version.delete();
-    pend_written.delete();
+    // updates decided while the reads ran stay pending on top of what was read
+    if (pend_after.size() == count) begin
+      master = readback;
+      if (master != vers[vers.size() - 1]) push_version(master, 1'b0);
+    end
+    repeat (count) begin
+      void'(pend_before.pop_front());
+      void'(pend_after.pop_front());
+      void'(pend_written.pop_front());
+      keep = pend_version.pop_front();
+      if (keep >= 0) pend_base_version = keep;
+    end
   endtask
-
-  function automatic bit same_column(coef_set_t a, coef_set_t b, int i);
-    /*verilator no_inline_task*/
-    for (int s = 0; s < 16; s++) begin
-      if (coef_get(a, s, i) != coef_get(b, s, i)) return 1'b0;
-    end
-    return 1'b1;
-  endfunction
 
   task automatic wait_update(int target, int limit = 6000);
     logic [31:0] data;
@@ -1124,6 +1149,8 @@ module tic_tb;
     if (!(int'(data[31:16]) == updates || (recent && int'(data[31:16]) == updates - 1))) begin
       error($sformatf("UPDATE_COUNT %0d, expected %0d", data[31:16], updates));
     end
+    read_reg(A_STATUS, data);
+    if (!recent && data[LIMIT] != limit_model) error($sformatf("STATUS.LIMIT %0b, expected %0b", data[LIMIT], limit_model));
   endtask
 
   task automatic check_snap_count();
@@ -1135,6 +1162,17 @@ module tic_tb;
   // FREEZE and STEP change just after a candidate, long before the LMS engine decides on it
   task automatic write_at_candidate(logic [11:0] addr, logic [31:0] data);
     @(candidate_done);
+    write_reg(addr, data);
+  endtask
+
+  // At E = 0 an update runs into the next epoch, so FREEZE is set just after the tiles take
+  // an update, when the engine is idle until the next epoch ends.
+  task automatic write_after_switch(logic [11:0] addr, logic [31:0] data);
+    longint start;
+    int switches;
+    start = cycle;
+    switches = switch_count;
+    while (switch_count == switches && cycle - start < 3000) @(negedge clk);
     write_reg(addr, data);
   endtask
 
@@ -1182,7 +1220,7 @@ module tic_tb;
     if (words_checked - words != cycle - first) error("output did not carry a word every cycle");
     if (lms_count < 20) error($sformatf("only %0d LMS updates during the workload", lms_count));
 
-    write_at_candidate(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
     reconcile(4'b1111, 1'b0);
     check_region_counts();
@@ -1243,7 +1281,13 @@ module tic_tb;
     end
     commit_and_settle(2);
     invalid_period = 0;
-    wait_cycles(200);
+
+    // any 16-bit values, so every multiplier sees every digit
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < NCOEF; i++) write_coef(s, i, int'($urandom_range(65535)) - 32768);
+    end
+    commit_and_settle(3);
+    wait_cycles(1000);
   endtask
 
   // after a commit the tiles hold the latest set, from one word on
@@ -1316,7 +1360,7 @@ module tic_tb;
     check_snap_count();
     check_region_counts();
 
-    write_at_candidate(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
     reconcile(4'b0001, 1'b0);
   endtask
@@ -1333,7 +1377,14 @@ module tic_tb;
     int old_value;
     int new_value;
     int update;
+    int decisions;
+    int watched;
+    coef_set_t before_update;
+    int commits;
+    bit cut;
     longint boundary;
+    longint lag;
+    longint seen;
 
     watchdog_cycles = 60000;
     start();
@@ -1344,7 +1395,7 @@ module tic_tb;
 
     // free-running updates, each read back whole
     update = 0;
-    for (int u = 0; u < 3; u++) begin
+    for (int u = 0; u < 2; u++) begin
       for (int i = 0; i < 4; i++) sums[i] = coef_sum(master, i);
       update++;
       wait_update(update);
@@ -1353,17 +1404,67 @@ module tic_tb;
       check_sums(sums);
     end
 
+    // FREEZE set between two bursts: the bursts written stay, and no refresh follows. The
+    // burst timing is not specified, so FREEZE moves later by 30 cycles an epoch until it cuts one.
+    lag = last_switch - last_epoch_end - 16 * NCOEF - LATENCY - 130;
+    cut = 1'b0;
+    for (int attempt = 0; attempt < 4 && !cut; attempt++) begin
+      boundary = epoch_end_candidate();
+      wait_until(boundary + lag);
+      read_reg(A_STATUS, data);
+      commits = int'(data[31:16]);
+      cut_window = 1'b1;
+      write_reg(A_CTRL, ctrl_value(1'b1, 1'b1, 2));
+      wait_cycles(1000);
+      read_reg(A_STATUS, data);
+      reconcile(4'b1111, 1'b0);
+      cut = reconcile_partial;
+      $display("FREEZE %0d cycles after the epoch: %0d update applied%0s, %0d commits", lag,
+               reconcile_applied, cut ? " and part of one" : "", int'(data[31:16]) - commits);
+      if (cut && int'(data[31:16]) != commits) error("refresh requested after an update that FREEZE cut");
+      commit();
+      poll_status(REFRESH_BUSY, 1'b0, 2000, seen);
+      wait_cycles(LATENCY + 8);
+      cut_window = 1'b0;
+      write_at_candidate(A_CTRL, ctrl_value(1'b0, 1'b1, 2));
+      lag += 30;
+    end
+    if (!cut) error("FREEZE never landed between two bursts");
+    update = update_count_model;
+    for (int i = 0; i < 4; i++) sums[i] = coef_sum(master, i);
+    update++;
+    wait_update(update);
+    wait_cycles(150);
+    reconcile(4'b1111, 1'b1);
+    check_sums(sums);
+
     // reads during an update return the old value or the new one
-    old_value = coef_get(master, 3, OFFSET);
-    while (lms_count == update) @(negedge clk);
-    new_value = coef_get(master, 3, OFFSET);
-    for (int k = 0; k < 40; k++) begin
-      read_reg(coef_addr(3, OFFSET), data);
+    before_update = master;
+    decisions = lms_count;
+    while (lms_count == decisions) @(negedge clk);
+    watched = -1;
+    for (int s = 0; s < 16 && watched < 0; s++) begin
+      if (coef_get(master, s, OFFSET) != coef_get(before_update, s, OFFSET)) watched = s;
+    end
+    if (watched < 0) error("update under the reads moved no offset");
+    old_value = coef_get(before_update, watched, OFFSET);
+    new_value = coef_get(master, watched, OFFSET);
+    for (int k = 0; k < 60 && watched >= 0; k++) begin
+      read_reg(coef_addr(watched, OFFSET), data);
       if (int'($signed(data[15:0])) != old_value && int'($signed(data[15:0])) != new_value) begin
-        error($sformatf("COEF[3][0] read %0d during an update, neither %0d nor %0d",
-                        $signed(data[15:0]), old_value, new_value));
+        error($sformatf("COEF[%0d][0] read %0d during an update, neither %0d nor %0d",
+                        watched, $signed(data[15:0]), old_value, new_value));
       end
     end
+    update++;
+    wait_update(update);
+    wait_cycles(150);
+    reconcile(4'b1111, 1'b1);
+
+    // the steps are taken when the epoch ends, so a change soon after it waits for the next update
+    boundary = epoch_end_candidate();
+    wait_until(boundary + 400);
+    write_steps(5, 15, 17, 20);
     update++;
     wait_update(update);
     wait_cycles(150);
@@ -1501,7 +1602,7 @@ module tic_tb;
       error($sformatf("offset of slice 3 settled %0.1f above the others, expected 256", settled));
     end
 
-    write_at_candidate(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
     reconcile(4'b0001, 1'b0);
   endtask
@@ -1529,7 +1630,7 @@ module tic_tb;
     $display("offset of slice 5 above the others: %0.1f, then %0.1f (+2 LSB is 128)", start_offset, final_offset);
     if (final_offset < 64.0 || final_offset > 192.0) error("offset of slice 5 did not settle within 1 LSB of +2 LSB");
 
-    write_at_candidate(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
     reconcile(4'b0001, 1'b0);
   endtask
@@ -1605,7 +1706,7 @@ module tic_tb;
       wait_update(1);
       cal_pgood = 1'b0;
       poll_status(CAL_OFF, 1'b1, 100, seen);
-      region_on = 1'b0;
+      region_off();
       reconcile(4'b0001, 1'b0);
 
       // a later release never uses a snapshot that an earlier one dropped
@@ -1625,28 +1726,29 @@ module tic_tb;
   task automatic test_power();
     longint seen;
     longint c;
+    longint rise;
     logic [31:0] status;
 
     watchdog_cycles = 60000;
     start();
     for (int s = 0; s < 16; s++) stim_bias[s] = ((s * 3) % 7) - 3;
     set_stimulus(STIM_NOISE, 0, 150);
-    write_steps(4, 63, 63, 63);
+    write_steps(4, 20, 22, 30);
     power_up(0, 1'b0);
 
     // power-down requests at phases that meet the LMS write bursts
     for (int k = 0; k < 4; k++) begin
       wait_update(1);
       c = next_candidate();
-      wait_until(c + 250 + 60 * k);
+      wait_until(c + 420 + 60 * k);
       power_down(k == 3);
-      reconcile(4'b0001, 1'b0);
+      reconcile(4'b1111, 1'b0);
 
       // nothing moves while the region is off
       read_reg(A_STATUS, status);
       wait_cycles(1200);
       expect_reg(A_STATUS, status, 32'hFFFF_0017);
-      reconcile(4'b0001, 1'b1);
+      reconcile(4'b1111, 1'b1);
 
       power_up(0, 1'b0);
     end
@@ -1657,9 +1759,9 @@ module tic_tb;
     cal_pgood = 1'b0;
     wait_cycles(8);
     expect_reg(A_STATUS, 32'h2, 32'h7);
-    region_on = 1'b0;
+    region_off();
     expect_reg(A_REGION, 32'h0, 32'hFFFF_FFFF, SLVERR);
-    reconcile(4'b0001, 1'b0);
+    reconcile(4'b1111, 1'b0);
 
     // a power-up request waits for cal_pgood
     write_reg(A_CTRL, ctrl_value(1'b0, 1'b0, 0));
@@ -1667,10 +1769,16 @@ module tic_tb;
     wait_cycles(300);
     expect_reg(A_STATUS, 32'h2, 32'h7);
     expect_reg(A_REGION, 32'h0, 32'hFFFF_FFFF, SLVERR);
+    // the region's reset and the isolation wait take 2 + 16 + 4 cycles at least
     wait_clear_of_candidates(300);
     cal_pgood = 1'b1;
-    poll_status(CAL_READY, 1'b1, 100, seen);
-    if (seen >= next_candidate()) error("region came up later than the next snapshot");
+    rise = cycle;
+    do begin
+      read_reg(A_STATUS, status);
+      if (status[CAL_READY] && cycle < rise + 22) error($sformatf("CAL_READY %0d cycles after cal_pgood rose", cycle - rise));
+    end while (!status[CAL_READY] && cycle < rise + 100);
+    if (!status[CAL_READY]) error("CAL_READY not set 100 cycles after cal_pgood rose");
+    if (cycle >= next_candidate()) error("region came up later than the next snapshot");
     expect_reg(A_STATUS, 32'h5, 32'h7);
     region_reset_model();
     region_on = 1'b1;
@@ -1678,9 +1786,9 @@ module tic_tb;
     // updates resume
     wait_update(1);
     wait_cycles(300);
-    write_at_candidate(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
-    reconcile(4'b0001, 1'b0);
+    reconcile(4'b1111, 1'b0);
   endtask
 
   task automatic test_resets();
@@ -1732,7 +1840,7 @@ module tic_tb;
     if (data != CTRL_RESET) error($sformatf("CTRL 0x%08h after s_axi_aresetn", data));
     expect_reg(A_STEP, step_reset);
     poll_status(CAL_OFF, 1'b1, 400, seen);
-    region_on = 1'b0;
+    region_off();
     reconcile(4'b1111, 1'b0);
 
     // both resets at their minimum length, from a random state
@@ -1797,7 +1905,7 @@ module tic_tb;
 
   task automatic random_coefficients();
     if (!ctrl_model[FREEZE]) begin
-      write_at_candidate(A_CTRL, ctrl_value(1'b1, ctrl_model[CAL_ON], int'(ctrl_model[11:8])));
+      write_after_switch(A_CTRL, ctrl_value(1'b1, ctrl_model[CAL_ON], int'(ctrl_model[11:8])));
       wait_cycles(1000);
       reconcile(4'b1111, 1'b0);
     end
@@ -2083,6 +2191,95 @@ module tic_tb;
     if (resp != OKAY) error("split write responded with an error");
   endtask
 
+  // the model's data path vectors: first against the bench's own reference, then through the block
+  logic [15:0] vector_words [65536];
+
+  task automatic test_vectors();
+    string path;
+    int at;
+    int segments;
+    int words;
+    int first;
+    int mismatches;
+    int taps [5];
+    int result;
+    coef_set_t set;
+    logic [319:0] codes;
+    logic [383:0] outputs;
+    longint seen;
+
+    watchdog_cycles = 40000;
+    path = "tests/cases/model/datapath_vectors.txt";
+    void'($value$plusargs("vectors=%s", path));
+    $readmemh(path, vector_words);
+    start();
+    set_stimulus(STIM_RANDOM, 0, 0);
+    stim_valid = 1'b0;
+    if (int'(vector_words[0]) != ORDER) begin
+      error($sformatf("%s holds vectors for POLY_ORDER %0d, the design has %0d", path, vector_words[0], ORDER));
+      return;
+    end
+
+    segments = int'(vector_words[1]);
+    at = 2;
+    mismatches = 0;
+    for (int segment = 0; segment < segments; segment++) begin
+      words = int'(vector_words[at]);
+      at++;
+      set = identity_set(ORDER);
+      for (int s = 0; s < 16; s++) begin
+        for (int i = 0; i < NCOEF; i++) begin
+          set = coef_put(set, s, i, int'($signed(vector_words[at])));
+          at++;
+        end
+      end
+      first = at;
+      at += 64 * words;
+
+      // the bench's reference on the same words, with invalid words around the segment
+      for (int w = 0; w < words; w++) begin
+        for (int p = 0; p < 32; p++) begin
+          for (int t = 0; t < 5; t++) taps[t] = vector_tap(first, words, w, p + t - 2);
+          result = correct(taps, set, p % 16, ORDER);
+          if (result != int'($signed(vector_words[first + 64 * w + 32 + p][11:0]))) mismatches++;
+        end
+      end
+
+      // then through the block, with the segment's coefficients committed
+      for (int s = 0; s < 16; s++) begin
+        for (int i = 0; i < NCOEF; i++) write_coef(s, i, coef_get(set, s, i));
+      end
+      commit();
+      poll_status(REFRESH_BUSY, 1'b0, 2000, seen);
+      wait_cycles(LATENCY + 8);
+      for (int w = 0; w < words; w++) begin
+        for (int p = 0; p < 32; p++) begin
+          codes[10 * p +: 10] = vector_words[first + 64 * w + p][9:0];
+          outputs[12 * p +: 12] = vector_words[first + 64 * w + 32 + p][11:0];
+        end
+        play_codes.push_back(codes);
+        play_outputs.push_back(outputs);
+      end
+      wait_cycles(words + LATENCY + 8);
+    end
+    if (mismatches != 0) error($sformatf("bench reference differs from the model on %0d samples", mismatches));
+    $display("%0d model vector words checked at the outputs, bench reference checked on the same", play_checked);
+    if (play_checked == 0 || play_expect.size() != 0) error("model vector words were not all checked");
+  endtask
+
+  // x of position q of word w of a segment, zero outside it
+  function automatic int vector_tap(int first, int words, int w, int q);
+    if (q < 0) begin
+      w--;
+      q += 32;
+    end else if (q >= 32) begin
+      w++;
+      q -= 32;
+    end
+    if (w < 0 || w >= words) return 0;
+    return int'(vector_words[first + 64 * w + q][9:0]) - 512;
+  endfunction
+
   task automatic test_axi();
     logic [31:0] data;
     logic [31:0] step_all;
@@ -2173,7 +2370,7 @@ module tic_tb;
     // PGOOD follows cal_pgood
     cal_pgood = 1'b1;
     wait_cycles(8);
-    expect_reg(A_STATUS, 32'h4, 32'h4);
+    expect_reg(A_STATUS, 32'(1) << PGOOD, 32'(1) << PGOOD);
 
     // COEF writes are refused while the LMS engine may run
     write_reg(A_CTRL, ctrl_value(1'b0, 1'b0, 4));
@@ -2247,6 +2444,7 @@ module tic_tb;
       "power": test_power();
       "resets": test_resets();
       "axi": test_axi();
+      "vectors": test_vectors();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish();

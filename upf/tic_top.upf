@@ -24,8 +24,8 @@ create_power_domain PD_TOP -include_scope -supply {primary SS_AON}
 create_power_domain PD_CAL -elements {u_cal} -supply {primary SS_CAL}
 
 # supply states
-# VDD_CAL is switched by the board regulator, so the block holds no switch cell and
-# the rail's state is only declared here
+# The board regulator switches VDD_CAL, so the block holds no switch cell and
+# only declares the rail's states.
 add_port_state VDD -state {ON 0.70}
 add_port_state VDD_CAL -state {CAL_ON 0.70} -state {CAL_OFF off}
 add_port_state VSS -state {GND 0.00}
@@ -35,15 +35,20 @@ add_pst_state run -pst tic_pst -state {ON CAL_ON GND}
 add_pst_state cal_off -pst tic_pst -state {ON CAL_OFF GND}
 
 # isolation
-# the clamps are written in the RTL as AND cells (tic_iso_and) on the always-on side,
-# passing while the enable is high, so this strategy only describes them and no
-# tool is to insert further cells
-set_isolation iso_cal_out -domain PD_CAL \
+# Every output of the region passes an AND clamp on the always-on side, written
+# in the RTL (u_clamp_read, u_clamp_write and u_clamp_status, each a tic_iso_and
+# of AND2x2_ASAP7_75t_R cells). The clamps pass while isolation_pass is high,
+# which is the isolation register's inverse ORed with scan_en. The strategy
+# describes those cells, and no tool is to insert others.
+set_isolation iso_cal_outputs -domain PD_CAL \
   -applies_to outputs \
   -clamp_value 0 \
-  -isolation_supply_set SS_AON \
-  -isolation_signal ISO_PASS_NET \
+  -isolation_signal isolation_pass \
   -isolation_sense low \
+  -isolation_supply SS_AON \
   -location parent
+
+use_interface_cell cal_clamp -strategy iso_cal_outputs -domain PD_CAL \
+  -lib_cells {AND2x2_ASAP7_75t_R}
 
 # no retention: the region restarts from its reset after every power-up

@@ -12,7 +12,6 @@ set top_strips_width 45.0
 set top_aspect 3.0
 
 # metal
-set bottom_layer M1
 set top_layer M6
 set pin_layer M4
 set supply_pin_layer M6

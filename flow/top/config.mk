@@ -10,7 +10,7 @@ export SDC_FILE = $(TIC_ROOT)/constraints/tic_top/func.sdc
 
 # the tiles and the SRAMs come in as macros
 export ADDITIONAL_LEFS = $(TIC_TILE_VIEWS)/tic_tile.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export ADDITIONAL_LIBS = $(TIC_TILE_VIEWS)/tic_tile_WC.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(TIC_TILE_VIEWS)/tic_tile_SS.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # The region stays a module of its own, so that its cells can be found by
 # hierarchy (u_cal/*) for the VDD_CAL placement region. The frontend names

@@ -10,6 +10,10 @@ read_sdc $::env(TIC_ROOT)/constraints/tic_top/func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
+# scan_en is held in every mode, and repair leaves a held net unbuffered, so
+# the flow treats it as a signal
+unset_case_analysis [get_ports scan_en]
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

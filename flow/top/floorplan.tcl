@@ -25,8 +25,9 @@ proc microns {value} {
 }
 
 # outline
-# The die is the tile column with a strip on either side, the north band above
-# it, and the always-on band and the region below. Every height is a whole
+# The die is the tile column with a strip and a keep-out of one macro halo on
+# either side, the north band above it, and the always-on band and the region
+# below. Every height is a whole
 # number of rows, and the region ends on a VSS rail, an even row boundary.
 set tiles [instances_of tic_tile]
 set tile_master [[lindex $tiles 0] getMaster]
@@ -35,8 +36,8 @@ set tile_height [microns [$tile_master getHeight]]
 set tile_pitch [expr {ceil(($tile_height + $channel) / $row_height - 1e-6) * $row_height}]
 
 set core_x0 $core_margin_x
-set tile_x [expr {$core_x0 + [snap $west_strip $site_width]}]
-set core_x1 [expr {$tile_x + $tile_width + [snap $east_strip $site_width]}]
+set tile_x [expr {$core_x0 + [snap [expr {$west_strip + $macro_halo}] $site_width]}]
+set core_x1 [expr {$tile_x + $tile_width + [snap [expr {$east_strip + $macro_halo}] $site_width]}]
 set die_width [expr {$core_x1 + $core_margin_x}]
 
 set core_y0 $core_margin_y

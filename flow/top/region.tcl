@@ -1,25 +1,29 @@
-# Every instance under u_cal, and every other one that lies inside the region
-# (taps, repair buffers), takes its VDD pin from VDD_CAL. global_connect can't be
-# trusted with this, since a region rule leaves cells on the first rule's net.
+# A cell takes its VDD pin from VDD_CAL when it lies inside the fence (region
+# cells, taps, adopted buffers) or, before placement, when it is under u_cal,
+# and from VDD otherwise. global_connect can't be trusted with this, since a
+# region rule leaves cells on the first rule's net, so every stage that runs
+# global_connect runs this after it.
 proc connect_region_supply {} {
   set block [ord::get_db_block]
-  set region [$block findRegion PD_CAL]
-  set box [lindex [$region getBoundaries] 0]
-  set supply [$block findNet VDD_CAL]
+  set fence [lindex [[$block findRegion PD_CAL] getBoundaries] 0]
+  set always_on [$block findNet VDD]
+  set region [$block findNet VDD_CAL]
   set connected 0
   foreach inst [$block getInsts] {
-    set inside [string match u_cal/* [$inst getName]]
-    if {!$inside && [$inst isPlaced]} {
-      set bbox [$inst getBBox]
-      set inside [expr {[$bbox yMax] <= [$box yMax] && [$bbox yMin] >= [$box yMin]}]
-    }
-    if {!$inside} {
+    set pin [$inst findITerm VDD]
+    if {$pin eq "NULL"} {
       continue
     }
-    set pin [$inst findITerm VDD]
-    if {$pin ne "NULL"} {
-      $pin connect $supply
+    if {[$inst isPlaced]} {
+      set inside [expr {[[$inst getBBox] yMax] <= [$fence yMax]}]
+    } else {
+      set inside [string match u_cal/* [$inst getName]]
+    }
+    if {$inside} {
+      $pin connect $region
       incr connected
+    } else {
+      $pin connect $always_on
     }
   }
   puts "$connected instances on VDD_CAL"

@@ -5,9 +5,9 @@ set always_on_band 14.0
 set region_height 55.0
 set west_strip 20.0
 set east_strip 20.0
-set core_margin_x 2.484
+set core_margin_x 0.0
 set core_margin_y 1.08
-set macro_halo 2.16
+set macro_halo 2.484
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # pins
@@ -16,7 +16,7 @@ set north_pin_layer M5
 
 # metal
 set top_layer M7
-set tile_supply_layer M6
+set supply_pin_layer M9
 
 # bumps, fed at each pad's footprint on the M8 and M9 straps
 set bump_pitch 50.0

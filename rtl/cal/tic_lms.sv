@@ -609,6 +609,17 @@ module tic_lms (
     end
   end
 
+  // an update that FREEZE cut between bursts requests no refresh; the host commits it
+  logic cut;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cut <= 1'b0;
+    end else if (((state == NEXT) & ~write_coefficient[2] & freeze) | ((state == REQUEST) & ~grant & freeze)) begin
+      cut <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       freeze_seen <= 1'b0;
@@ -624,7 +635,7 @@ module tic_lms (
       upd_done <= 1'b0;
       upd_limit <= 1'b0;
     end else begin
-      upd_done <= (state == FINISH) & written;
+      upd_done <= (state == FINISH) & written & ~cut;
       upd_limit <= store_shift & (stage12.kind == REMAINDER) & (limit[stage12.coefficient] | out_of_range);
       // an update that FREEZE stopped before its first burst leaves the rotation where it was
       if ((state == FINISH) & (written | write_coefficient[2])) begin

@@ -80,13 +80,27 @@ module tic_top (
     .row_data    (tile_cb)
   );
 
+  // tile resets
+  // One more register in each row, beside its tile, so that the reset does not cross the
+  // column in one cycle. The tiles leave reset two cycles after the pin, one cycle before
+  // the first word of the pin's next cycle reaches their input registers.
+  logic [ROWS-1:0] tile_reset_n;
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_tile_reset
+    tic_reset_register u_reset_register (
+      .clk        (clk),
+      .reset_in_n (reset_n),
+      .reset_out_n(tile_reset_n[row])
+    );
+  end
+
   // tiles
   logic [ROWS-1:0][47:0] tile_out_data;
   logic [ROWS-1:0]       tile_out_valid;
 
   tic_tile u_tile0 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[0]),
     .in_data    (tile_data[0]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[0]),
@@ -105,7 +119,7 @@ module tic_top (
 
   tic_tile u_tile1 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[1]),
     .in_data    (tile_data[1]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[1]),
@@ -124,7 +138,7 @@ module tic_top (
 
   tic_tile u_tile2 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[2]),
     .in_data    (tile_data[2]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[2]),
@@ -143,7 +157,7 @@ module tic_top (
 
   tic_tile u_tile3 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[3]),
     .in_data    (tile_data[3]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[3]),
@@ -162,7 +176,7 @@ module tic_top (
 
   tic_tile u_tile4 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[4]),
     .in_data    (tile_data[4]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[4]),
@@ -181,7 +195,7 @@ module tic_top (
 
   tic_tile u_tile5 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[5]),
     .in_data    (tile_data[5]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[5]),
@@ -200,7 +214,7 @@ module tic_top (
 
   tic_tile u_tile6 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[6]),
     .in_data    (tile_data[6]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[6]),
@@ -219,7 +233,7 @@ module tic_top (
 
   tic_tile u_tile7 (
     .clk        (clk),
-    .rst_n      (reset_n),
+    .rst_n      (tile_reset_n[7]),
     .in_data    (tile_data[7]),
     .in_valid   (tile_valid),
     .in_bank    (tile_bank[7]),

@@ -1,0 +1,94 @@
+source $::env(TIC_ROOT)/flow/common/libraries.tcl
+source $::env(TIC_ROOT)/flow/top/settings.tcl
+source $::env(TIC_ROOT)/flow/top/macros.tcl
+source $::env(TIC_ROOT)/flow/top/bumps.tcl
+
+read_db $::env(IN)
+read_cell_liberty TT
+read_macro_liberty TT
+read_sdc $::env(TIC_ROOT)/constraints/tic_top/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# The platform gives M8 and M9 no resistance (PSM-0021), so they take the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15
+
+# power
+# Full-scale random codes at every position: every net changes in half the
+# cycles, set on each net rather than propagated, as for the tile. Each tile
+# draws what its own placed database gives under the same activity, and each
+# SRAM the 3 mW of the specification.
+set_power_activity -global -activity 0.5 -duty 0.5
+report_power
+
+set file [open $::env(TILE_POWER)]
+set tile_power [string trim [read $file]]
+close $file
+foreach tile [instances_of tic_tile] {
+  set_pdnsim_inst_power -inst [$tile getName] -power $tile_power
+}
+foreach sram [instances_of fakeram7_128x64] {
+  set_pdnsim_inst_power -inst [$sram getName] -power 0.003
+}
+set top_power [lindex [sta::design_power [sta::cmd_scene]] 3]
+
+# clock gates
+# Until the tree is built each clock gate drives its whole clock net, whose
+# switching power would enter the grid at that one cell (0.77 mW on the
+# region's gate, 50 mV at its M1 pin). It is spread over the registers that the
+# gate clocks, where the tree's last buffers will draw it.
+set block [ord::get_db_block]
+set scene [sta::cmd_scene]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  lassign [sta::instance_power [sta::find_instance [$gate getName]] $scene] internal switching leakage
+  set sinks [lmap pin [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
+  set_pdnsim_inst_power -inst [$gate getName] -power [expr {$internal + $leakage}]
+  foreach sink $sinks {
+    set own [lindex [sta::instance_power [sta::find_instance [$sink getName]] $scene] 3]
+    set_pdnsim_inst_power -inst [$sink getName] -power [expr {$own + $switching / [llength $sinks]}]
+  }
+}
+
+# drop
+# Each bump feeds its net's M9 straps under its 16 um pad.
+set supply 0.70
+set bumps [bump_map]
+file mkdir $::env(REPORTS)
+set summary {}
+foreach net {VDD VDD_CAL VSS} {
+  set sources $::env(REPORTS)/$net.vsrc
+  set file [open $sources w]
+  set count 0
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net eq $net} {
+      puts $file [format "%.3f, %.3f, %.1f, %.2f" $x $y $bump_pad [expr {$net eq "VSS" ? 0.0 : $supply}]]
+      incr count
+    }
+  }
+  close $file
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VSS" ? 0.0 : $supply}]
+  analyze_power_grid -net $net -vsrc $sources -voltage_file $::env(REPORTS)/ir_$net.csv
+  set drop 0.0
+  set file [open $::env(REPORTS)/ir_$net.csv]
+  gets $file
+  while {[gets $file line] >= 0} {
+    set drop [expr {max($drop, abs([lindex [split $line ,] end] - ($net eq "VSS" ? 0.0 : $supply)))}]
+  }
+  close $file
+  lappend summary [list $net $count $drop]
+}
+
+puts [format "power: top cells %.2f mW, tiles 8 x %.2f mW, SRAMs 2 x 3.00 mW" \
+  [expr {$top_power * 1e3}] [expr {$tile_power * 1e3}]]
+puts "net      bumps  drop (mV)  drop (%)  at 1.25x (%)"
+foreach entry $summary {
+  lassign $entry net count drop
+  set percent [expr {100.0 * $drop / $supply}]
+  puts [format "%-8s %5d  %9.2f  %8.2f  %12.2f" $net $count [expr {$drop * 1e3}] $percent [expr {1.25 * $percent}]]
+}
