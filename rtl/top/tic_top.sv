@@ -369,6 +369,37 @@ module tic_top (
     .acknowledge_data     (acknowledge_data)
   );
 
+  // request register on the clk side
+  // The AXI slave sits at the north edge and the master copy in the always-on band at the
+  // south, so the request is registered once beside the master copy before it is decoded.
+  // The four-phase handshake holds every field while the request is high, so the fields
+  // and the request may be taken on the same edge.
+  logic        local_request;
+  logic        local_write;
+  logic        local_status;
+  logic        local_region_status;
+  logic        local_snap_count;
+  logic        local_command;
+  logic        local_coefficient;
+  logic [3:0]  local_slice;
+  logic [2:0]  local_index;
+  logic [15:0] local_data;
+  logic [1:0]  local_strobe;
+
+  always_ff @(posedge clk) begin
+    local_request <= request;
+    local_write <= request_write;
+    local_status <= request_status;
+    local_region_status <= request_region_status;
+    local_snap_count <= request_snap_count;
+    local_command <= request_command;
+    local_coefficient <= request_coefficient;
+    local_slice <= request_slice;
+    local_index <= request_index;
+    local_data <= request_data;
+    local_strobe <= request_strobe;
+  end
+
   // power controller
   logic isolation;
   logic region_clock_enable;
@@ -508,10 +539,10 @@ module tic_top (
     .lms_index   (mc_wr_index),
     .lms_data    (mc_wr_data),
     .host_write  (host_write),
-    .host_slice  (request_slice),
-    .host_index  (request_index),
-    .host_strobe (request_strobe),
-    .host_data   (request_data),
+    .host_slice  (local_slice),
+    .host_index  (local_index),
+    .host_strobe (local_strobe),
+    .host_data   (local_data),
     .read_slice  (read_slice),
     .read_index  (read_index),
     .read_data   (read_data),
@@ -532,8 +563,8 @@ module tic_top (
     .host_write_request(host_write_request),
     .host_write_ready  (host_write_ready),
     .host_read_ready   (host_read_ready),
-    .host_slice        (request_slice),
-    .host_index        (request_index),
+    .host_slice        (local_slice),
+    .host_index        (local_index),
     .read_slice        (read_slice),
     .read_index        (read_index),
     .read_data         (read_data),
@@ -552,15 +583,15 @@ module tic_top (
     .clk                  (clk),
     .rst_n                (reset_n),
     .reset_pin_n          (rst_n),
-    .request              (request),
-    .request_write        (request_write),
-    .request_status       (request_status),
-    .request_region_status(request_region_status),
-    .request_snap_count   (request_snap_count),
-    .request_command      (request_command),
-    .request_coefficient  (request_coefficient),
-    .request_data         (request_data),
-    .request_strobe       (request_strobe),
+    .request              (local_request),
+    .request_write        (local_write),
+    .request_status       (local_status),
+    .request_region_status(local_region_status),
+    .request_snap_count   (local_snap_count),
+    .request_command      (local_command),
+    .request_coefficient  (local_coefficient),
+    .request_data         (local_data),
+    .request_strobe       (local_strobe),
     .acknowledge          (acknowledge),
     .acknowledge_error    (acknowledge_error),
     .acknowledge_data     (acknowledge_data),
