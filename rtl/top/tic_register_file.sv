@@ -102,6 +102,13 @@ module tic_register_file (
   always_ff @(posedge clk) begin
     if (open && ready) begin
       acknowledge_error <= refused;
+    end
+  end
+
+  // The data loads in every cycle of an open request, so the reset pin, which arrives late,
+  // only clears it and does not steer the load enable of all 32 bits.
+  always_ff @(posedge clk) begin
+    if (open) begin
       acknowledge_data <= request_write || refused ? '0 : read_value;
     end
   end
