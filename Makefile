@@ -133,18 +133,24 @@ early-tile: $(TILE)/6_dpl.odb
 early-top: $(TOP_EARLY)
 	$(SIGNOFF) run signoff/tic_top.toml --early $< --out $(SIGNOFF_OUT)/tic_top.early -j $(NUM_CORES)
 
-.PHONY: function-tile function-top model-tests
+.PHONY: function-tile function-top mutants-tile mutants-top model-tests
 function-tile:
 	$(SIGNOFF) run signoff/tic_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_tile.function -j $(NUM_CORES)
 
 function-top:
 	$(SIGNOFF) run signoff/tic_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_top.function -j $(NUM_CORES)
 
+mutants-tile:
+	$(SIGNOFF) run signoff/tic_tile.toml --only mutants --out $(SIGNOFF_OUT)/tic_tile.mutants -j $(NUM_CORES)
+
+mutants-top:
+	$(SIGNOFF) run signoff/tic_top.toml --only mutants --out $(SIGNOFF_OUT)/tic_top.mutants -j $(NUM_CORES)
+
 model-tests:
 	python3 -m unittest discover -s model/tests -t .
 
 # Every step runs even after one fails, so that a landing shows all of its faults.
-CI_STEPS := function-tile function-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
+CI_STEPS := function-tile function-top mutants-tile mutants-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
 
 .PHONY: ci
 ci:

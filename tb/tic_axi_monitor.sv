@@ -50,9 +50,10 @@ module tic_axi_monitor (
   endproperty
   assert property (one_transfer_at_a_time) else flag("write and read accepted together");
 
+  // a ready raised before a reset was sampled may still meet the first edge that samples it
   property no_ready_in_reset;
     @(posedge s_axi_aclk) disable iff (!enable)
-      !s_axi_aresetn || !rst_n |-> !s_axi_awready && !s_axi_wready && !s_axi_arready;
+      !s_axi_aresetn || !rst_n |=> !s_axi_awready && !s_axi_wready && !s_axi_arready;
   endproperty
   assert property (no_ready_in_reset) else flag("ready raised while a reset is asserted");
 

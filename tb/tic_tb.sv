@@ -503,8 +503,9 @@ module tic_tb;
     end
   endfunction
 
+  // after rst_n falls, jtx_data need be zero only once the pipeline depth has passed
   property invalid_word_is_zero;
-    @(posedge clk) disable iff (!checking)
+    @(posedge clk) disable iff (!checking || cycle - reset_start <= LATENCY)
       !jtx_valid |-> jtx_data == '0;
   endproperty
   assert property (invalid_word_is_zero) else error("jtx_data not zero while jtx_valid is low");
@@ -1727,6 +1728,7 @@ module tic_tb;
     longint seen;
     longint c;
     longint rise;
+    longint cleared;
     logic [31:0] status;
 
     watchdog_cycles = 60000;
@@ -1769,6 +1771,28 @@ module tic_tb;
     wait_cycles(300);
     expect_reg(A_STATUS, 32'h2, 32'h7);
     expect_reg(A_REGION, 32'h0, 32'hFFFF_FFFF, SLVERR);
+
+    // isolation is released 16 + 4 cycles or more after synchronized cal_pgood
+    write_reg(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+    release_sweep();
+
+    // CAL_ON cleared at each point of the region's reset and the isolation wait
+    write_reg(A_CTRL, ctrl_value(1'b1, 1'b0, 0));
+    cal_pgood = 1'b1;
+    wait_cycles(8);
+    for (int delay = 0; delay <= 24; delay += 2) begin
+      write_reg(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
+      wait_cycles(delay);
+      write_reg(A_CTRL, ctrl_value(1'b1, 1'b0, 0));
+      cleared = axi_accept_cycle;
+      poll_status(CAL_OFF, 1'b1, 200, seen);
+      if (seen > cleared + 200) error($sformatf("CAL_OFF %0d cycles after CAL_ON was cleared", seen - cleared));
+      expect_reg(A_STATUS, 32'h6, 32'h7);
+    end
+    cal_pgood = 1'b0;
+    wait_cycles(12);
+    write_reg(A_CTRL, ctrl_value(1'b0, 1'b1, 0));
+
     // the region's reset and the isolation wait take 2 + 16 + 4 cycles at least
     wait_clear_of_candidates(300);
     cal_pgood = 1'b1;
@@ -1789,6 +1813,61 @@ module tic_tb;
     write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);
     reconcile(4'b1111, 1'b0);
+  endtask
+
+  // Reads of STATUS sample PGOOD and CAL_READY together, so the cycles between the two
+  // rises do not depend on how long a read takes to cross to clk. Each trial raises
+  // cal_pgood one cycle later against a read presented at a fixed axi_clk edge.
+  task automatic release_sweep();
+    localparam int TRIALS = 49;
+    logic [31:0] data;
+    longint base;
+    longint rise;
+    int offset [TRIALS];
+    bit pgood_at [TRIALS];
+    bit ready_at [TRIALS];
+    int pgood_first;
+    int ready_first;
+
+    for (int k = 0; k < TRIALS; k++) begin
+      cal_pgood = 1'b0;
+      wait_cycles(12);
+      axi_drive_point();
+      base = cycle + 40;
+      rise = base + 16 - k;
+      fork
+        begin
+          wait_until(rise);
+          cal_pgood = 1'b1;
+        end
+        begin
+          wait_until(base - 1);
+          read_reg(A_STATUS, data);
+        end
+      join
+      offset[k] = int'(axi_accept_cycle - rise);
+      pgood_at[k] = data[PGOOD];
+      ready_at[k] = data[CAL_READY];
+    end
+    cal_pgood = 1'b0;
+    wait_cycles(12);
+
+    pgood_first = -1;
+    ready_first = -1;
+    for (int k = 0; k < TRIALS; k++) begin
+      if (offset[k] != offset[0] + k) error($sformatf("release sweep read at offset %0d in trial %0d", offset[k], k));
+      if (ready_at[k] && !pgood_at[k]) error("CAL_READY read 1 with PGOOD 0");
+      if (pgood_first >= 0 && !pgood_at[k]) error($sformatf("PGOOD fell back at offset %0d", offset[k]));
+      if (ready_first >= 0 && !ready_at[k]) error($sformatf("CAL_READY fell back at offset %0d", offset[k]));
+      if (pgood_at[k] && pgood_first < 0) pgood_first = k;
+      if (ready_at[k] && ready_first < 0) ready_first = k;
+    end
+    if (pgood_first <= 0 || ready_first < 0) begin
+      error("release sweep did not see both PGOOD and CAL_READY rise");
+      return;
+    end
+    $display("CAL_READY rose %0d cycles after PGOOD", ready_first - pgood_first);
+    if (ready_first - pgood_first < 20) error("isolation released less than 16 + 4 cycles after synchronized cal_pgood");
   endtask
 
   task automatic test_resets();
@@ -1864,6 +1943,13 @@ module tic_tb;
       outcome.push_back(done);
     end
     check_monotonic(outcome, "read cut by rst_n");
+
+    // handshakes on the first edge that samples rst_n low
+    access_at_rst_n(1'b0, A_ID, 32'h0);
+    access_at_rst_n(1'b0, coef_addr(7, OFFSET), 32'h0);
+    ctrl_before = ctrl_model;
+    access_at_rst_n(1'b1, A_CTRL, ctrl_value(~ctrl_before[FREEZE], ~ctrl_before[CAL_ON], 9));
+    expect_reg(A_CTRL, ctrl_before);
     outcome.delete();
     for (int k = 0; k < 12; k++) begin
       write_with_rst_n(coef_addr(7, OFFSET), 700 + k, k, done);
@@ -1974,6 +2060,47 @@ module tic_tb;
     arvalid = 1'b0;
     wait_read_response(data, resp);
     if (resp != OKAY) error($sformatf("first read after s_axi_aresetn responded %0d", resp));
+  endtask
+
+  // The ready rises on an edge that still samples rst_n high, and rst_n falls just before
+  // the edge that completes the handshake.
+  task automatic access_at_rst_n(input bit write, input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    axi_drive_point();
+    if (write) begin
+      awaddr = addr;
+      awvalid = 1'b1;
+      wdata = value;
+      wstrb = 4'hF;
+      wvalid = 1'b1;
+    end else begin
+      araddr = addr;
+      arvalid = 1'b1;
+    end
+    do axi_sample_point(); while (!(write ? awready && wready : arready));
+    rst_n = 1'b0;
+    axi_drive_point();
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    fork
+      begin
+        wait_cycles(8);
+        rst_n = 1'b1;
+      end
+      begin
+        if (write) begin
+          wait_write_response(resp);
+        end else begin
+          wait_read_response(data, resp);
+          if (data != 32'h0) error($sformatf("read of 0x%03h at the edge of rst_n returned 0x%08h", addr, data));
+        end
+      end
+    join
+    if (resp != SLVERR) error($sformatf("%s of 0x%03h at the edge of rst_n responded %0d", write ? "write" : "read", addr, resp));
+    wait_cycles(20);
   endtask
 
   // rst_n first sampled low `delay` clk edges after the edge that accepts the read
