@@ -3,7 +3,7 @@ set clk_period 1000
 set axi_period 2000
 source $constraints/clocks.sdc
 
-# functional operation
+# scan_en is held low in functional operation
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/environment.sdc

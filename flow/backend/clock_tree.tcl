@@ -9,13 +9,12 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# The platform estimates clock wires at 51 ohm/um, which is M2's figure. The
-# tree runs on M5 (19 ohm/um), and sized for the stock figure it comes out
-# about half as deep again.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to
+# M6 and sized with M5's figure (19 ohm/um) instead.
 set_wire_rc -clock -layer M5
 
 # The gating check of an ICG lies one setup time (88 ps at SS for ICGx1, 67 for
-# ICGx2) before its clock pin, and the enables come from ports through five
+# ICGx2, both at a 150 ps slew) before its clock pin, and the enables come from ports through five
 # levels of logic, so every gate is taken one size up.
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# setup and hold at both corners, and the spread of clock arrival at the flops
+# setup and hold at both corners, and the clock arrival at the flops
 proc report_stage {title} {
   puts "\n== $title"
   foreach corner {SS FF} {
@@ -21,8 +21,5 @@ proc report_stage {title} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "%s: clock arrival at %d flops %.1f to %.1f ps, mean %.1f ps" $corner [llength $values] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean]
-  }
-  foreach corner {SS FF} {
-    report_clock_skew -setup -scenes $corner -digits 1
   }
 }

@@ -71,8 +71,8 @@ for {set chain 0} {$chain < 2} {incr chain} {
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
-# The enable is held by case analysis in every mode, which hides its fanout
-# from repair, so it is freed while the enable and the new links are buffered.
+# The enable is held by case analysis in every mode. It is freed here so that
+# repair buffers it as a live net, together with the new links.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design

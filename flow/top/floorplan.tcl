@@ -27,8 +27,8 @@ proc microns {value} {
 # outline
 # The die is the tile column with a strip and a keep-out of one macro halo on
 # either side, the north band above it, and the always-on band and the region
-# below. Every height is a whole
-# number of rows, and the region ends on a VSS rail, an even row boundary.
+# below. Every height is a whole number of rows, and the region ends on a VSS
+# rail, an even row boundary.
 set tiles [instances_of tic_tile]
 set tile_master [[lindex $tiles 0] getMaster]
 set tile_width [microns [$tile_master getWidth]]

@@ -19,38 +19,47 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15
 # Full-scale random codes at every position: every net changes in half the
 # cycles, set on each net rather than propagated, as for the tile. Each tile
 # draws what its own placed database gives under the same activity, and each
-# SRAM the 3 mW of the specification.
+# SRAM the 3 mW of the specification. Note that set_pdnsim_inst_power adds to
+# the power that the timer gives an instance, it does not replace it.
 set_power_activity -global -activity 0.5 -duty 0.5
 report_power
+
+set scene [sta::cmd_scene]
+proc timer_power {inst} {
+  global scene
+  lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3
+}
 
 set file [open $::env(TILE_POWER)]
 set tile_power [string trim [read $file]]
 close $file
+set total_power [lindex [sta::design_power $scene] 3]
 foreach tile [instances_of tic_tile] {
-  set_pdnsim_inst_power -inst [$tile getName] -power $tile_power
+  set added [expr {$tile_power - [timer_power $tile]}]
+  set_pdnsim_inst_power -inst [$tile getName] -power $added
+  set total_power [expr {$total_power + $added}]
 }
 foreach sram [instances_of fakeram7_128x64] {
-  set_pdnsim_inst_power -inst [$sram getName] -power 0.003
+  set added [expr {0.003 - [timer_power $sram]}]
+  set_pdnsim_inst_power -inst [$sram getName] -power $added
+  set total_power [expr {$total_power + $added}]
 }
-set top_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 
 # clock gates
 # Until the tree is built each clock gate drives its whole clock net, whose
 # switching power would enter the grid at that one cell (0.77 mW on the
-# region's gate, 50 mV at its M1 pin). It is spread over the registers that the
+# region's gate, 39 mV at its M1 pin). It is moved to the registers that the
 # gate clocks, where the tree's last buffers will draw it.
 set block [ord::get_db_block]
-set scene [sta::cmd_scene]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  lassign [sta::instance_power [sta::find_instance [$gate getName]] $scene] internal switching leakage
+  set switching [lindex [sta::instance_power [sta::find_instance [$gate getName]] $scene] 1]
   set sinks [lmap pin [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
-  set_pdnsim_inst_power -inst [$gate getName] -power [expr {$internal + $leakage}]
+  set_pdnsim_inst_power -inst [$gate getName] -power [expr {-$switching}]
   foreach sink $sinks {
-    set own [lindex [sta::instance_power [sta::find_instance [$sink getName]] $scene] 3]
-    set_pdnsim_inst_power -inst [$sink getName] -power [expr {$own + $switching / [llength $sinks]}]
+    set_pdnsim_inst_power -inst [$sink getName] -power [expr {$switching / [llength $sinks]}]
   }
 }
 
@@ -84,8 +93,35 @@ foreach net {VDD VDD_CAL VSS} {
   lappend summary [list $net $count $drop]
 }
 
-puts [format "power: top cells %.2f mW, tiles 8 x %.2f mW, SRAMs 2 x 3.00 mW" \
-  [expr {$top_power * 1e3}] [expr {$tile_power * 1e3}]]
+# The same feed points for sign-off's [power] sources: a point on each of the
+# net's M9 straps under each pad.
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(REPORTS)/sources.toml w]
+foreach net {VDD VDD_CAL VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} {
+      continue
+    }
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        if {abs($middle - $x) <= $bump_pad / 2 && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
+          lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+        }
+      }
+    }
+  }
+  puts $file "sources.$net = \[[join $points {, }]\]"
+}
+close $file
+
+puts [format "power: %.1f mW in all, of which tiles 8 x %.2f mW and SRAMs 2 x 3.00 mW" \
+  [expr {$total_power * 1e3}] [expr {$tile_power * 1e3}]]
 puts "net      bumps  drop (mV)  drop (%)  at 1.25x (%)"
 foreach entry $summary {
   lassign $entry net count drop

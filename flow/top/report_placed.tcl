@@ -65,17 +65,3 @@ foreach inst [$block getInsts] {
   }
 }
 puts "region: [llength [$group getInsts]] members, $outside outside the fence, $on_region_supply cells on VDD_CAL, $wrong_supply on the wrong supply"
-
-# picture
-if {[info exists ::env(IMAGE)]} {
-  gui::fit
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Layers/M8" visible false
-  gui::set_display_controls "Layers/M9" visible false
-  gui::set_display_controls "Layers/V8" visible false
-  gui::set_display_controls "Layers/V7" visible false
-  gui::set_display_controls "Layers/M7" visible false
-  gui::set_display_controls "Shape Types/Pins/*" visible true
-  save_image -width 300 $::env(IMAGE)
-}

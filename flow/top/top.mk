@@ -20,13 +20,13 @@ $(eval $(call openroad_stage,$(TOP),6_dpl,flow/top/detail_place.tcl,$(TOP)/5_gpl
 TOP_MODES := func caloff shift
 
 $(TOP)/reports/6_dpl.hash: FORCE $(TOP)/6_dpl.odb
-	@$(STAMP) $@ $(TOP)/6_dpl.odb flow/top/report_placed.tcl $(TOP_COMMON)
+	@$(STAMP) $@ $(TOP)/6_dpl.odb flow/top/report_placed.tcl flow/top/picture.tcl $(TOP_COMMON)
 
 $(TOP)/reports/6_dpl_func.rpt: $(TOP)/reports/6_dpl.hash
 	for mode in $(TOP_MODES); do \
-	  IN=$(TOP)/6_dpl.odb MODE=$$mode IMAGE=$(TOP)/reports/6_dpl.png $(OPENROAD) flow/top/report_placed.tcl 2>&1 \
-	    | tee $(TOP)/reports/6_dpl_$$mode.rpt; \
+	  IN=$(TOP)/6_dpl.odb MODE=$$mode $(OPENROAD) flow/top/report_placed.tcl 2>&1 | tee $(TOP)/reports/6_dpl_$$mode.rpt; \
 	done
+	IN=$(TOP)/6_dpl.odb IMAGE=$(TOP)/reports/6_dpl.png $(OPENROAD) flow/top/picture.tcl
 
 # static drop at the workload's power, fed at the bumps
 $(TOP)/reports/tile_power.hash: FORCE $(TILE)/6_dpl.odb

@@ -1,0 +1,101 @@
+Runs
+====
+
+Every implementation run that decided something, in order. Timing is the flow's own report at SS in ``func`` (5% derates, 30 ps setup uncertainty), with ideal clocks and estimated wires up to placement and extracted wires after routing, except where the sign-off tool is named. Hold is at FF. A dash means that the figure does not exist at that stage. The commit is the one whose RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 14 8 8 8 8 6 14 15
+
+   * - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile
+     - adee920
+     - synthesis at orders 2, 3, 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27,136 / 34,263 / 41,136 cells
+     - cell_counts.rst
+   * - tile
+     - adee920
+     - detailed placement
+     - 0 (+68.4 ps)
+     - 0
+     - +17.8 ps
+     - -
+     - -
+     - 3,579 um2 cells, 47% of 7,553 um2
+     - 2026-12-23-tile-first-pass.rst
+   * - tile
+     - adee920
+     - routed, filled, GDS; sign-off run
+     - 0 (+21.8 ps, sign-off)
+     - 0
+     - +10.0 ps (sign-off)
+     - 0
+     - 0
+     - 3,760 um2 cells, 49.8%
+     - 2026-12-23-tile-first-pass.rst
+   * - top
+     - e1d58c5
+     - detailed placement, first floorplan
+     - -85.1 ps
+     - -1,815 ps
+     - -
+     - -
+     - -
+     - 189.8 x 575.9 um die
+     - 2026-12-23-top-floorplan.rst
+   * - top
+     - adee920
+     - detailed placement, tile abstract 144.9 x 54 um
+     - -97.1 ps
+     - -4,069 ps
+     - -
+     - -
+     - -
+     - 63% of the free core
+     - 2026-12-23-top-placed-timing.rst
+   * - top
+     - 9805a46
+     - detailed placement, per-row tile resets
+     - -91.4 ps
+     - -2,328 ps
+     - -
+     - -
+     - -
+     - as above
+     - 2026-12-23-top-placed-timing.rst
+   * - top
+     - 3389de4
+     - detailed placement, AXI request registered at the master copy
+     - -59.0 ps
+     - -963 ps
+     - -
+     - -
+     - -
+     - 68,723 um2 in 63%
+     - 2026-12-23-top-placed-timing.rst
+   * - top
+     - 140423d
+     - detailed placement, reset pin off the read-data enable
+     - -5.3 ps
+     - -56 ps
+     - -
+     - -
+     - -
+     - 68,695 um2 in 63%
+     - 2026-12-23-top-placed-timing.rst
+
+The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
