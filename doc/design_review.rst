@@ -18,90 +18,90 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Exact error (16 S - T), rounding to nearest, and the remainder of the 16 deltas given to one slice in rotation, so each coefficient's sum over the slices never changes.
      - model ``test_zero_sum``, bench ``lms``
-     - not yet run
+     - model ``test_zero_sum`` passes; bench ``lms`` passes (commit 9805a46 and later)
    * - R2
      - The offset loop had positive feedback. With ``g (x - o)``, moving ``o`` against the error lowered it for a slice whose mean was high, and the mean grew every epoch until it reached the rail.
      - high
      - The sign is stated for each coefficient. ``o`` rises when the slice mean is above the average.
      - model ``test_loops``, bench ``offset``
-     - not yet run
+     - model ``test_loops`` passes; bench ``offset`` passes
    * - R3
      - Snapshots exactly 512 cycles apart froze the phase of commensurate tones. A 250 MHz tone at an amplitude of 1000 LSB gave slice means from 395 to 854 LSB, and the offset loop fitted the tone.
      - high
      - Snapshot phase made pseudo-random (now by interval, R12).
      - model ``test_coherent_tone``, bench ``tone``
-     - not yet run
+     - open: bench ``tone`` passes and the model converges within 0.5 LSB for a 50 LSB tone at E = 4 and a 250 LSB tone at E = 8, but a 250 LSB tone at E = 4 leaves 1.09 LSB (listed miss, runs/2026-12-23-model-snapshot-interval.rst)
    * - R4
      - Order 4 broke the latency limits, with 16 cycles through the tile and 20 from pins to pins, while the sizing rule may choose it.
      - high
      - Two stages for each multiply-add. Tile 7 + 2N and pins to pins 11 + 2N, so 15 and 19 at order 4.
      - bench ``latency`` (pins to pins, all 32 positions), tile latency script at ``POLY_ORDER`` 2, 3 and 4
-     - not yet run
+     - bench ``latency`` passes (15 cycles at order 2); the tile latency script passes (11, 13, 15); the order-4 tile's SS setup report is not run, since order 2 was chosen
    * - R5
      - A 300-cycle valid gap across a frame edge put two captures 212 cycles apart and overwrote the estimator's buffer mid-snapshot. A word beside an invalid one was captured with zeros in its halo.
      - high
      - A candidate is captured only when the words before and after it are valid, sample 32 comes from the next word, and otherwise it is skipped. Captures are at least 448 cycles apart.
      - bench ``gaps``
-     - not yet run
+     - bench ``gaps`` passes; the busy-estimator assertion cannot be observed at the pins and is not checked
    * - R6
      - With ``scan_en`` high the clamp enable followed the shifting isolation register, so a region chain of all ones read 1, 0, 1, 0 at ``scan_out``.
      - high
      - ``pass = NOT iso OR scan_en``. Scan test runs with VDD_CAL on.
      - shift-mode timing, scan shift simulation with different patterns in the always-on and region chains (with the first full pass)
-     - not yet run
+     - not yet run: chains of the top are not stitched; the tile's chains pass their shift simulation (runs/2026-12-23-tile-first-pass.rst)
    * - R7
      - A region reset released at beat 3 of a drain made the estimator take beat 3 as beat 0. Every later snapshot was rotated, and slice 0 adapted on the error of slice 12.
      - medium
      - First-beat flag on the drain. A partial snapshot is dropped and the epoch starts at the first whole one.
      - bench ``region_reset``
-     - not yet run
+     - bench ``region_reset`` passes
    * - R8
      - Power-down waited for the end of an epoch (8.4 ms at E = 14), and nothing watched the rail. A regulator that dropped the rail 0.1 ms after a freeze sent unknown values through open clamps into the master copy and the tiles.
      - medium
      - Isolation as soon as the LMS engine is between two bursts (at most 200 cycles, the host's wait), with the epoch discarded. ``cal_pgood`` forces isolation and the region's reset while it is low.
      - bench ``power`` (with ``cal_pgood``)
-     - not yet run
+     - bench ``power`` passes on RTL; the gate-level VDD_CAL cycle is not run
    * - R9
      - One broadcast bus could not tell identical tiles apart. Tiles 0 to 3 loaded the same slices, and positions 4 to 15 were corrected with wrong coefficients.
      - medium
      - ``slice_group[1:0]`` tied per tile at the top and compared with the slice on the bus.
      - bench ``latency`` (slice groups), model ``test_datapath``
-     - not yet run
+     - bench ``latency`` and ``vectors`` pass; model ``test_datapath`` passes
    * - R10
      - Tile sizing missed 58% and the 3:1 outline. The order-3 tile needs about 3,340 um2 of cells before growth, 69% of 115 x 42 um, and 75 to 86% after the scan swap and repair.
      - high
      - Core sized from the synthesized area, with every flip-flop counted as its scan twin, times the measured growth, over 0.58. Width and height chosen together for 3:1. The first cut (125 x 48 um) is replaced by the outline from the measured area.
      - floorplan check on the scan-swapped placement
-     - not yet run
+     - open: the floorplan check passes, but the routed tile reaches 49.8% against 58% (runs/2026-12-23-tile-first-pass.rst)
    * - R11
      - The top's IR share was too small for alternating point bumps. A die three bumps wide gives each VDD bump about 5,300 um2 at about 1.8 W/mm2, and point sources read several times the share.
      - high
      - M8 and M9 as wide straps under every bump, fed at the pad footprints, equal bumps for every tile row, and VDD_CAL, VSS, VDD_CAL over the region. Split set to tile 0.3% and top 2.1%.
      - early IR estimate of the placed top, ``signoff ir`` at the top with pad-footprint sources, bench ``workload`` for the activity
-     - not yet run
+     - open: the placed top's estimate gives 1.07% on VDD, 1.46% on VDD_CAL and 2.18% on VSS at the workload (runs/2026-12-23-top-ir-estimate.rst); ``signoff ir`` at the top is not run
    * - R12
      - Offsets of 0 to 127 into a fixed 512-cycle frame see a 2.001953125 GHz tone within one quarter turn, so every slice mean is biased.
      - high
      - The next candidate follows the previous one after a pseudo-random 448 to 959 cycles, whose length modulo 512 is uniform, so every capture's phase is independent of the last. A 448 to 575 interval, as first proposed, was tried in the model and left a slow random walk of the phase (offsets moved 13 LSB for a 100 LSB tone at E = 6, against 4 LSB with the 9-bit draw).
      - model ``test_snapshot_phase``, bench ``gaps`` (schedule)
-     - not yet run
+     - model ``test_snapshot_phase`` passes; bench ``gaps`` checks the schedule and passes
    * - R13
      - No rule covered an LMS coefficient at its limit. A clock-locked 1 GHz tone puts slice 8 on the zero crossing, its gain rises without bound, wraps or clamps, and the sum of the gains drifts.
      - high
      - A legal range for each coefficient, with the gain strictly positive. An update that leaves it for any slice is skipped for all 16 slices and sets ``STATUS.LIMIT``.
      - model ``test_limits``, bench ``lms``
-     - not yet run
+     - model ``test_limits`` passes; bench ``lms`` passes
    * - R14
      - Host coefficient writes could be committed half-written, or never reach the tiles.
      - medium
      - ``COMMAND.COMMIT`` requests a refresh, as the end of an LMS update does. Master-copy writes wait while a refresh streams, requests queue, and ``STATUS.REFRESH_BUSY`` and ``COMMIT_COUNT`` show the state.
      - bench ``axi``
-     - not yet run
+     - bench ``axi`` passes
    * - R15
      - A reset of one clock domain alone could lose an accepted AXI access or leave a stale reply.
      - medium
      - ``rst_n`` alone completes accepted accesses with SLVERR, and ``s_axi_aresetn`` alone cancels the request on the ``clk`` side and its reply. Minimum lengths of 8 ``clk`` and 4 ``axi_clk`` cycles.
      - bench ``resets``
-     - not yet run
+     - bench ``resets`` passes
 
 Note that the ``clk`` and ``axi_clk`` trees are built apart but timed as synchronous, so the paths between them will need hold repair. This is ordinary closure work and is not counted as a finding.

@@ -8,11 +8,38 @@ The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integr
 
 ## Targets and results
 
-TARGETS_TABLE
+Measured figures come from the runs listed in runs/runs.rst. "Sign-off" means the `signoff` command's own figure; the others are the flow's reports or the project's scripts. The design is at `POLY_ORDER` 2, which the sizing rule chose (runs/cell_counts.rst).
+
+| target | specification | tile (`tic_tile`) | top (`tic_top`) | commit, run |
+|---|---|---|---|---|
+| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +21.8 ps routed (sign-off) | -5.3 ps placed, ideal clocks (not routed) | adee920 tile first pass; 140423d top placement |
+| hold at FF, 8 ps uncertainty | not negative | +10.0 ps routed (sign-off) | not repaired before the clock tree | as above |
+| modes `func`, `caloff`, `shift` | all close | all three timed by sign-off on the routed tile | placed: `caloff` as `func`, `shift` 0 violations | as above |
+| throughput | 1.0 word per cycle | - | 1.0 (bench `workload`) | 140423d, `signoff --only bench` |
+| latency | tile at most 15, pins at most 19, equal for all positions | 11 at order 2 (13, 15 at orders 3, 4) | 15 pins to pins, all 32 positions | bench `latency`, tests/tile_latency |
+| tile utilization | 58% | 49.8% routed (missed) | - | adee920 tile first pass |
+| channels between tiles | at most 10 um | - | 8.09 to 8.14 um | floorplan check on the placed top |
+| outline | about 3:1 | 144.9 x 54.0 um | 189.8 x 575.9 um, 3.03:1 | top floorplan record |
+| SLVT share | at most 28% of instances | 0% | 0% | synthesis settings, both levels |
+| static IR drop, at the workload | tile 0.3%, top 2.1% (3% together at 1.25x) | 0.26% (sign-off) | estimate on the placed top: VDD 1.07%, VDD_CAL 1.46%, VSS 2.18% (VSS missed) | tile first pass; top IR estimate |
+| size | tile about 27,000 cells, top about 17,000 own, about 233,000 placed instances | 27,136 synthesized, 27,485 placed and routed | 32,062 own cells synthesized (1.9 times the estimate, within the limit of 34,000) | about 252,000 placed instances without taps, 8% over the estimate |
+| sign-off verdict | SIGNOFF PASS | not passed: the tile's whole run was made; its function items were then mended in the bench and have not been re-run in full | whole run not possible before routing; early run SIGNOFF PARTIAL with nothing failing | tile first pass |
 
 ## Closed and open
 
-STATUS_TEXT
+Closed:
+- The specification (doc/plan.rst, doc/interface.rst), the review table with its fifteen cases (doc/design_review.rst), and the integration notes.
+- The bit-accurate reference model and its tests, the full RTL at full size of both levels, and a self-checking testbench of eleven runs that passes on RTL, with mutants of both levels caught (top 30 of 30 and 18 of 20, tile 30 of 30 and 20 of 20) and 99.8% of lines and branches covered.
+- Constraints by level and mode, the tile flow through routing and GDS, the top's flow through detailed placement with the tile's abstract, and CI (`make ci`).
+
+Open, each with its figure in signoff/pending or in the review table:
+- The tile's utilization is 49.8% against 58%, because the core was sized for a growth of 1.2 and the measured growth is 1.03.
+- The top's VSS drop estimate is 2.18% against its 2.1% share, at the SRAM pins.
+- The coherent-tone case of review item R3 converges within 0.5 LSB at E = 4 only for small tones (a listed miss in the model's tests).
+- The top has no clock tree, routing, stitched chains or full sign-off run yet, and flat timing across both levels has not been run. The top's own logic is 1.9 times its estimate, mostly in the calibration region.
+- The gate-level VDD_CAL power cycle and the top's scan shift simulation are not built yet.
+
+Only a SIGNOFF PASS of the `signoff` command signs a level off, and neither level has one yet.
 
 ## Building and testing
 
