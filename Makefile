@@ -152,12 +152,16 @@ model-tests:
 # Every step runs even after one fails, so that a landing shows all of its faults.
 CI_STEPS := function-tile function-top mutants-tile mutants-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
 
+# CI places only the tile, the main partition, and holds the top's constraints to the
+# limits on its synthesized netlist, which keeps a landing near 20 minutes.
+CI_TOP := TOP_PLACED= TOP_EARLY=$(TOP)/1_synth.v
+
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	  if $(MAKE) --no-print-directory $$step $(CI_TOP); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]

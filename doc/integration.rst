@@ -219,13 +219,12 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
 Status
 ------
 
-As of this document the design is placed but not routed or signed off. The following are open:
+As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and has had one whole ``signoff`` run. Its two chains hold 1,240 flops each and do not invert at ``scan_out``. The top is placed but not routed. The following are open:
 
-- routing, and the ``signoff`` run at both levels
-- the hand-off views, which are built only from a routed database
-- the chain lengths and inversions
-- the scan shift simulation through every chain
+- the top's clock tree, routing and ``signoff`` run, and flat timing of both levels
+- the hand-off views of the top
+- the top's chain lengths and inversions, and the scan shift simulation through its chains
 - the gate-level simulation that cycles VDD_CAL off and on, and the check that every net leaving the region is clamped
-- the power of the workload and the IR drop on the routed grid
+- the power of the workload and the IR drop on the routed top
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.

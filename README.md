@@ -43,7 +43,7 @@ Only a SIGNOFF PASS of the `signoff` command signs a level off, and neither leve
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench and mutants), the reference model's tests, the tile's flow through global placement, the tool's early checks on both levels, and the project's floorplan and scan check. `make place-tile` and `make place-top` build each level through detailed placement under build/, and `make signoff` goes on from there. Each stage keeps its database and is redone only when the content of its inputs changes.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench and mutants), the reference model's tests, the tile's flow through global placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan and scan check on the placed tile. `make place-tile` and `make place-top` build each level through detailed placement under build/, and `make signoff` goes on from there. Each stage keeps its database and is redone only when the content of its inputs changes.
 
 The project needs these tools, installed on the machine: the `signoff` command (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, and Python 3 with NumPy.
 
