@@ -603,3 +603,7 @@ Sizing
 ------
 
 ``POLY_ORDER`` moves the size of the design more than anything else. It is planned at 3, and orders 2 to 4 are accepted. It is set at the first synthesis to the accepted order whose tile comes nearest 27,000 cells. Each order adds a 16-bit multiply-add with two pipeline stages to every position and 128 coefficient flip-flops to every tile. The latency (under "Latency"), the N + 2 coefficients of a slice, the size of the banks and the master copy, and the 16 (N + 2) cycles of a refresh all follow from it, and throughput stays one word per cycle at every order. The order is one value for the whole design (``POLY_ORDER`` in ``tic_pkg``, set at build time by the define ``TIC_POLY_ORDER``), and no instance overrides it.
+
+The first synthesis of the tile (ORFS for asap7 at the slow corner, LVT and RVT cells) gave 27,136 cells at order 2, 34,263 at order 3 and 41,136 at order 4 (runs/cell_counts.rst). Order 2 comes nearest the estimate, so the design is built at ``POLY_ORDER`` 2, with 11 cycles through a tile and 15 from pins to pins. The top's own logic came to 32,062 cells, 1.9 times its estimate of 17,000 and within its limit of 34,000. About 17,000 of them are in the calibration region, whose 64-bit accumulations and 68-bit errors are split into two stages each to meet the period. With the tiles' 27,485 placed and routed cells each, the block holds about 252,000 placed instances without taps, against the estimate of 233,000.
+
+The measured growth of the tile from the scan-swapped synthesis area to the routed database is 1.03 (3,649 to 3,760 um2), against the 1.2 used to size its first floorplan (7,553 um2 of core, 144.9 x 54.0 um). The routed tile therefore sits at 49.8% utilization, and a core of about 6,500 um2 meets 58%. The top's die follows from the tile's outline as 189.8 x 575.9 um (3.03:1) for the current tile.
