@@ -1,7 +1,7 @@
 Tile first pass: scan chains to sign-off
 =========================================
 
-The placed ``tic_tile`` (``POLY_ORDER`` 2, 2,480 scan flops, 32 clock gates) was taken through chain stitching, the clock tree, repair, routing, fill and GDS, and the full sign-off was run on the result. Timing, clocks, routing, DRC, LVS, the grid and IR drop pass. The verdict is FAIL on the function group only (gate-level simulation and mutants), whose causes lie in the top's bench and output register and are listed in the pending file.
+The placed ``tic_tile`` (``POLY_ORDER`` 2, 2,480 scan flops, 32 clock gates) was taken through chain stitching, the clock tree, repair, routing, fill and GDS, and the full sign-off was run on the result. Every physical check passed at the first run, and the last run, on a database rebuilt from the chains onward with the same figures, gave SIGNOFF PASS with 27 checks passed and none pending.
 
 .. image:: img/2026-12-23-tile-routed.png
    :width: 800
@@ -107,7 +107,7 @@ The flow ran with 6 threads. Figures after each stage are the flow's own, with e
      -
      -
      -
-     - 17 min
+     - 17 to 20 min
    * - fill, extraction
      - +18.2 ps, 0
      - +10.0 ps, 0
@@ -144,9 +144,9 @@ Sign-off
    * - power, IR drop
      - 14.5 mW, 0.26% (limit 0.3%)
 
-Every run of the top's bench fails in gate-level simulation from a random start, on the synthesized netlist as on the final one: ``jtx_data`` is not zero while ``jtx_valid`` is low at cycle 1, before reset and the pipeline have cleared the top's output register. The mutant check could not run, because the bench's run ``test=power`` fails on the RTL as Yosys reads it. Both stand in the pending file.
+The first full run failed only in the function group and the record. Every run of the top's bench failed in gate-level simulation from a random start, on the synthesized netlist as on the final one, with ``jtx_data`` not zero while ``jtx_valid`` was low at cycle 1, and branch coverage was 86.4% (at least 90), since no run saturated the 16-bit sum in ``tic_position``. The record held no row for the tile and was written with ``--record`` on the second run, in which a new bench run (``test=power``) also failed on the RTL as Yosys reads it, so that no mutant could be judged. The third run, with the bench revised, passed gate-level simulation, coverage and mutants. The bench's cycle count moved once more (22,637 to 23,257) and was recorded again before the last run.
 
 Open
 ----
 
-The tile meets 49.8% utilization against the 58% target. Its core was sized with a growth of 1.2 over the scan-swapped synthesis area, while the measured growth to the final database is 1.03 (3,649 to 3,760 um2), so a core of about 6,500 um2 would meet the target. The views were written from the routed database with its SPEF, one corner a session, but the top has not been timed flat against them. Equivalence and the RTL comparison were checked with ``scan_en`` at 0 only, and shift mode rests on the scan simulation. The DRC deck ran on 36 of the 90 windows of the die.
+The tile reaches 49.8% utilization, below the 58% target. Its core was sized with a growth of 1.2 over the scan-swapped synthesis area, while the measured growth to the final database is 1.03 (3,649 to 3,760 um2), so a core of about 6,500 um2 would meet the target. The views were written from the routed database with its SPEF, one corner a session, but the top has not been timed flat against them. Equivalence and the RTL comparison were checked with ``scan_en`` at 0 only, and shift mode rests on the scan simulation. The DRC deck ran on 36 of the 90 windows of the die.

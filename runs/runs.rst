@@ -39,7 +39,7 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 2026-12-23-tile-first-pass.rst
    * - tile
      - adee920
-     - routed, filled, GDS; sign-off run
+     - routed, filled, GDS; SIGNOFF PASS
      - 0 (+21.8 ps, sign-off)
      - 0
      - +10.0 ps (sign-off)

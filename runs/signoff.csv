@@ -1,5 +1,5 @@
 name,figure,value
-tic_tile,bench_cycles,22637
+tic_tile,bench_cycles,23257
 tic_tile,bench_words_per_cycle,1
 tic_tile,cell_area_um2,3734.51
 tic_tile,core_area_um2,7552.85
