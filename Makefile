@@ -26,8 +26,11 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TILE_SDC := $(wildcard constraints/tic_tile/*.sdc)
+# the top is built on the routed views, and CI synthesizes it on the placed ones
+TILE_PLACED_VIEWS := $(TILE)/views_placed
+TILE_VIEW_FILES := $(TILE_PLACED_VIEWS)/tic_tile.lef $(foreach corner,SS TT FF,$(TILE_PLACED_VIEWS)/tic_tile_$(corner).lib)
 TILE_VIEWS := $(TILE)/views
-TILE_VIEW_FILES := $(TILE_VIEWS)/tic_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/tic_tile_$(corner).lib)
+TILE_ROUTED_VIEW_FILES := $(TILE_VIEWS)/tic_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/tic_tile_$(corner).lib)
 
 .PHONY: all FORCE
 all: place-tile views-tile
@@ -77,13 +80,13 @@ $(TILE)/reports/6_dpl.rpt: $(TILE)/reports/6_dpl.hash
 	IN=$(TILE)/6_dpl.odb IMAGE=$(TILE)/reports/6_dpl.png $(OPENROAD) flow/tile/report_placed.tcl 2>&1 | tee $@
 
 # one session for each corner, since a session with several gives every view the slow clock-to-output
-$(TILE_VIEWS)/tic_tile.hash: FORCE $(TILE)/6_dpl.odb
+$(TILE_PLACED_VIEWS)/tic_tile.hash: FORCE $(TILE)/6_dpl.odb
 	@$(STAMP) $@ $(TILE)/6_dpl.odb flow/tile/views.tcl $(TILE_COMMON)
 
-$(TILE_VIEW_FILES) &: $(TILE_VIEWS)/tic_tile.hash
+$(TILE_VIEW_FILES) &: $(TILE_PLACED_VIEWS)/tic_tile.hash
 	@mkdir -p $(TILE)/logs
 	for corner in SS TT FF; do \
-	  IN=$(TILE)/6_dpl.odb VIEWS=$(TILE_VIEWS) CORNER=$$corner $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log; \
+	  IN=$(TILE)/6_dpl.odb VIEWS=$(TILE_PLACED_VIEWS) CORNER=$$corner $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log; \
 	done
 
 .PHONY: synth-tile floorplan-tile pdn-tile scan-tile gpl-tile dpl-tile place-tile views-tile
@@ -154,7 +157,7 @@ CI_STEPS := function-tile function-top mutants-tile mutants-top model-tests plac
 
 # CI places only the tile, the main partition, and holds the top's constraints to the
 # limits on its synthesized netlist, which keeps a landing near 20 minutes.
-CI_TOP := TOP_PLACED= TOP_EARLY=$(TOP)/1_synth.v
+CI_TOP := TOP_PLACED= TOP_EARLY=$(TOP)/1_synth.v TOP_ABSTRACT=$(TILE_PLACED_VIEWS)
 
 .PHONY: ci
 ci:

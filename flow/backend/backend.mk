@@ -25,18 +25,16 @@ $(TILE)/final.gds: $(TILE)/final.def
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE)/logs/gds.log
 
-# Routed views go to the folder of the placed ones and replace them. They are
-# written after the placed views whenever those are rebuilt, one corner a
-# session, since a session with several gives every view the slow clock-to-output.
-$(TILE_VIEWS)/routed.hash: FORCE $(TILE)/final.odb $(TILE_VIEWS)/tic_tile.hash
-	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef $(TILE_VIEWS)/tic_tile.hash flow/backend/views.tcl $(TILE_COMMON)
+# routed views, one corner a session, since a session with several gives
+# every view the slow clock-to-output
+$(TILE_VIEWS)/tic_tile.hash: FORCE $(TILE)/final.odb
+	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/backend/views.tcl $(TILE_COMMON)
 
-$(TILE_VIEWS)/routed.done: $(TILE_VIEWS)/routed.hash | $(TILE_VIEW_FILES)
+$(TILE_ROUTED_VIEW_FILES) &: $(TILE_VIEWS)/tic_tile.hash
 	for corner in SS TT FF; do \
 	  IN=$(TILE)/final.odb SPEF=$(TILE)/final.spef VIEWS=$(TILE_VIEWS) CORNER=$$corner \
 	    $(OPENROAD) flow/backend/views.tcl 2>&1 | tee $(TILE)/logs/routed_views_$$corner.log; \
 	done
-	touch $@
 
 $(TILE)/reports/final.png: $(TILE)/final.odb flow/backend/picture.tcl
 	IN=$(TILE)/final.odb IMAGE=$@ $(OPENROAD) flow/backend/picture.tcl > $(TILE)/logs/picture.log 2>&1
@@ -61,7 +59,7 @@ grt-tile: $(TILE)/9_1_grt.odb
 route-tile: $(TILE)/9_2_route.odb
 final-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
-routed-views-tile: $(TILE_VIEWS)/routed.done
+routed-views-tile: $(TILE_ROUTED_VIEW_FILES)
 picture-tile: $(TILE)/reports/final.png
 scan-test-tile: $(SCAN_TEST)/result.txt
 

@@ -31,14 +31,16 @@ report_stage "after global route"
 
 # repair with routed wires
 # Routed clock wires move the mean arrival, so the budgets are read again.
+# Incremental routing during hold repair stopped with GRT-0228 (an edge usage
+# of 65535), so the repaired placement is routed again from the start, which
+# takes seconds here.
 read_sdc $::env(TIC_ROOT)/constraints/tic_tile/func.sdc
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/9_congestion_repaired.rpt
+global_route -congestion_report_file $reports/9_congestion_repaired.rpt
 global_connect
 
 estimate_parasitics -global_routing

@@ -1,6 +1,8 @@
 # floorplan
+# The first routed tile grew by 1.03 from its scan-swapped synthesis area, so
+# 1.02 lands the final database just above the target.
 set utilization 0.58
-set growth 1.20
+set growth 1.02
 set core_margin_x 1.08
 set core_margin_y 0.54
 
