@@ -136,7 +136,13 @@ early-tile: $(TILE)/6_dpl.odb
 early-top: $(TOP_EARLY)
 	$(SIGNOFF) run signoff/tic_top.toml --early $< --out $(SIGNOFF_OUT)/tic_top.early -j $(NUM_CORES)
 
-.PHONY: function-tile function-top mutants-tile mutants-top model-tests
+.PHONY: function-tile function-top mutants-tile mutants-top coverage-tile coverage-top model-tests
+coverage-tile:
+	$(SIGNOFF) run signoff/tic_tile.toml --only coverage --out $(SIGNOFF_OUT)/tic_tile.coverage -j $(NUM_CORES)
+
+coverage-top:
+	$(SIGNOFF) run signoff/tic_top.toml --only coverage --out $(SIGNOFF_OUT)/tic_top.coverage -j $(NUM_CORES)
+
 function-tile:
 	$(SIGNOFF) run signoff/tic_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tic_tile.function -j $(NUM_CORES)
 
@@ -153,7 +159,7 @@ model-tests:
 	python3 -m unittest discover -s model/tests -t .
 
 # Every step runs even after one fails, so that a landing shows all of its faults.
-CI_STEPS := function-tile function-top mutants-tile mutants-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
+CI_STEPS := function-tile function-top mutants-tile mutants-top coverage-tile coverage-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
 
 # CI places only the tile, the main partition, and holds the top's constraints to the
 # limits on its synthesized netlist, which keeps a landing near 20 minutes.
@@ -169,12 +175,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
-# Builds what the flow has so far and runs the full sign-off of each level on it.
-# Until the levels are routed it fails, and its failures are the next work.
+# Every level from a clean checkout to GDS, the sign-off of each, and the
+# project's own checks with their fault cases. Every step runs even after
+# one fails, so that the run shows all of its misses.
+SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top scan-test-top check-floorplan targets targets-faults \
+  flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults check-clamps check-clamps-faults
+
 .PHONY: signoff
-signoff: place-tile views-tile check-floorplan
-	status=0; \
-	$(SIGNOFF) run signoff/tic_tile.toml -j $(NUM_CORES) || status=1; \
-	if [[ -n "$(TOP_PLACED)" ]]; then $(MAKE) --no-print-directory $(TOP_PLACED) && $(SIGNOFF) run signoff/tic_top.toml -j $(NUM_CORES) || status=1; fi; \
-	exit $$status
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[[ $$failed -eq 0 ]]
+
 -include flow/backend/backend.mk
+-include scripts/targets.mk
+-include scripts/flat_timing.mk
+-include tests/gate_level.mk
+-include tests/scan/top.mk

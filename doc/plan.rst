@@ -606,4 +606,4 @@ Sizing
 
 The first synthesis of the tile (ORFS for asap7 at the slow corner, LVT and RVT cells) gave 27,136 cells at order 2, 34,263 at order 3 and 41,136 at order 4 (runs/cell_counts.rst). Order 2 comes nearest the estimate, so the design is built at ``POLY_ORDER`` 2, with 11 cycles through a tile and 15 from pins to pins. The top's own logic came to 32,062 cells, 1.9 times its estimate of 17,000 and within its limit of 34,000. About 17,000 of them are in the calibration region, whose 64-bit accumulations and 68-bit errors are split into two stages each to meet the period. With the tiles' 27,485 placed and routed cells each, the block holds about 252,000 placed instances without taps, against the estimate of 233,000.
 
-The measured growth of the tile from the scan-swapped synthesis area to the routed database is 1.03 (3,649 to 3,760 um2), against the 1.2 used to size its first floorplan (7,553 um2 of core, 144.9 x 54.0 um). The routed tile therefore sits at 49.8% utilization, and a core of about 6,500 um2 meets 58%. The top's die follows from the tile's outline as 189.8 x 575.9 um (3.03:1) for the current tile.
+The measured growth of the tile from the scan-swapped synthesis area to the routed database was 1.03 (3,649 to 3,760 um2) on the first floorplan, which had been sized with 1.2 and routed at 49.8%. The tile is therefore sized with g = 1.02, which gives 6,418 um2 of core, a tile of 134.2 x 49.7 um and a die of 179.2 x 541.4 um (3.02:1). That floorplan routed at 3,752 um2 of cells, 58.5% of its core (runs/2026-12-23-tile-resized.rst).

@@ -1,10 +1,11 @@
-include = "signoff/tic_top.limits.toml"
+include = ["signoff/tic_top.limits.toml", "signoff/tic_top.sources.toml"]
 design = "designs/tic_top.json"
 patience = 3
 
 [files]
 synth = "build/tic_top/1_synth.v"
-odb = "build/tic_top/6_dpl.odb"
+odb = "build/tic_top/final.odb"
+gds = "build/tic_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -66,10 +67,11 @@ output_ns = [0.0, 1.0]
 name = "fakeram7_128x64"
 model = ["rtl/sim/fakeram7_128x64.sv"]
 
-# placed views of the tile until it is routed
+# the routed tile's views, each written in a session of its own corner
 [[macro]]
 name = "tic_tile"
 lef = "build/tic_tile/views/tic_tile.lef"
+gds = "build/tic_tile/final.gds"
 lib = { slow = "build/tic_tile/views/tic_tile_SS.lib", typical = "build/tic_tile/views/tic_tile_TT.lib", fast = "build/tic_tile/views/tic_tile_FF.lib" }
 
 [[crossing]]

@@ -1,4 +1,8 @@
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The abstract views are written without the outside driver, because
+# write_timing_model would otherwise add its delay to every arc of the top.
+if {![info exists ::tic_abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # on-chip variation

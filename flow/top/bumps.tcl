@@ -1,7 +1,8 @@
-# Bump array at the pitch in both directions, each row centred on the die. The
-# row over the region is VDD_CAL, VSS, VDD_CAL, and every row above it holds
-# as many VDD as VSS bumps, alternating so that neither rail has a column of
-# its own. Returns {net x y} for each bump, in microns.
+# Bump array at the pitch in both directions, each row centred on the die.
+# The row over the region has VSS at both ends, above the SRAMs' pin edges,
+# and VDD_CAL between them, and every row above it holds as many VDD as VSS
+# bumps, alternating so that neither rail has a column of its own. Returns
+# {net x y} for each bump, in microns.
 proc bump_map {} {
   global bump_pitch bump_pad
   set block [ord::get_db_block]
@@ -12,15 +13,17 @@ proc bump_map {} {
   set fence [lindex [[$block findRegion PD_CAL] getBoundaries] 0]
   set region_top [expr {double([$fence yMax]) / $dbu}]
 
-  set bumps {}
-  set y [expr {$region_top / 2}]
-  foreach net {VDD_CAL VSS VDD_CAL} offset {-1 0 1} {
-    lappend bumps [list $net [expr {$width / 2 + $offset * $bump_pitch}] $y]
-  }
-
   set columns [expr {int(($width - $bump_pad) / $bump_pitch) + 1}]
   set columns [expr {$columns - $columns % 2}]
   set first [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
+
+  set bumps {}
+  set y [expr {$region_top / 2}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {$column == 0 || $column == $columns - 1 ? "VDD_CAL" : "VSS"}]
+    lappend bumps [list $net [expr {$first + $column * $bump_pitch}] $y]
+  }
+
   set row 0
   for {set y [expr {$y + $bump_pitch}]} {$y + $bump_pad / 2 <= $height} {set y [expr {$y + $bump_pitch}]} {
     for {set column 0} {$column < $columns} {incr column} {

@@ -14,6 +14,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 # the flow treats it as a signal
 unset_case_analysis [get_ports scan_en]
 
+# legalization and wire length first, since the swaps of improve_placement
+# pull repair buffers apart (778 ps of slew and -83 ps after them when run last)
+adopt_region_buffers
+detailed_placement
+improve_placement
+optimize_mirroring
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -25,8 +32,6 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 adopt_region_buffers
 detailed_placement
-improve_placement
-optimize_mirroring
 check_placement -verbose
 
 # supplies of the cells added here

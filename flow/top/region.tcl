@@ -43,11 +43,18 @@ proc region_members {} {
   puts "$added instances added to group PD_CAL, [llength [$group getInsts]] in all"
 }
 
-# A buffer or inverter that repair puts behind a region driver belongs to the
-# region, or it would be legalized outside the fence and powered from VDD.
+# A buffer or inverter belongs to the region when a region cell drives it, or
+# when it stands inside the fence and region cells are all that it drives
+# (repair and clock tree buffers on nets into the region). Outside the group
+# it would be legalized outside the fence and powered from VDD, or stop
+# legalization when it sits deep inside. A repeater on a net into the region
+# that stands outside the fence stays there, since the legalizer would
+# otherwise pull it into the fence and leave the wire ahead of it unbuffered
+# (556 ps of slew over 240 um when tried).
 proc adopt_region_buffers {} {
   set block [ord::get_db_block]
   set group [$block findGroup PD_CAL]
+  set fence [lindex [[$block findRegion PD_CAL] getBoundaries] 0]
   set adopted 0
   set changed 1
   while {$changed} {
@@ -58,16 +65,28 @@ proc adopt_region_buffers {} {
         continue
       }
       set inputs [lmap pin [$inst getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
-      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      set outputs [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}]
+      if {[llength $inputs] != 1 || [llength $outputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
         continue
       }
+      set driven_by_region 0
       foreach pin [[[lindex $inputs 0] getNet] getITerms] {
         if {[$pin isOutputSignal] && [[$pin getInst] getGroup] eq $group} {
-          $group addInst $inst
-          incr adopted
-          set changed 1
-          break
+          set driven_by_region 1
         }
+      }
+      set loads_in_region 0
+      set net [[lindex $outputs 0] getNet]
+      set inside [expr {[$inst isPlaced] && [[$inst getBBox] yMax] <= [$fence yMax]}]
+      if {$inside && $net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads [lmap pin [$net getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+        set outside [lmap pin $loads {if {[[$pin getInst] getGroup] ne $group} {set pin} else continue}]
+        set loads_in_region [expr {[llength $loads] > 0 && [llength $outside] == 0}]
+      }
+      if {$driven_by_region || $loads_in_region} {
+        $group addInst $inst
+        incr adopted
+        set changed 1
       }
     }
   }

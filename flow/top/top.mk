@@ -1,8 +1,9 @@
 export TOP_RTL := $(call design_files,designs/tic_top.json)
 TOP_SDC := $(wildcard constraints/tic_top/*.sdc)
 
-# The top reads the tile's abstract from the tile's own flow. TOP_ABSTRACT can
-# name another folder that holds the same four files.
+# The top reads the routed tile's abstract from the tile's own flow.
+# TOP_ABSTRACT can name another folder that holds the same four files, such
+# as the placed tile's views in CI.
 TOP_ABSTRACT ?= $(TILE_VIEWS)
 export TIC_TILE_VIEWS := $(abspath $(TOP_ABSTRACT))
 TOP_ABSTRACT_FILES := $(TOP_ABSTRACT)/tic_tile.lef $(foreach corner,SS TT FF,$(TOP_ABSTRACT)/tic_tile_$(corner).lib)
@@ -55,3 +56,66 @@ gpl-top: $(TOP)/5_gpl.odb
 dpl-top: $(TOP)/6_dpl.odb
 place-top: $(TOP)/reports/6_dpl_func.rpt
 ir-top: $(TOP)/reports/ir.rpt
+
+# after placement: chains, tree, routing and views
+TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/backend/reports.tcl
+
+# $(1) stage, $(2) script, $(3) input
+define top_backend_stage
+$(TOP)/$(1).hash: FORCE $(3)
+	@$$(STAMP) $$@ $(3) $(2) $$(TOP_BACKEND_COMMON)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).hash
+	@mkdir -p $(TOP)/logs
+	IN=$(3) OUT=$$@ $$(OPENROAD) $(2) 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call openroad_stage,$(TOP),7_scan,flow/top/scan_stitch.tcl,$(TOP)/6_dpl.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
+$(eval $(call top_backend_stage,8_1_tree,flow/top/clock_tree.tcl,$(TOP)/7_scan.odb))
+$(eval $(call top_backend_stage,8_cts,flow/top/clock_repair.tcl,$(TOP)/8_1_tree.odb))
+$(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/8_cts.odb))
+$(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_grt.odb))
+$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_2_route.odb))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# GDS: the cells' and the tile's GDS merged in. The SRAM has no layout in the
+# platform and stays an empty cell, as the platform's own flow allows.
+TOP_LEFS := $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TIC_TILE_VIEWS)/tic_tile.lef
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tic_top -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE)/final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log
+
+# hand-off views of the top, one corner a session
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/tic_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/tic_top_$(corner).lib)
+
+$(TOP_VIEWS)/tic_top.hash: FORCE $(TOP)/final.odb
+	@$(STAMP) $@ $(TOP)/final.odb $(TOP)/final.spef flow/top/views.tcl $(TOP_BACKEND_COMMON)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/tic_top.hash
+	for corner in SS TT FF; do \
+	  IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef VIEWS=$(TOP_VIEWS) CORNER=$$corner \
+	    $(OPENROAD) flow/top/views.tcl 2>&1 | tee $(TOP)/logs/views_$$corner.log; \
+	done
+
+$(TOP)/reports/final.png: $(TOP)/final.odb flow/top/picture.tcl
+	IN=$(TOP)/final.odb IMAGE=$@ $(OPENROAD) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+.PHONY: scan-chains-top tree-top cts-top grt-top route-top final-top gds-top views-top picture-top signoff-top
+scan-chains-top: $(TOP)/7_scan.odb
+tree-top: $(TOP)/8_1_tree.odb
+cts-top: $(TOP)/8_cts.odb
+grt-top: $(TOP)/9_1_grt.odb
+route-top: $(TOP)/9_2_route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+views-top: $(TOP_VIEW_FILES)
+picture-top: $(TOP)/reports/final.png
+
+signoff-top: $(TOP)/final.gds views-top signoff-tile
+	$(SIGNOFF) run signoff/tic_top.toml --out $(BUILD)/signoff/tic_top -j $(NUM_CORES)

@@ -11,19 +11,7 @@ here=$(dirname "$0")
 mkdir -p "$out"
 export TMPDIR=/tmp
 
-# cell models from the platform's typical Liberty, read in place
-libs=$PLATFORM_DIR/lib/NLDM
-if [[ ! -s $out/cells.v ]]; then
-  reads=""
-  for flavour in L R; do
-    for group in AO_${flavour}VT_TT_nldm_211120.lib.gz INVBUF_${flavour}VT_TT_nldm_220122.lib.gz \
-                 OA_${flavour}VT_TT_nldm_211120.lib.gz SIMPLE_${flavour}VT_TT_nldm_211120.lib.gz \
-                 SEQ_${flavour}VT_TT_nldm_220123.lib; do
-      reads+="read_liberty -ignore_miss_func $libs/asap7sc7p5t_$group; "
-    done
-  done
-  yosys -q -p "$reads write_verilog -noattr $out/cells.v" > "$out/cells.log" 2>&1
-fi
+"$here/cells.sh" "$out"
 
 name=good
 if [[ -n $case ]]; then
