@@ -48,7 +48,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - ``pass = NOT iso OR scan_en``. Scan test runs with VDD_CAL on.
      - shift-mode timing, scan shift simulation with different patterns in the always-on and region chains (with the first full pass)
-     - not yet run: chains of the top are not stitched; the tile's chains pass their shift simulation (runs/2026-12-23-tile-first-pass.rst)
+     - the shift simulation of the stitched top with the tiles' routed netlists passes on all 20 chains, with all ones then random bits in chain 19 while chain 17, which holds the isolation register, carries random bits; with the clamp's pass input moved to the isolation register it fails on chain 19 alone (376 of 1,000 bits wrong); not yet run on the top's final netlist
    * - R7
      - A region reset released at beat 3 of a drain made the estimator take beat 3 as beat 0. Every later snapshot was rotated, and slice 0 adapted on the error of slice 12.
      - medium

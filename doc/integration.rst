@@ -176,7 +176,31 @@ The block is full scan with 20 chains, each within one clock and one power domai
      - ``clk`` through the region's clock gate
      - VDD_CAL
 
-The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The chain lengths, and with them the inversions, come from the stitched database and are not known yet.
+The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The lengths below are those of the current stitched databases. They change whenever a level is stitched again, and the stitching log of each level gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flip-flops
+     - at ``scan_out``
+   * - 0 to 15
+     - 1,240 each
+     - not inverted
+   * - 16
+     - 2,210
+     - not inverted
+   * - 17
+     - 2,217
+     - inverted
+   * - 18
+     - 103
+     - inverted
+   * - 19
+     - 3,106
+     - not inverted
+
+Chain 19 leaves the region through an AND clamp on the always-on side, like every other net that leaves the region, and passes it while ``scan_en`` is high.
 
 Port timing
 -----------

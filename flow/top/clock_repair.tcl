@@ -99,6 +99,26 @@ proc clk_arrival {} {
   mean_arrival clk
 }
 
+# The builder balances the clock gates by an estimate of the trees behind
+# them, and left the region's 3,106 flops about 30 ps ahead of the mean, so
+# its gate's clock pin is delayed too.
+proc region_arrival {} {
+  global block
+  set group [$block findGroup PD_CAL]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getGroup] eq $group} {
+      set sum [expr {$sum + [dict get $corners SS]}]
+      incr count
+    }
+  }
+  sta::time_sta_ui [expr {$sum / $count}]
+}
+
+set region_gate [$block findInst u_region_clock_gate.u_icg]
+balance_root "region clock gate" [list [$region_gate findITerm CLK]] region_clock_delay region_arrival clk_arrival
+
 set root [$block findInst tile_clock_root]
 balance_root "tile trunk" [list [$root findITerm A]] tile_clock_delay tile_arrival tile_target
 
@@ -112,7 +132,7 @@ report_stage "after the tree"
 # The hold margin at FF covers the step from estimated to extracted wires.
 set hold_margin 15
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 adopt_region_buffers
 detailed_placement
 

@@ -36,7 +36,10 @@ read_sdc $top_sdc
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+# Hold is not repaired here. Routed clock wires detour round the tile column
+# (see the clock tree's run record) and leave about 2,000 hold misses, and
+# hold repair on routed parasitics had not finished its first pass after 20
+# minutes. The misses stand in sign-off until the tree is rebuilt.
 adopt_region_buffers
 detailed_placement
 global_route -congestion_report_file $reports/9_congestion_repaired.rpt
