@@ -62,3 +62,19 @@ Repair
    FF: setup worst 219.9 ps, total 0.0 ps; hold worst 3.0 ps, total 0.0 ps
 
 Hold repair found 4,087 endpoints and inserted 6,325 buffers, the worst at the ``adc_`` input registers, whose input budget counts from the mean arrival while the west strip's flops are clocked up to 60 ps after it. The buffer limit was raised to 40% of the instances for this. The spread also breaks sign-off's rule that registers on port paths lie within 50 ps of the mean (ASAP7's 5% of the period), which stays open until the tree is rebuilt with its own trunk in each strip.
+
+Routed clock wires
+------------------
+
+After global routing the clock arrived much later than its estimate, and skew grew with it:
+
+.. code-block:: text
+
+   == after global route
+   SS: setup worst -483.7 ps, total -186024.7 ps; hold worst -243.1 ps, total -21104.9 ps
+   FF: setup worst -101.9 ps, total -198.3 ps; hold worst -319.7 ps, total -41287.1 ps
+   SS: clock arrival at 7543 flops 390.4 to 811.4 ps, mean 677.6 ps
+
+The 1,220 clock nets were routed with 25,246 um of wire against 14,970 um of half-perimeter. The tree's upper levels join buffers that stand in different channels of the tile column, and the router takes those joins west into the strip and back rather than over the tile on M7, the only vertical layer that the tiles leave free. One net of two pins, from a buffer at (85.0, 179.3) um to one at (91.0, 124.0) um, routed 194 um on M4 and M5 through the west strip, for 61 um of half-perimeter. The whole global route used M7 for 177 guide segments, one of them over the tile column. Removing the top's M7 straps, or the tile's M6 obstruction, in a scratch copy left that count unchanged, so neither is the cause, and the router's reason for leaving M7 over the tiles is not found yet.
+
+Hold repair on the routed parasitics had not finished its first pass after 20 minutes and was stopped. The stage now repairs setup only, and the top was routed with the misses that remain, so that the sign-off run lists them by class. The next tree needs trunks that run in the strips and the channels, where the router can follow them, or a router setting that opens M7 over the tiles.

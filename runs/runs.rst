@@ -97,5 +97,45 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - -
      - 68,695 um2 in 63%
      - 2026-12-23-top-placed-timing.rst
+   * - tile
+     - 9e86c79
+     - routed on a core sized with growth 1.02; SIGNOFF PASS
+     - 0 (+32.1 ps, sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 3,728 um2, 58.1% of 6,419 um2
+     - 2026-12-23-tile-resized.rst
+   * - top
+     - aa0228b
+     - detailed placement on the routed tile's views, 179.2 x 541.4 um die
+     - -3.4 ps
+     - -3.4 ps
+     - -
+     - -
+     - -
+     - 59,440 um2, 62%
+     - 2026-12-23-top-clock-tree.rst
+   * - top
+     - 92d038f
+     - clock tree and repair, estimated wires
+     - 0 (+0.5 ps)
+     - 0
+     - +3.0 ps
+     - -
+     - -
+     - 6,325 hold buffers
+     - 2026-12-23-top-clock-tree.rst
+   * - top
+     - 92d038f
+     - global route and setup repair, no hold repair
+     - -417.3 ps
+     - -163,955 ps
+     - -326.0 ps
+     - 0
+     - -
+     - 60,586 um2, 63%
+     - 2026-12-23-top-clock-tree.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
