@@ -326,8 +326,15 @@ module tic_lms (
   // rnd(err, E + 1 + STEP) is taken as a shift by E + STEP and a round on the last bit out
   assign shift_sum = 7'(update_log2) + 7'(step);
 
+  // Reset although each pass writes them first: the TOTAL item's own error is
+  // computed from the previous value, and an unknown there reaches the clamps
+  // through the pipeline's gates after every power-up.
   always_ff @(posedge clk) begin
-    if (stage5_valid & (stage5.kind == TOTAL)) begin
+    if (!rst_n) begin
+      total <= '0;
+      shift_places <= '0;
+      shift_to_zero <= 1'b0;
+    end else if (stage5_valid & (stage5.kind == TOTAL)) begin
       total <= (stage5.coefficient == 2'(IDX_SKEW)) ? '0 : sum;
       shift_places <= shift_sum[5:0];
       shift_to_zero <= shift_sum >= 7'd63;
@@ -430,11 +437,16 @@ module tic_lms (
     if (stage10_valid) begin
       operand_term <= 27'(operand) ^ {27{subtract}};
       operand_carry <= subtract;
-      if (stage10.kind == TOTAL) begin
-        delta_sum <= '0;
-      end else if (stage10.kind == SLICE) begin
-        delta_sum <= delta_sum + 25'(delta);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delta_sum <= '0;
+    end else if (stage10_valid & (stage10.kind == TOTAL)) begin
+      delta_sum <= '0;
+    end else if (stage10_valid & (stage10.kind == SLICE)) begin
+      delta_sum <= delta_sum + 25'(delta);
     end
   end
 
