@@ -322,7 +322,7 @@ Resets
      - the longer of the two
      - both effects above; the slave accepts nothing until both are high
 
-Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low: from that edge on, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle: an AXI transfer may be accepted in the cycle after both resets are sampled high, and an input word sampled in that cycle is corrected.
+Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low: from that edge on, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle for the register interface: an AXI transfer may be accepted in the cycle after both resets are sampled high. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
 
 Power-down and power-up
 -----------------------

@@ -68,13 +68,22 @@ proc order_by_bands {flops from_north} {
   return $order
 }
 
-# A chain must not end on a synchronizer's first stage, which the crossing
-# check rejects, so such a flop swaps places with the one before it.
-proc end_off_synchronizer {order} {
-  if {[string match *sync_meta* [[lindex $order end] getName]]} {
-    set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+# A chain ends on a flop that a reset clears, so that scan_out is known once
+# the resets have been applied (a four-state simulation found chains 18 and
+# 19 ending on flops without one), and never on a synchronizer's first stage,
+# which the crossing check rejects. The nearest such flop moves to the end.
+proc chain_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $order $index] getName]
+    if {[string match {*$_SDFF*} $name] && ![string match *sync_meta* $name]} {
+      break
+    }
   }
-  return $order
+  if {$index < 0} {
+    error "no flop with a reset in a chain of [llength $order]"
+  }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
 }
 
 # The always-on clk flops run down the west half of the die in chain 16 and
@@ -87,10 +96,10 @@ set east [lmap inst $always_on {if {[lindex [centre $inst] 0] >= $middle} {set i
 # The region's chain starts at the south and ends below the fence's top edge,
 # where its output clamp stands.
 set orders [dict create \
-  16 [end_off_synchronizer [order_by_bands $west 1]] \
-  17 [end_off_synchronizer [order_by_bands $east 0]] \
-  18 [end_off_synchronizer [order_by_bands $axi 1]] \
-  19 [end_off_synchronizer [order_by_bands $region 0]]]
+  16 [chain_end [order_by_bands $west 1]] \
+  17 [chain_end [order_by_bands $east 0]] \
+  18 [chain_end [order_by_bands $axi 1]] \
+  19 [chain_end [order_by_bands $region 0]]]
 
 # enable
 # Every load of the port moves to one buffer beside it, and repair builds the
