@@ -1,0 +1,3 @@
+/u_clamp_read\.g_bit\[0\]\.u_clamp/,/;/ {
+  /region_/! s/\.\([AB]\)([^)]*)/.\1(1'b1)/
+}
