@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - Isolation as soon as the LMS engine is between two bursts (at most 200 cycles, the host's wait), with the epoch discarded. ``cal_pgood`` forces isolation and the region's reset while it is low.
      - bench ``power`` (with ``cal_pgood``)
-     - bench ``power`` passes on RTL; the gate-level VDD_CAL cycle is not run
+     - bench ``power`` passes on RTL; the gate-level VDD_CAL cycle on the synthesized top stops before its power-down, because unknowns from the region reach six output bits and the master copy's write data after power-up (open, signoff/pending)
    * - R9
      - One broadcast bus could not tell identical tiles apart. Tiles 0 to 3 loaded the same slices, and positions 4 to 15 were corrected with wrong coefficients.
      - medium
@@ -72,13 +72,13 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - Core sized from the synthesized area, with every flip-flop counted as its scan twin, times the measured growth, over 0.58. Width and height chosen together for 3:1. The first cut (125 x 48 um) is replaced by the outline from the measured area.
      - floorplan check on the scan-swapped placement
-     - open: the floorplan check passes, but the routed tile reaches 49.8% against 58% (runs/2026-12-23-tile-first-pass.rst)
+     - the floorplan check passes, and the tile on a core sized with the measured growth routes at 58.1% (runs/2026-12-23-tile-resized.rst)
    * - R11
      - The top's IR share was too small for alternating point bumps. A die three bumps wide gives each VDD bump about 5,300 um2 at about 1.8 W/mm2, and point sources read several times the share.
      - high
-     - M8 and M9 as wide straps under every bump, fed at the pad footprints, equal bumps for every tile row, and VDD_CAL, VSS, VDD_CAL over the region. Split set to tile 0.3% and top 2.1%.
+     - M8 and M9 as wide straps under every bump, fed at the pad footprints, equal bumps for every tile row, and VDD_CAL at both ends of the row over the region and VSS between them, on the array's pitch. Split set to tile 0.3% and top 2.1%.
      - early IR estimate of the placed top, ``signoff ir`` at the top with pad-footprint sources, bench ``workload`` for the activity
-     - open: the placed top's estimate gives 1.07% on VDD, 1.46% on VDD_CAL and 2.18% on VSS at the workload (runs/2026-12-23-top-ir-estimate.rst); ``signoff ir`` at the top is not run
+     - the placed top's estimate gives 0.95% on VDD, 1.70% on VDD_CAL and 1.66% on VSS at the workload with the region row as VDD_CAL, VSS, VSS, VDD_CAL (``make ir-top``); the earlier row of three bumps gave 2.11% on VSS, and VSS at both ends gave 2.20% on VDD_CAL; ``signoff ir`` at the top is not run
    * - R12
      - Offsets of 0 to 127 into a fixed 512-cycle frame see a 2.001953125 GHz tone within one quarter turn, so every slice mean is biased.
      - high

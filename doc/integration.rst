@@ -243,12 +243,13 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
 Status
 ------
 
-As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and has had one whole ``signoff`` run. Its two chains hold 1,240 flops each and do not invert at ``scan_out``. The top is placed but not routed. The following are open:
+As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is built through routing on the tile's routed views, but misses timing after global routing by about 400 ps of setup and 300 ps of hold, because of its clock tree (runs/2026-12-23-top-clock-tree.rst). The following are open:
 
-- the top's clock tree, routing and ``signoff`` run, and flat timing of both levels
-- the hand-off views of the top
-- the top's chain lengths and inversions, and the scan shift simulation through its chains
-- the gate-level simulation that cycles VDD_CAL off and on, and the check that every net leaving the region is clamped
+- the top's clock tree, its timing in every mode and its whole ``signoff`` run, and flat timing of both levels
+- the hand-off views of the top on a top that meets timing
+- the gate-level simulation that cycles VDD_CAL off and on, which still sees unknowns from the region on six output bits and on the master copy's write data at its baseline
 - the power of the workload and the IR drop on the routed top
+
+The clamp check passes on every database of the top (64 nets leave the region, each through a clamp, 65 with the scan chain's), and the four-state simulation passes on the synthesized top. The top's scan shift simulation passes on all 20 chains of its stitched netlist.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.

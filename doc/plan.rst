@@ -524,7 +524,7 @@ Routing and power grid
      - M1 to M7
      - M8 and M9 from the bumps, down to the tiles' M6 pins and the top's own rows
 
-Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal), and the IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region is VDD_CAL, VSS, VDD_CAL. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal), and the IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
 
 Budgets
 -------

@@ -1,8 +1,9 @@
 # Bump array at the pitch in both directions, each row centred on the die.
-# The row over the region has VSS at both ends, above the SRAMs' pin edges,
-# and VDD_CAL between them, and every row above it holds as many VDD as VSS
-# bumps, alternating so that neither rail has a column of its own. Returns
-# {net x y} for each bump, in microns.
+# The row over the region has VDD_CAL at both ends, over the SRAMs, and VSS
+# between them (VSS at the ends left 2.2% of drop on VDD_CAL at the SRAMs).
+# Every row above it holds as many VDD as VSS bumps, alternating so that
+# neither rail has a column of its own. Returns {net x y} for each bump, in
+# microns.
 proc bump_map {} {
   global bump_pitch bump_pad
   set block [ord::get_db_block]
