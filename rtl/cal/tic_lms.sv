@@ -599,8 +599,14 @@ module tic_lms (
     end
   end
 
+  // The write port leaves the region through the clamps, so it is cleared by
+  // the reset rather than left unknown until the first write.
   always_ff @(posedge clk) begin
-    if (write_issue) begin
+    if (!rst_n) begin
+      mc_wr_slice <= '0;
+      mc_wr_index <= '0;
+      mc_wr_data <= '0;
+    end else if (write_issue) begin
       mc_wr_slice <= rotation + 4'd1 + write_count;
       mc_wr_index <= write_coefficient[1:0];
       mc_wr_data <= store[write_coefficient[1:0]][0];
