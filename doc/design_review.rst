@@ -60,7 +60,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - Isolation as soon as the LMS engine is between two bursts (at most 200 cycles, the host's wait), with the epoch discarded. ``cal_pgood`` forces isolation and the region's reset while it is low.
      - bench ``power`` (with ``cal_pgood``)
-     - bench ``power`` passes on RTL; the gate-level VDD_CAL cycle on the synthesized top stops before its power-down, because unknowns from the region reach six output bits and the master copy's write data after power-up (open, signoff/pending)
+     - bench ``power`` passes on RTL; the gate-level VDD_CAL cycle passes on the synthesized top after two reset fixes in the LMS engine that it called for; not yet run on the final netlist
    * - R9
      - One broadcast bus could not tell identical tiles apart. Tiles 0 to 3 loaded the same slices, and positions 4 to 15 were corrected with wrong coefficients.
      - medium

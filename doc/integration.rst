@@ -247,7 +247,7 @@ As of this document neither level is signed off. The tile is routed, with its GD
 
 - the top's clock tree, its timing in every mode and its whole ``signoff`` run, and flat timing of both levels
 - the hand-off views of the top on a top that meets timing
-- the gate-level simulation that cycles VDD_CAL off and on, which still sees unknowns from the region on six output bits and on the master copy's write data at its baseline
+- the gate-level simulation that cycles VDD_CAL off and on on the final netlist (it passes on the synthesized top)
 - the power of the workload and the IR drop on the routed top
 
 The clamp check passes on every database of the top (64 nets leave the region, each through a clamp, 65 with the scan chain's), and the four-state simulation passes on the synthesized top. The top's scan shift simulation passes on all 20 chains of its stitched netlist.

@@ -37,7 +37,7 @@ Closed:
 Open, each with its figure in signoff/pending or in the run records:
 - The top's clock tree. The builder balances the 183 clock gates as macros and leaves 120 ps of spread among the flops, and the global router takes the tree's wires round the tile column rather than over it on M7, which adds 70% to the clock wiring and about 100 ps of latency after routing. Timing at the top misses by about 400 ps at SS and hold by about 300 ps. A tree with its own trunk in each strip is the next step.
 - The top's sign-off run, flat timing and the target checks on the routed top, whose figures follow its timing. The routed top was built from commit 92d038f, before the LMS reset fix (b573280) and the chain-end rule (0b84553), so it is rebuilt by the next `make signoff`.
-- The gate-level VDD_CAL power cycle. Before the LMS reset fix, unknowns from the region reached 21,224 always-on flops after power-up. With it, six output bits (`jtx_data` 112 to 117) and the master copy's write data are still unknown at the baseline, so the power-down is not reached yet.
+- The gate-level VDD_CAL power cycle passes on the synthesized top after two reset fixes in the LMS engine (b573280 and the next commit), found by this simulation: before them, unknowns from the region reached 21,224 always-on flops after power-up. It has not run on a final netlist.
 - The four-state simulation passes on the synthesized top with the fix. On the stitched top of 92d038f it found `scan_out[18]` and `scan_out[19]` unknown after reset, since those chains ended on flops without a reset; the stitching now ends every chain on a flop with one, which is not yet simulated.
 - The coherent-tone case of review item R3 converges within 0.5 LSB at E = 4 only for small tones (a listed miss in the model's tests).
 - The RTL is not frozen yet, because the top's timing has not been closed.
