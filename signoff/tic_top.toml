@@ -84,3 +84,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops on the placed database, where the chains are stitched"
+
+# the slave returns OKAY or SLVERR only, so bit 0 of each response is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "only OKAY (00) and SLVERR (10) are returned, as the interface specifies"
+
+# registers are 32-bit words at aligned addresses, and STEP has two reserved bits in each upper byte
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "byte-offset address bits of word-aligned 32-bit registers, and the reserved bits 23:22 and 31:30 of STEP"
