@@ -7,6 +7,9 @@ The first routed tile grew by 1.03 from its scan-swapped synthesis area, against
 
    cells 3649.3 um2 with 2480 scan flops, core 6417.8 um2, die 134.244 x 49.680 um
 
+.. image:: img/2026-12-23-tile-resized.png
+   :width: 800
+
 The top's floorplan follows from the tile's outline, and came to 179.172 x 541.350 um (3.02:1) with channels of 8.1 um.
 
 Global routing failed once
