@@ -81,7 +81,7 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # GDS: the cells' and the tile's GDS merged in. The SRAM has no layout in the
 # platform and stays an empty cell, as the platform's own flow allows.
-TOP_LEFS := $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TIC_TILE_VIEWS)/tic_tile.lef
+TOP_LEFS = $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TIC_TILE_VIEWS)/tic_tile.lef
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
