@@ -49,4 +49,63 @@ The clock reaches the flops over 421 ps at SS. 169 pins break the slew limit of 
 Sign-off
 --------
 
-The sign-off command was run on this database by groups, each in its own folder under build/signoff/ (tic_top.timing, tic_top.layout, tic_top.logic, tic_top.decks), so that each group's verdict exists on its own. The results are in the sign-off table below as far as the groups finished.
+The sign-off command was run on this database by groups, each in its own folder under build/signoff/ (tic_top.timing, tic_top.layout, tic_top.logic, tic_top.lvs, tic_top.drc, tic_top.levels), so that each group's verdict exists on its own. A whole run in one folder has not been made. The logic group and the first decks run read the top's synthesized netlist and GDS as they were then (the synthesized netlist has since been rebuilt from the current RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - slack
+     - open
+     - setup -243 ps (output ``scan_out[19]``), -189 ps inside, 886 of 16,480 endpoints at SS in ``func``; hold -157 ps at worst
+   * - clocks
+     - open
+     - port registers up to 116 ps from the mean of ``clk`` (254 of 746 over 50 ps) and 154 ps from that of ``axi_clk``; 927 ps of clock slew in the AXI slave at TT
+   * - electrical
+     - fail
+     - 169 pins over the 320 ps slew limit at SS, 70 of them the AXI slave's clock pins
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     -
+   * - placement, grid, macros, routing, power
+     - pass
+     - 145.05 mW at the workload, each tile counted at its own 14.45 mW and each SRAM at 3 mW
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - ir
+     - fail
+     - VDD 1.35%, VDD_CAL 2.73% at the west SRAM's pins, VSS 3.25% at the east SRAM's pins (limit 2.1%)
+   * - size, equiv, crossings, gatesim
+     - pass
+     - the final netlist equals the synthesized one of the same commit, and the bench passes on both
+   * - structure
+     - fail, then pass
+     - two constant response bits and eight unread address and reserved data bits, listed under [[allow]] with their reasons in 0087a98
+   * - rtl
+     - fail
+     - 122 registers differ from the current RTL, which gained the LMS reset fixes after this run
+   * - lvs
+     - fail, then pass
+     - the first GDS had been streamed without the cell and technology LEFs (every cell and wire missing); streamed again with them, 7 of 7 items pass
+   * - levels
+     - fail
+     - the tile's passing run predates the change to ``tic_lms.sv``, which the tile's bench reads; the tile's sign-off was started again
+   * - goals, record
+     - fail
+     - a run by groups measures no bench figure, and runs/signoff.csv has no row for the top yet
+
+The project's target checks (``make targets``) on the routed databases:
+
+.. code-block:: text
+
+   PASS slvt/tic_top: 0.00% SLVT, 0 of 43473 standard cells (taps and fill not counted), at most 28%
+   PASS utilization: 58.45% of 6419.3 um2 of core (standard cells and taps, fill not counted), at least 58%
+   PASS channels: 7 channels of 8.06 to 8.11 um, at most 10.0 um
+   PASS aspect: 3.021, die 541.4 um high and 179.2 um wide, about 3:1 taken as 2.85 to 3.15
+   FAIL instances: 262795 placed, top 43473 cells and 2 macros, 8 tiles of 27415 cells, fill not counted and taps apart
+   PASS ir/VDD: 1.99% at 1.25 times the workload, (tile 0.243% + top 1.346%) x 1.25, at most 3.0%
+   FAIL ir/VDD_CAL: 3.42% at 1.25 times the workload, (top 2.734%) x 1.25, at most 3.0%
+   INFO ir/VSS: 4.43% at 1.25 times the workload, (tile 0.294% + top 3.249%) x 1.25

@@ -2,7 +2,7 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. The tile passes the sign-off command. The top is routed, but its clock tree misses timing by a wide margin, so the design is **not signed off**.
+The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. The tile passes the sign-off command. The top is routed with no router violation, but its clock tree misses timing by a wide margin, so the design is **not signed off**.
 
 ![routed top level](runs/img/tic_top_routed.png)
 
@@ -12,18 +12,18 @@ Measured figures come from the runs listed in runs/runs.rst. "Sign-off" means th
 
 | target | specification | tile (`tic_tile`) | top (`tic_top`) | commit, run |
 |---|---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps routed (sign-off) | -417 ps at global route (missed, see the clock tree record) | 9e86c79 tile; top clock tree record |
-| hold at FF, 8 ps uncertainty | not negative | +9.5 ps routed (sign-off) | -326 ps at global route (missed) | as above |
-| modes `func`, `caloff`, `shift` | all close | all three pass in sign-off | see the top's sign-off record | as above |
+| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps routed (sign-off) | -243 ps routed (sign-off, 886 endpoints; missed) | 9e86c79 tile; 92d038f top, runs/2026-12-23-top-routed.rst |
+| hold at FF, 8 ps uncertainty | not negative | +9.5 ps routed (sign-off) | -157 ps routed (sign-off; not repaired after global routing) | as above |
+| modes `func`, `caloff`, `shift` | all close | all three pass in sign-off | all three timed by sign-off; `func` and `caloff` miss | as above |
 | throughput | 1.0 word per cycle | - | 1.0 (bench `workload`) | `signoff --only bench` |
 | latency | tile at most 15, pins at most 19, equal for all positions | 11 at order 2 (13, 15 at orders 3, 4) | 15 pins to pins, all 32 positions | bench `latency`, tests/tile_latency |
 | tile utilization | 58% | 58.1% (sign-off, 58.4% with taps) | - | 9e86c79, runs/2026-12-23-tile-resized.rst |
-| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets` on the placed top |
-| outline | about 3:1 | 134.2 x 49.7 um | 179.2 x 541.4 um, 3.02:1 | `make targets` on the placed top |
-| SLVT share | at most 28% of instances | 0% | 0% | `make targets` |
-| static IR drop, at the workload | tile 0.3%, top 2.1% (3% together at 1.25x) | 0.29% (sign-off) | estimate on the placed top: VDD 0.95%, VDD_CAL 1.70%, VSS 1.66% | tile sign-off; `make ir-top` |
-| size | tile about 27,000 cells, top about 17,000 own, about 233,000 placed instances | 27,136 synthesized, 27,415 placed | 32,062 own cells synthesized (within the limit of 34,000) | 251,348 placed instances on the placed top, taps apart, 8% over the estimate |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (26 checks, the rest not applicable) | see signoff/pending and the top's sign-off record | 9e86c79 tile |
+| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets` on the routed top |
+| outline | about 3:1 | 134.2 x 49.7 um | 179.2 x 541.4 um, 3.02:1 | `make targets` on the routed top |
+| SLVT share | at most 28% of instances | 0% | 0% | `make targets` on the routed levels |
+| static IR drop, at the workload | tile 0.3%, top 2.1% (3% together at 1.25x) | 0.29% (sign-off) | VDD 1.35%, VDD_CAL 2.73% (missed), VSS 3.25% (missed), at the SRAMs' pins (sign-off); together at 1.25x: VDD 1.99%, VDD_CAL 3.42% (missed) | tile and top sign-off; `make targets` |
+| size | tile about 27,000 cells, top about 17,000 own, about 233,000 placed instances | 27,136 synthesized, 27,415 placed | 32,062 own cells synthesized (within the limit of 34,000), 43,473 routed | 262,795 placed instances on the routed top, taps and fill apart, 12.8% over (missed); 251,348 when placed |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (26 checks, the rest not applicable) | not signed off: run by groups on the routed top, with slack, clocks, electrical, ir and rtl failing (signoff/pending) | 9e86c79 tile; runs/2026-12-23-top-routed.rst |
 
 ## Closed and open
 
