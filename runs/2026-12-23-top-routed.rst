@@ -109,3 +109,17 @@ The project's target checks (``make targets``) on the routed databases:
    PASS ir/VDD: 1.99% at 1.25 times the workload, (tile 0.243% + top 1.346%) x 1.25, at most 3.0%
    FAIL ir/VDD_CAL: 3.42% at 1.25 times the workload, (top 2.734%) x 1.25, at most 3.0%
    INFO ir/VSS: 4.43% at 1.25 times the workload, (tile 0.294% + top 3.249%) x 1.25
+
+Flat timing (``make flat-timing``) of the routed top, with the eight tiles as their routed netlists and SPEF, one sta session for each mode and corner:
+
+.. code-block:: text
+
+   mode    corner   setup ps    setup TNS    hold ps     hold TNS boundary setup  boundary hold unannotated  into tile   time s  peak MB result
+   func    SS         -320.1     -63854.8     -152.6     -18450.8          -14.5           -5.7           8          0      242     3312 FAIL
+   func    FF          -91.2        -91.2     -219.2     -44141.5          273.3          -49.4           8          0      244     3380 FAIL
+   caloff  SS         -320.1      -7871.9     -152.6     -18450.8          -14.5           -5.7           8          0      236     3310 FAIL
+   caloff  FF          -91.2        -91.2     -219.2     -39303.9          273.3          -49.4           8          0      245     3378 FAIL
+   shift   SS          396.8          0.0     -148.6     -18413.9         7367.3           -5.7           8          0      270     3313 FAIL
+   shift   FF          677.0          0.0     -219.2     -44143.6         7566.9          -49.4           8          0      278     3380 FAIL
+
+Every row fails. Inside the top the figures follow the sign-off's. Across the tiles' edges setup misses by 14.5 ps at SS and hold by 49.4 ps at FF, on paths between the top's flops and the tiles', since the tiles' trunk was balanced against the estimated tree. The 8 drivers without parasitics are the eight unread input ports, which have no wire. The script counts them as a failure, which is a fault of the script: it should skip drivers without loads.

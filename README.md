@@ -36,7 +36,7 @@ Closed:
 
 Open, each with its figure in signoff/pending or in the run records:
 - The top's clock tree. The builder balances the 183 clock gates as macros and leaves 120 ps of spread among the flops, and the global router takes the tree's wires round the tile column rather than over it on M7, which adds 70% to the clock wiring and about 100 ps of latency after routing. Timing at the top misses by about 400 ps at SS and hold by about 300 ps. A tree with its own trunk in each strip is the next step.
-- The top's sign-off run, flat timing and the target checks on the routed top, whose figures follow its timing. The routed top was built from commit 92d038f, before the LMS reset fix (b573280) and the chain-end rule (0b84553), so it is rebuilt by the next `make signoff`.
+- A whole sign-off run of the top. It was run by groups on the routed top (runs/2026-12-23-top-routed.rst): lvs, equivalence, crossings, gate-level bench, grid, routing and power pass; slack, clocks, electrical and ir fail with the clock tree and the SRAMs' pin currents; rtl fails because the routed top predates the LMS reset fixes. Flat timing over both levels misses by 320 ps of setup and 219 ps of hold, and by 14.5 ps and 49.4 ps across the tiles' edges. The target checks miss on the instance count (262,795, since the top's repair added 11,400 cells) and on VDD_CAL at 1.25 times the workload (3.42%). The routed top was built from commit 92d038f, before the LMS reset fixes (b573280, 3456fce) and the chain-end rule (0b84553), so it is rebuilt by the next `make signoff`.
 - The gate-level VDD_CAL power cycle passes on the synthesized top after two reset fixes in the LMS engine (b573280 and the next commit), found by this simulation: before them, unknowns from the region reached 21,224 always-on flops after power-up. It has not run on a final netlist.
 - The four-state simulation passes on the synthesized top with the fix. On the stitched top of 92d038f it found `scan_out[18]` and `scan_out[19]` unknown after reset, since those chains ended on flops without a reset; the stitching now ends every chain on a flop with one, which is not yet simulated.
 - The coherent-tone case of review item R3 converges within 0.5 LSB at E = 4 only for small tones (a listed miss in the model's tests).
