@@ -137,5 +137,15 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - -
      - 60,586 um2, 63%
      - 2026-12-23-top-clock-tree.rst
+   * - top
+     - 92d038f
+     - routed, filled, GDS; sign-off by groups
+     - -243 ps (sign-off)
+     - -63,820 ps (flow, SS)
+     - -157 ps (sign-off)
+     - 0
+     - 0 router violations; lvs passes
+     - 6,262 um2 of own cells in 96,608 um2 of core with the tiles
+     - 2026-12-23-top-routed.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
