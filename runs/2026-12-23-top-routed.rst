@@ -91,8 +91,11 @@ The sign-off command was run on this database by groups, each in its own folder 
      - fail, then pass
      - the first GDS had been streamed without the cell and technology LEFs (every cell and wire missing); streamed again with them, 7 of 7 items pass
    * - levels
-     - fail
-     - the tile's passing run predates the change to ``tic_lms.sv``, which the tile's bench reads; the tile's sign-off was started again
+     - fail, then pass
+     - the tile's passing run predated the change to ``tic_lms.sv``, which the tile's bench reads; the tile's whole run was made again (SIGNOFF PASS, 27 checks), and levels then passes
+   * - drc
+     - not finished
+     - the kit's deck on the top's GDS had run 20 minutes when this record was written
    * - goals, record
      - fail
      - a run by groups measures no bench figure, and runs/signoff.csv has no row for the top yet
