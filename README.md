@@ -23,7 +23,7 @@ Measured figures come from the runs listed in runs/runs.rst. "Sign-off" means th
 | SLVT share | at most 28% of instances | 0% | 0% | `make targets` on the routed levels |
 | static IR drop, at the workload | tile 0.3%, top 2.1% (3% together at 1.25x) | 0.29% (sign-off) | VDD 1.35%, VDD_CAL 2.73% (missed), VSS 3.25% (missed), at the SRAMs' pins (sign-off); together at 1.25x: VDD 1.99%, VDD_CAL 3.42% (missed) | tile and top sign-off; `make targets` |
 | size | tile about 27,000 cells, top about 17,000 own, about 233,000 placed instances | 27,136 synthesized, 27,415 placed | 32,062 own cells synthesized (within the limit of 34,000), 43,473 routed | 262,795 placed instances on the routed top, taps and fill apart, 12.8% over (missed); 251,348 when placed |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (26 checks, the rest not applicable) | not signed off: run by groups on the routed top, with slack, clocks, electrical, ir and rtl failing (signoff/pending) | 9e86c79 tile; runs/2026-12-23-top-routed.rst |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (26 checks, the rest not applicable) | not signed off: run by groups on the routed top, with slack, clocks, electrical, ir and rtl failing (signoff/pending) and drc not finished | 9e86c79 tile; runs/2026-12-23-top-routed.rst |
 
 ## Closed and open
 
