@@ -58,7 +58,7 @@ place-top: $(TOP)/reports/6_dpl_func.rpt
 ir-top: $(TOP)/reports/ir.rpt
 
 # after placement: chains, tree, routing and views
-TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/backend/reports.tcl
+TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl
 
 # $(1) stage, $(2) script, $(3) input
 define top_backend_stage
@@ -72,7 +72,8 @@ endef
 
 $(eval $(call openroad_stage,$(TOP),7_scan,flow/top/scan_stitch.tcl,$(TOP)/6_dpl.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
 $(eval $(call top_backend_stage,8_1_tree,flow/top/clock_tree.tcl,$(TOP)/7_scan.odb))
-$(eval $(call top_backend_stage,8_cts,flow/top/clock_repair.tcl,$(TOP)/8_1_tree.odb))
+$(eval $(call top_backend_stage,8_2_balance,flow/top/clock_balance.tcl,$(TOP)/8_1_tree.odb))
+$(eval $(call top_backend_stage,8_cts,flow/top/clock_repair.tcl,$(TOP)/8_2_balance.odb))
 $(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/8_cts.odb))
 $(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_grt.odb))
 $(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_2_route.odb))
@@ -109,6 +110,7 @@ $(TOP)/reports/final.png: $(TOP)/final.odb flow/top/picture.tcl
 .PHONY: scan-chains-top tree-top cts-top grt-top route-top final-top gds-top views-top picture-top signoff-top
 scan-chains-top: $(TOP)/7_scan.odb
 tree-top: $(TOP)/8_1_tree.odb
+balance-top: $(TOP)/8_2_balance.odb
 cts-top: $(TOP)/8_cts.odb
 grt-top: $(TOP)/9_1_grt.odb
 route-top: $(TOP)/9_2_route.odb
