@@ -236,7 +236,7 @@ Each budget counts from the mean clock arrival at the block's registers. Every i
 Bumps and IR drop
 -----------------
 
-Bumps sit on M9 at 50 um pitch over the whole die. At the first cut outline (170 x 530 um) that is three columns and ten rows, about 30 bumps. The row over the calibration region at the south end is VDD_CAL, VSS, VDD_CAL, and the other rows alternate VDD and VSS so that every tile row gets the same number of each. The final map is given by the supply pins of the top's LEF.
+Bumps sit on M9 at 50 um pitch over the whole die. On the die of 179.2 x 541.4 um that is four columns and eleven rows, 44 bumps. The row over the calibration region at the south end lies over the middle of the two SRAMs and is VDD_CAL, VSS, VSS, VDD_CAL. The other rows alternate VDD and VSS from the edges inward, so that every tile row gets the same number of each and the first row above the region has VSS at both ends. The final map is given by the supply pins of the top's LEF.
 
 The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power of the sustained workload (full-scale random codes with calibration running), with each SRAM counted as 3 mW. The analysis starts at the pad footprint of each bump, so the drop in the bumps, the package and the board is the chip's.
 

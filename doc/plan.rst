@@ -499,9 +499,12 @@ Tiles are stacked with plain channels of 8 um (at most 10 um) and placed R0 or M
    * - ``clk``, ``rst_n``
      - west
      - mid-height
-   * - ``s_axi_*``, ``scan_en``, ``scan_in``, ``scan_out``, ``cal_pgood``
+   * - ``s_axi_*``, ``scan_en``, ``scan_in[18:0]``, ``scan_out[18:0]``, ``cal_pgood``
      - north
      -
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - west
+     - beside the region, whose chain they carry
    * - ``VDD``, ``VDD_CAL``, ``VSS``
      - bumps
      - M9, over the whole die
@@ -524,7 +527,14 @@ Routing and power grid
      - M1 to M7
      - M8 and M9 from the bumps, down to the tiles' M6 pins and the top's own rows
 
-Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal), and the IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal), and the IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Both clocks are distributed by spines of buffers in the west and east strips, where every layer is free, because the tiles leave only M7 for vertical wires across the column and the global router takes clock wires round the column instead. A root buffer stands beside each clock port. The west spine runs north and south from it, and the east spine is fed along the root's channel. A spine buffer stands at every second zone. A zone is one side (west or east of the column's middle) of the north band, of a tile row with half of each channel beside it, of the always-on band or of the region.
+
+Each zone has up to three taps beside the spine: one for registers, one for clock gates, and one for the region's clock gate, whose tree of 3,106 registers is deeper than any other. The tree builder makes a local tree below each tap and below each clock gate, so no clock net leaves its strip, channel or band. A tap of registers and a clock gate are each the root of a group. The groups are balanced by chains of buffers at their roots, inserted until every group's mean arrival at SS meets that of the latest group. The tiles' clock pins have a trunk of their own in the west strip, early by the tiles' insertion delay less 12 ps, so that hold from the tiles to the transport registers is met. The SRAMs are clocked from the leaf of the region's tree nearest their clock pins.
 
 Budgets
 -------

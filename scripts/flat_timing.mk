@@ -78,9 +78,10 @@ flat-timing:
 	cat $(FLAT_TIMING)/summary.txt; \
 	exit $$status
 
-# Two bad inputs, each of which must fail. A setup uncertainty of 600 ps on
+# Three bad inputs, each of which must fail. A setup uncertainty of 600 ps on
 # clk must give negative setup slack in a session that otherwise runs whole,
-# and a missing SPEF of the top must stop the session.
+# a missing SPEF of the top must stop the session, and a top SPEF without its
+# first net must leave that net's driver without parasitics.
 FLAT_TIGHT_CASE := tests/cases/flat_timing_tight_clock.sdc
 
 flat-timing-faults: $(FLAT_SCRIPTS) $(FLAT_TIGHT_CASE) $(call flat_timing_inputs,SS)
@@ -91,4 +92,9 @@ flat-timing-faults: $(FLAT_SCRIPTS) $(FLAT_TIGHT_CASE) $(call flat_timing_inputs
 	grep -q ": setup_worst_ps -" $(FLAT_TIMING_FAULTS)/tight_clock.check
 	! $(call flat_timing_session,func,SS,$(FLAT_TIMING_FAULTS)/missing_spef,TOP_SPEF=$(FLAT_TIMING_FAULTS)/absent.spef)
 	grep -q "TOP_SPEF: cannot read" $(FLAT_TIMING_FAULTS)/missing_spef.log
-	@echo "flat timing rejects the tightened clock and the missing SPEF"
+	awk '/^\*D_NET/ && !cut { cut = 1; skip = 1; next } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(FLAT_TOP_RUN)/parasitics/SS.spef > $(FLAT_TIMING_FAULTS)/one_net_less.spef
+	$(call flat_timing_session,func,SS,$(FLAT_TIMING_FAULTS)/one_net_less,TOP_SPEF=$(FLAT_TIMING_FAULTS)/one_net_less.spef)
+	! awk "$$FLAT_TIMING_CHECK" $(FLAT_TIMING_FAULTS)/one_net_less.rpt 2> $(FLAT_TIMING_FAULTS)/one_net_less.check
+	grep -q "drivers without parasitics" $(FLAT_TIMING_FAULTS)/one_net_less.check
+	@echo "flat timing rejects the tightened clock, the missing SPEF and the SPEF without a net"

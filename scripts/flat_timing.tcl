@@ -217,13 +217,29 @@ proc tile_of_name {name} {
   return ""
 }
 
+# An input port that nothing reads has no wire to annotate, so it is counted
+# apart and named.
+proc unread_port {name} {
+  set port [get_ports -quiet $name]
+  if {![llength $port]} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $port]
+  expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]}
+}
+
 set missing 0
+set unread {}
 set partial {}
 foreach line $annotation {
   if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
     set kind [expr {$part eq "" ? "missing" : "partial"}]
   } elseif {$kind eq "missing"} {
-    incr missing
+    if {[regexp {^\s*(\S+)$} $line -> driver] && [unread_port $driver]} {
+      lappend unread $driver
+    } else {
+      incr missing
+    }
   } elseif {[regexp {^ (\S+)$} $line -> driver]} {
     dict set partial $driver {}
   } elseif {[regexp {^  (\S+)$} $line -> load]} {
@@ -256,6 +272,7 @@ section parasitics {
     }
   }
   sta::report_line "every net driven into a tile is timed without the tile's wire inside the pin, and $into_tile of their drivers have loads beyond it"
+  sta::report_line "[llength $unread] unannotated drivers are input ports that nothing reads, and are not counted: [join $unread { }]"
 }
 
 # Worst slack and total negative slack, in ps, with recovery and gating

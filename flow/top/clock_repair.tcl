@@ -14,8 +14,11 @@ report_stage "after the tree"
 
 
 # repair
-# The hold margin at FF covers the step from estimated to extracted wires.
-set hold_margin 15
+# The hold margin at FF covers part of the step from estimated to routed
+# wires, and global routing repairs what is left. A margin of 15 ps took
+# 4,110 hold buffers for 4,139 endpoints, most of them within 15 ps, which
+# the instance count can't carry.
+set hold_margin 8
 repair_timing -setup -repair_tns 100
 # The hold buffers (HB1 to HB4) are freed for hold repair only: they give two
 # to three times a small buffer's delay, and the instance count is bound.

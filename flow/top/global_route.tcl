@@ -24,30 +24,44 @@ set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 
 pin_access
-global_route -congestion_report_file $reports/9_congestion.rpt -verbose
 
+# global route
+# FastRoute leaves every vertical wire off the tile column (no guide of its
+# crossed a tile on M7 in the first routed top), so nets between the north
+# band and the channels, the axi_clk inputs among them, ran round it. CUGR
+# crosses the tiles on M7 and gave -99 ps of setup where FastRoute gave
+# -428 ps on the same database, so its routes are the ones kept.
+global_route -use_cugr -congestion_report_file $reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "after global route"
 
 # repair with routed wires
-# As in the tile, the repaired placement is routed again from the start
-# rather than incrementally (GRT-0228 there during hold repair).
+# Repair can fail to build its trees from CUGR's routes (RSZ-0074, a route
+# that misses one pin of a net, and GRT-0265, a segment that is not straight),
+# and a second CUGR run in one session overflows and leaves nets without
+# guides (GRT-0076). So each repair runs until it stops, the repaired
+# placement is written, and the next stage routes it again in a fresh session.
 read_sdc $top_sdc
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100
-# Hold is not repaired here. Routed clock wires detour round the tile column
-# (see the clock tree's run record) and leave about 2,000 hold misses, and
-# hold repair on routed parasitics had not finished its first pass after 20
-# minutes. The misses stand in sign-off until the tree is rebuilt.
+foreach step {
+  {repair_design}
+  {repair_timing -setup -repair_tns 100}
+  {repair_timing -hold -hold_margin 5 -max_buffer_percent 5}
+} {
+  set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+  if {[string match *-hold* $step]} {
+    unset_dont_use $hold_cells
+  }
+  if {[catch $step message]} {
+    puts "[lindex $step 0] on CUGR's routes stopped: $message"
+  }
+  set_dont_use $hold_cells
+}
+report_stage "after repair, on the routes before it"
 adopt_region_buffers
 detailed_placement
-global_route -congestion_report_file $reports/9_congestion_repaired.rpt
 global_connect
 connect_region_supply
-
-estimate_parasitics -global_routing
-report_stage "after repair"
 report_design_area
 
 write_db $::env(OUT)

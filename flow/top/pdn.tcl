@@ -69,6 +69,37 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# SRAM straps
+# The region's M5 straps cross the SRAMs' M4 rails only every 5.4 um, and a
+# macro grid with M5 straps of its own loses all of its shapes where those
+# straps cross it. So a second pass over the finished grid adds the M5 straps
+# in between, on the region's tracks, whose offset depends on the macro's x.
+set offsets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} {
+    continue
+  }
+  set left [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  set offset [format %.3f [expr {fmod(fmod(0.3 - $left, 1.08) + 1.08, 1.08)}]]
+  set orient [$inst getOrient]
+  if {[dict exists $offsets $orient] && [dict get $offsets $orient] != $offset} {
+    error "SRAMs in orientation $orient need different M5 offsets"
+  }
+  dict set offsets $orient $offset
+}
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name PD_CAL -region PD_CAL -power VDD_CAL -ground VSS
+define_pdn_grid -name existing -existing
+dict for {orient offset} $offsets {
+  define_pdn_grid -name sram_$orient -macro -cells fakeram7_128x64 -orient $orient \
+    -voltage_domains PD_CAL -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid sram_$orient -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $offset
+  add_pdn_connect -grid sram_$orient -layers {M4 M5}
+  add_pdn_connect -grid sram_$orient -layers {M5 M6}
+}
+pdngen
+
 # shared ground
 # pdngen leaves the region's VSS apart from the core's. Both grids draw their M9
 # straps at the same offsets, so each region strap is extended on M9 to the core
