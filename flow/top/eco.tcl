@@ -23,8 +23,26 @@ proc extract {} {
 extract
 report_stage "routed, before the ECO"
 
-if {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0} {
-  puts "no ECO: setup and hold are met on extracted wires"
+# nets in the detailed router's remaining markers
+set marked {}
+set drc [open $reports/9_2_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && [lsearch -exact $marked $name] < 0} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend marked $name
+        }
+      }
+    }
+  }
+}
+close $drc
+puts "[llength $marked] nets in the router's markers"
+
+if {[sta::worst_slack_cmd min] >= 0 && [sta::worst_slack_cmd max] >= 0 && ![llength $marked]} {
+  puts "no ECO: setup and hold are met on extracted wires, and the routes are clean"
   write_db $::env(OUT)
   exit
 }
@@ -57,10 +75,32 @@ proc inst_places {} {
 set pins_before [net_pins]
 set places_before [inst_places]
 
+# as in global_route.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
+
+# A marked net loses its wires and is routed afresh on its old guides, with
+# every other net in place. Taking a pin off and back, or moving a cell and
+# back, did not make the incremental global router give such a net new
+# guides.
+foreach name $marked {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+# the buffer limit ends hold repair with an error (RSZ-0060)
+if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 5} message]} {
+  puts "hold repair stopped: $message"
+}
 set_dont_use $hold_cells
 repair_timing -setup -repair_tns 100
 
@@ -78,6 +118,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Connecting a pin already drops its net's wires, so most touched nets
+# have none left by now.
+set touched_nets 0
 set changed 0
 set places_after [inst_places]
 set pins_after [net_pins]
@@ -96,18 +139,20 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
+  if {$touched} {
+    incr touched_nets
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
   }
 }
-puts "ECO: $changed nets lose their wires"
+puts "ECO: $touched_nets nets routed again, $changed of them still had wires"
 global_route -end_incremental
 global_connect
 connect_region_supply
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/9_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/9_3_eco_drc.rpt -droute_end_iter 16 -verbose 1
 if {![design_is_routed]} {
   error "the top has unrouted nets after the ECO"
 }

@@ -18,14 +18,8 @@ set_global_routing_layer_adjustment M7 0.15
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 
-# The detailed router gets FastRoute's guides. On CUGR's it stalled at 48
-# shorts on M6 after its sixth pass and went on without progress, while
-# FastRoute's routed clean in seven passes on the first routed top. The
-# placement was repaired on CUGR's routes, which FastRoute's lengthen where
-# they go round the tile column, and the ECO stage repairs that on the
-# extracted wires.
 pin_access
-global_route -congestion_report_file $reports/9_congestion_repaired.rpt -verbose
+global_route -use_cugr -congestion_report_file $reports/9_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "after repair"
 

@@ -1,0 +1,80 @@
+Top clock tree by zones, and global routing
+===========================================
+
+The top was rebuilt on the current RTL with a new clock distribution (commits ae465f3 to a6bb3e3). Figures are the flow's own at SS for setup and FF for hold, on estimated wires up to the tree and on global routes after it.
+
+Zoned tree
+----------
+
+The first tree spread the flops from 524 to 643 ps before routing and from 320 to 742 ps after it (runs/2026-12-23-top-clock-tree.rst). Two causes were found. The builder balanced 183 clock gates as macros, and its upper nets joined buffers in different channels, which the global router took round the tile column. The new tree keeps every clock net inside a strip, a channel or a band. Spines of BUFx12 run down the west and east strips from a root beside each clock port, with a tap for registers, one for clock gates and one for the region's gate in each zone (40 taps in all). The builder makes only the local trees below the taps and the 183 gates. The balance stage (``8_2_balance``) then delays each register tap and each gate until the mean arrival of its registers meets that of the latest group.
+
+.. code-block:: text
+
+   40 taps and 183 clock gates
+   clock groups: 207 groups, means 123.1 to 501.7 ps, 151 buffers at 42 gate taps
+   clock groups, round 1: means 123.1 to 501.7 ps against 501.7 ps, 270 buffers of 22.0 ps
+   clock groups, round 2: means 478.8 to 514.5 ps against 501.7 ps, 69 buffers of 22.0 ps
+   clock groups, round 4: means 486.5 to 516.6 ps against 501.7 ps, 12 buffers of 22.0 ps
+   clock groups: 517 delay buffers
+   tile trunk, round 1: 310.7 ps against a target of 322.5 ps
+
+The latest group is the region's, behind its own gate with 3,106 registers. Its gate's clock pin is reached after 300 ps, 200 ps of it on the west spine, since a BUFx12 stage with 58 um of M5 takes 43 ps at SS. A spine buffer at every second zone saved little, because the longer hops took 75 ps each. The first balance chased the latest group upward (the target rose from 502 to 596 ps and took 1,376 buffers), so the target is now held where the first round finds it and the first round falls a tenth short.
+
+Repair after the tree
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers
+     - endpoints repaired
+     - top cells after repair
+   * - target chasing, hold margin 15 ps, HB cells barred
+     - 7,987
+     - 4,320
+     - 42,850
+   * - fixed target, hold margin 15 ps, HB1 to HB4 freed for hold
+     - 3,955
+     - 3,755
+     - 37,913
+   * - as above, registers fed by input ports 30 ps early
+     - 4,110
+     - 4,139
+     - 38,262
+   * - fixed target, hold margin 8 ps (kept)
+     - 2,488
+     - 2,217
+     - 36,536
+
+Most hold repair is at the ``adc_data`` input registers, whose hold time counts from the reference register's early arrival to their own late one. The 5% derates part those by about a tenth of the latency (up to 74 ps at FF). Making those registers 30 ps early cut that to 66 ps but left 272 new misses at the next stage of the input pipeline, so it was taken out. The kept run ended at -23.3 ps of setup and +7.6 ps of hold at FF on estimated wires.
+
+Global routing
+--------------
+
+FastRoute routes no wire over the tile column: none of its M7 guides crosses a tile, so every net between the north band and the channels goes round the column. CUGR crosses the tiles on M7 (438 guide boxes) with 9% less wire. On the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router
+     - total wire
+     - setup SS
+     - hold FF
+   * - FastRoute
+     - 434,302 um
+     - -428.1 ps
+     - -89.9 ps
+   * - CUGR
+     - 395,251 um
+     - -99.2 ps
+     - -10.4 ps
+
+Repair can't build its trees from CUGR's routes (RSZ-0074 in repair_design, GRT-0265 in repair_timing), and a second CUGR run in one session overflowed 16,305 nets. The stage therefore repairs on CUGR's routes until a repair stops, and the next stage routes the repaired placement again in a session of its own. On the kept tree that gave -76.8 ps of setup after global routing and -39.3 ps after repair.
+
+The detailed router on CUGR's guides went from 7,792 violations to 625, 409, 70, 50 and 48, and then made no progress for three more passes (46 shorts and 2 end-of-line keep-outs, all on M6). It was stopped after 95 minutes. The guides for detailed routing now come from FastRoute, on which the first routed top came out clean, and the placement stays repaired on CUGR's routes.
+
+Not done
+--------
+
+The cause of the 48 shorts on CUGR's guides was not found, since the router writes its markers only when it ends.
