@@ -74,7 +74,26 @@ Repair can't build its trees from CUGR's routes (RSZ-0074 in repair_design, GRT-
 
 The detailed router on CUGR's guides went from 7,792 violations to 625, 409, 70, 50 and 48, and then made no progress for three more passes (46 shorts and 2 end-of-line keep-outs, all on M6). It was stopped after 95 minutes. The guides for detailed routing now come from FastRoute, on which the first routed top came out clean, and the placement stays repaired on CUGR's routes.
 
+Detailed routing and the ECO attempt
+------------------------------------
+
+Detailed routing on CUGR's guides now stops after five passes (14 threads, 65 minutes), at 50 markers: 46 shorts and 2 end-of-line keep-outs on M6, and 2 on M3. The M6 markers sit where top wires end on the west edge of a tile (x = 22.464 um), against the tile's obstruction and its M6 supply pins, on 15 nets such as ``tile_cb[187]`` and ``s_axi_bresp[0]``.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7792.
+   [INFO DRT-0199]   Number of violations = 625.
+   [INFO DRT-0199]   Number of violations = 409.
+   [INFO DRT-0199]   Number of violations = 70.
+   [INFO DRT-0199]   Number of violations = 50.
+   == routed, extracted
+   SS: setup worst -12.9 ps, total -41.5 ps; hold worst -32.4 ps, total -527.0 ps
+   FF: setup worst 246.6 ps, total 0.0 ps; hold worst -19.9 ps, total -533.6 ps
+   SS: clock arrival at 7543 flops 283.8 to 499.6 ps, mean 456.1 ps
+
+An ECO stage was tried on the routed database: hold repair on extracted wires (61 endpoints, 65 buffers), setup repair (6 endpoints), and the wires of the 15 marked nets removed. Its detailed routing did not keep the existing wires and started over, with 488,784 markers at 60% of its first pass, so it was stopped, and the stage was taken out of the flow. The top goes to fill from the five-pass route, with the misses above. Fifteen pins are over the 320 ps slew limit, by up to 27 ps.
+
 Not done
 --------
 
-The cause of the 48 shorts on CUGR's guides was not found, since the router writes its markers only when it ends.
+The cause of the 48 shorts on CUGR's guides was not traced inside the router, and no ECO that keeps the routed wires was found.
