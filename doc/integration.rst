@@ -243,13 +243,14 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
 Status
 ------
 
-As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is built through routing on the tile's routed views, but misses timing after global routing by about 400 ps of setup and 300 ps of hold, because of its clock tree (runs/2026-12-23-top-clock-tree.rst). The following are open:
+As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is routed on the tile's routed views with a zoned clock tree and fails its whole ``signoff`` run by small margins (runs/2026-12-24-top-zoned-clock.rst). The following are open:
 
-- the top's clock tree, its timing in every mode and its whole ``signoff`` run, and flat timing of both levels
+- setup (-12.9 ps) and hold (-29.1 ps) at the top, in every mode, and flat timing of both levels
+- the 50 routing markers where top wires end on the tiles' west edges, with one short in the GDS
+- the static drop on VSS at the east SRAM (2.56% against 2.1%)
+- the four-state simulation of the final top, where ``scan_out[18]`` stays unknown after reset
 - the hand-off views of the top on a top that meets timing
-- the gate-level simulation that cycles VDD_CAL off and on on the final netlist (it passes on the synthesized top)
-- the power of the workload and the IR drop on the routed top
 
-The clamp check passes on every database of the top (64 nets leave the region, each through a clamp, 65 with the scan chain's), and the four-state simulation passes on the synthesized top. The top's scan shift simulation passes on all 20 chains of its stitched netlist.
+The clamp check passes on every database of the top (64 nets leave the region, each through a clamp, 65 with the scan chain's). The top's scan shift simulation passes on all 20 chains of its final netlist.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.

@@ -93,6 +93,52 @@ Detailed routing on CUGR's guides now stops after five passes (14 threads, 65 mi
 
 An ECO stage was tried on the routed database: hold repair on extracted wires (61 endpoints, 65 buffers), setup repair (6 endpoints), and the wires of the 15 marked nets removed. Its detailed routing did not keep the existing wires and started over, with 488,784 markers at 60% of its first pass, so it was stopped, and the stage was taken out of the flow. The top goes to fill from the five-pass route, with the misses above. Fifteen pins are over the 320 ps slew limit, by up to 27 ps.
 
+Sign-off
+--------
+
+The whole sign-off run on the routed top (``signoff run signoff/tic_top.toml --record``, 12 cores, 24 minutes) ends SIGNOFF FAIL with 21 checks passing. The rtl and record checks fail only on pending rows that no longer had a miss under them, and those rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - slack
+     - open
+     - setup -12.9 ps at SS (12 endpoints), hold -29.1 ps at SS, -19.0 ps at TT, -19.9 ps at FF (20 to 38 endpoints), in every mode
+   * - clocks
+     - open
+     - port registers within the window in every mode and corner; 11 of 7,636 clock pins up to 116 ps of slew at TT (limit 60 ps)
+   * - electrical
+     - open
+     - 15 pins over 320 ps by up to 27 ps; 25 AXI inputs without a port buffer
+   * - ir
+     - open
+     - VDD and VDD_CAL pass; VSS 2.56% at the east SRAM's pin
+   * - routing, drc, lvs
+     - fail
+     - the 50 router markers at the tiles' west edges: 20 shorts in the trace, 2 M6 bends in the deck (198 of 990 windows), one short in the GDS
+   * - the rest
+     - pass
+     - equivalence, rtl, bench, gate-level bench, coverage, mutants (one control survivor), crossings, grid, power (144.6 mW), placement, macros, levels, constraints
+
+The project's checks on the same databases:
+
+.. code-block:: text
+
+   PASS instances: 255865 placed, top 36543 cells and 2 macros, 8 tiles of 27415 cells
+   PASS ir/VDD: 2.12% at 1.25 times the workload, (tile 0.243% + top 1.450%) x 1.25, at most 3.0%
+   PASS ir/VDD_CAL: 2.11% at 1.25 times the workload, (top 1.687%) x 1.25, at most 3.0%
+   TARGETS PASS
+
+   mode    corner   setup ps    setup TNS    hold ps     hold TNS boundary setup  boundary hold unannotated
+   func    SS          -19.7       -145.4      -29.1       -222.7          152.7           32.1           0
+   func    FF          224.4          0.0      -19.9       -262.3          388.9           -2.1           0
+   shift   FF          702.5          0.0      -19.9       -262.3         7588.9           -2.1           0
+
+The scan shift simulation passes on all 20 chains of the final netlist. The four-state simulation fails: ``scan_out[18]`` is unknown from cycle 9, because chain 18 ends on a ``$_SDFFCE_`` flop, whose reset waits for its enable. The stitching rule was changed after this run and has not been rebuilt.
+
 Not done
 --------
 

@@ -147,5 +147,35 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router violations; lvs passes
      - 6,262 um2 of own cells in 96,608 um2 of core with the tiles
      - 2026-12-23-top-routed.rst
+   * - top
+     - ae465f3
+     - zoned clock tree, balanced, repaired with a hold margin of 8 ps, estimated wires
+     - -23.3 ps
+     - -264 ps
+     - +7.6 ps
+     - -
+     - -
+     - 36,536 own cells, 2,488 hold and 517 delay buffers
+     - 2026-12-24-top-zoned-clock.rst
+   * - top
+     - 161ef5c
+     - CUGR global route and repair, routed again in its own session
+     - -39.3 ps
+     - -608 ps
+     - -17.8 ps
+     - 0
+     - -
+     - -
+     - 2026-12-24-top-zoned-clock.rst
+   * - top
+     - 6f6889a
+     - routed in five passes, filled, GDS; whole sign-off run
+     - -12.9 ps (sign-off)
+     - -74 ps (sign-off, 12 endpoints)
+     - -29.1 ps at SS, -19.9 ps at FF (sign-off)
+     - 0
+     - 50 router markers; lvs finds one short
+     - 36,536 own cells at the tree
+     - 2026-12-24-top-zoned-clock.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

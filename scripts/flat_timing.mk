@@ -66,7 +66,7 @@ FLAT_TIMING_HEADER := printf "%-7s %-6s %10s %12s %10s %12s %14s %14s %11s %10s 
 flat-timing:
 	@mkdir -p $(FLAT_TIMING)
 	status=0; \
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_TIMING_JOBS) $(FLAT_TIMING_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_TIMING_JOBS) $(FLAT_TIMING_REPORTS) || status=1; \
 	$(FLAT_TIMING_HEADER) > $(FLAT_TIMING)/summary.txt; \
 	rm -f $(FLAT_TIMING)/summary.fail; \
 	for report in $(FLAT_TIMING_REPORTS); do \

@@ -220,11 +220,10 @@ proc tile_of_name {name} {
 # An input port that nothing reads has no wire to annotate, so it is counted
 # apart and named.
 proc unread_port {name} {
-  set port [get_ports -quiet $name]
-  if {![llength $port]} {
+  if {![llength [get_ports -quiet $name]]} {
     return 0
   }
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet $name]
   expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]}
 }
 

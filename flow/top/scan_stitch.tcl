@@ -71,11 +71,14 @@ proc order_by_bands {flops from_north} {
 # A chain ends on a flop that a reset clears, so that scan_out is known once
 # the resets have been applied (a four-state simulation found chains 18 and
 # 19 ending on flops without one), and never on a synchronizer's first stage,
-# which the crossing check rejects. The nearest such flop moves to the end.
+# which the crossing check rejects. A $_SDFFCE_ flop takes its reset only
+# with its enable, and left scan_out[18] unknown in the same simulation, so
+# it doesn't count. The nearest such flop moves to the end.
 proc chain_end {order} {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
     set name [[lindex $order $index] getName]
-    if {[string match {*$_SDFF*} $name] && ![string match *sync_meta* $name]} {
+    if {([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) &&
+        ![string match *sync_meta* $name]} {
       break
     }
   }
