@@ -251,6 +251,6 @@ As of this document neither level is signed off. The tile is routed, with its GD
 - the four-state simulation of the final top, where ``scan_out[18]`` stays unknown after reset
 - the hand-off views of the top on a top that meets timing
 
-The clamp check passes on every database of the top (64 nets leave the region, each through a clamp, 65 with the scan chain's). The top's scan shift simulation passes on all 20 chains of its final netlist.
+The clamp check passed on every database of the earlier top (64 nets leave the region, each through a clamp, 65 with the scan chain's), and has not yet run on the routed top of the zoned tree. The top's scan shift simulation passes on all 20 chains of its final netlist.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.

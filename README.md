@@ -42,6 +42,7 @@ Open, each with its figure in signoff/pending or in the run records:
 - VSS drop at the east SRAM's pin, 2.56% against 2.1%: the nearest VSS bump on the 50 um array is 50 um away.
 - Four-state simulation of the final top: `scan_out[18]` is unknown after reset, since chain 18 ends on a flop whose reset waits for its enable. The stitching rule is fixed in the commit after the routed run, which the next `make signoff` rebuilds.
 - Flat timing over both levels (`make flat-timing`) agrees with sign-off: setup -19.7 ps, hold -29.1 ps at SS and -19.9 ps at FF, and -2.1 ps of hold across the tiles' edges at FF, with every driver annotated.
+- The VDD_CAL power cycle and the clamp check have not finished on the final top of this run (the power cycle had not got past its member extraction when this was written); both passed on the earlier databases.
 - A surviving control mutant in the AXI slave (read_now stuck at 1 in tic_axi_slave.sv, line 172) needs a bench case.
 - The coherent-tone case of review item R3 converges within 0.5 LSB at E = 4 only for small tones (a listed miss in the model's tests).
 - The RTL is not frozen yet, because the top's timing has not been closed.
