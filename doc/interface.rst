@@ -314,7 +314,7 @@ Resets
      - effect when asserted alone
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave accepts nothing while ``rst_n`` is low. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect, and so does a transfer whose handshake falls on an edge of ``s_axi_aclk`` at which ``rst_n`` is already sampled low, because its ready was raised the cycle before. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
+     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave accepts nothing while ``rst_n`` is low. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect, and so does a transfer whose handshake falls on an edge of ``s_axi_aclk`` at which ``rst_n`` is already sampled low, because its ready was raised the cycle before. Such a transfer is answered by the slave itself without crossing to ``clk``, so its response comes as soon as that of a transfer to ``CTRL`` or ``ID``. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk``
      - The AXI slave returns to idle, drops any response not yet taken, and raises no ready while the reset is low. ``CTRL`` and ``STEP`` return to their reset values, so ``FREEZE`` is set and ``CAL_ON`` cleared, and the power controller starts a power-down. A request that had crossed to ``clk`` is cancelled if it has not taken effect, and its reply is dropped. The data path and the master copy are not affected.
@@ -322,7 +322,7 @@ Resets
      - the longer of the two
      - both effects above; the slave accepts nothing until both are high
 
-Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low: from that edge on, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle for the register interface: an AXI transfer may be accepted in the cycle after both resets are sampled high. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
+Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low. From the edge at which ``s_axi_aresetn`` is sampled low, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle for the register interface: an AXI transfer may be accepted in the cycle after both resets are sampled high. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
 
 Power-down and power-up
 -----------------------

@@ -1877,6 +1877,9 @@ module tic_tb;
     int outcome [$];
     int count;
     int done;
+    int edges;
+    int local_edges;
+    logic [11:0] clk_registers [$];
     longint seen;
 
     watchdog_cycles = 60000;
@@ -1945,11 +1948,30 @@ module tic_tb;
     check_monotonic(outcome, "read cut by rst_n");
 
     // handshakes on the first edge that samples rst_n low
-    access_at_rst_n(1'b0, A_ID, 32'h0);
-    access_at_rst_n(1'b0, coef_addr(7, OFFSET), 32'h0);
+    // A transfer refused this way never reaches its register, so one to a register on clk
+    // must be answered as soon as one to ID or CTRL, without the crossing's extra cycles.
+    access_at_rst_n(1'b0, A_ID, 32'h0, local_edges);
+    clk_registers = '{A_STATUS, A_REGION, A_SNAP};
+    clk_registers.push_back(coef_addr(7, OFFSET));
+    foreach (clk_registers[k]) begin
+      access_at_rst_n(1'b0, clk_registers[k], 32'h0, edges);
+      if (edges > local_edges) begin
+        error($sformatf("read of 0x%03h at the edge of rst_n answered after %0d edges, ID after %0d",
+                        clk_registers[k], edges, local_edges));
+      end
+    end
     ctrl_before = ctrl_model;
-    access_at_rst_n(1'b1, A_CTRL, ctrl_value(~ctrl_before[FREEZE], ~ctrl_before[CAL_ON], 9));
+    access_at_rst_n(1'b1, A_CTRL, ctrl_value(~ctrl_before[FREEZE], ~ctrl_before[CAL_ON], 9), local_edges);
     expect_reg(A_CTRL, ctrl_before);
+    access_at_rst_n(1'b1, coef_addr(7, OFFSET), 32'd321, edges);
+    if (edges > local_edges) begin
+      error($sformatf("COEF write at the edge of rst_n answered after %0d edges, CTRL after %0d", edges, local_edges));
+    end
+    access_at_rst_n(1'b1, A_COMMAND, 32'h1, edges);
+    if (edges > local_edges) begin
+      error($sformatf("COMMIT at the edge of rst_n answered after %0d edges, CTRL after %0d", edges, local_edges));
+    end
+    expect_reg(A_STATUS, 32'h0, 32'hFFFF_0000);
     outcome.delete();
     for (int k = 0; k < 12; k++) begin
       write_with_rst_n(coef_addr(7, OFFSET), 700 + k, k, done);
@@ -2063,8 +2085,10 @@ module tic_tb;
   endtask
 
   // The ready rises on an edge that still samples rst_n high, and rst_n falls just before
-  // the edge that completes the handshake.
-  task automatic access_at_rst_n(input bit write, input logic [11:0] addr, input logic [31:0] value);
+  // the edge that completes the handshake. The response is left waiting while the axi_clk
+  // edges up to the first one that samples it are counted.
+  task automatic access_at_rst_n(input bit write, input logic [11:0] addr, input logic [31:0] value,
+                                 output int edges);
     logic [31:0] data;
     logic [1:0] resp;
 
@@ -2091,6 +2115,11 @@ module tic_tb;
         rst_n = 1'b1;
       end
       begin
+        edges = 0;
+        do begin
+          axi_sample_point();
+          edges++;
+        end while (!(write ? bvalid : rvalid) && edges < 100);
         if (write) begin
           wait_write_response(resp);
         end else begin
