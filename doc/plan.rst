@@ -527,7 +527,7 @@ Routing and power grid
      - M1 to M7
      - M8 and M9 from the bumps, down to the tiles' M6 pins and the top's own rows
 
-Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal), and the IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal). Each net has a strap of the layers' maximum width (2 um) every 5 um, which halves their resistance against the first grid's 1.6 um every 8 um. The IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -617,3 +617,8 @@ Sizing
 The first synthesis of the tile (ORFS for asap7 at the slow corner, LVT and RVT cells) gave 27,136 cells at order 2, 34,263 at order 3 and 41,136 at order 4 (runs/cell_counts.rst). Order 2 comes nearest the estimate, so the design is built at ``POLY_ORDER`` 2, with 11 cycles through a tile and 15 from pins to pins. The top's own logic came to 32,062 cells, 1.9 times its estimate of 17,000 and within its limit of 34,000. About 17,000 of them are in the calibration region, whose 64-bit accumulations and 68-bit errors are split into two stages each to meet the period. With the tiles' 27,485 placed and routed cells each, the block holds about 252,000 placed instances without taps, against the estimate of 233,000.
 
 The measured growth of the tile from the scan-swapped synthesis area to the routed database was 1.03 (3,649 to 3,760 um2) on the first floorplan, which had been sized with 1.2 and routed at 49.8%. The tile is therefore sized with g = 1.02, which gives 6,418 um2 of core, a tile of 134.2 x 49.7 um and a die of 179.2 x 541.4 um (3.02:1). That floorplan routed at 3,752 um2 of cells, 58.5% of its core (runs/2026-12-23-tile-resized.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3456fce, the last change to rtl/, which cleared the LMS engine's write port and accumulators with the region's reset after the gate-level power cycle had failed. The first whole sign-off runs of both levels and the runs after them called for no further change to the logic: the top's remaining misses lie in its tree, repair and routing. From here on, a change to rtl/ needs a reason from a report, a review item or a failing test, and its commit message names that reason.

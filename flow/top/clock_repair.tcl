@@ -19,7 +19,8 @@ report_stage "after the tree"
 # 4,110 hold buffers for 4,139 endpoints, most of them within 15 ps, which
 # the instance count can't carry.
 set hold_margin 8
-repair_timing -setup -repair_tns 100
+# Buffer removal is left out, since it takes the port buffers off.
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 # The hold buffers (HB1 to HB4) are freed for hold repair only: they give two
 # to three times a small buffer's delay, and the instance count is bound.
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
@@ -32,7 +33,7 @@ detailed_placement
 # The hold buffers move the mean arrival, and with it the port budgets.
 read_sdc $top_sdc
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 adopt_region_buffers
 detailed_placement
 check_placement -verbose

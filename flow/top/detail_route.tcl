@@ -3,12 +3,9 @@ read_db $::env(IN)
 set reports [file dirname $::env(OUT)]/reports
 file mkdir $reports
 
-# Five passes only. On CUGR's guides the router came down to 50 violations
-# by its fifth pass and then stalled at 48 shorts on M6 for three more, where
-# top wires end on the tiles' west edges. The markers that remain stand in
-# sign-off.
+# Ten passes at most. The markers that remain stand in sign-off.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/9_2_route_drc.rpt -droute_end_iter 5 -verbose 1
+detailed_route -output_drc $reports/9_2_route_drc.rpt -droute_end_iter 10 -verbose 1
 
 if {![design_is_routed]} {
   error "the top has unrouted nets"

@@ -20,48 +20,43 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 
-set reports [file dirname $::env(OUT)]/reports
-file mkdir $reports
+# tile edges
+# The first M7 track inside a tile's west edge lies 16 nm from it, and a via
+# down to M6 there puts its M6 pad across the edge into the tile's M6 straps.
+# The detailed router left 46 such shorts after five passes. M7 and V6 are
+# therefore blocked in a strip 60 nm either side of each tile's west and east
+# edges, which costs two M7 tracks at each edge. Each routing pass runs this
+# script, and only the first adds them.
+set block [ord::get_db_block]
+set edge_strip [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
+set edge_layers [lmap name {M7 V6} {[ord::get_db_tech] findLayer $name}]
+set blocked [lmap obstruction [$block getObstructions] {[[$obstruction getBBox] getTechLayer] getName}]
+if {[lsearch -exact $blocked V6] < 0} {
+  foreach tile [instances_of tic_tile] {
+    set box [$tile getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach layer $edge_layers {
+        odb::dbObstruction_create $block $layer [expr {$x - $edge_strip}] [$box yMin] \
+          [expr {$x + $edge_strip}] [$box yMax]
+      }
+    }
+  }
+}
 
 pin_access
 
 # global route
+# Repair can't run on CUGR's routes in the session that made them, and CUGR
+# can't run twice in one session, so each pass routes in a session of its own
+# and writes the parasitics of its routes for the repair that follows.
 # FastRoute leaves every vertical wire off the tile column (no guide of its
 # crossed a tile on M7 in the first routed top), so nets between the north
 # band and the channels, the axi_clk inputs among them, ran round it. CUGR
 # crosses the tiles on M7 and gave -99 ps of setup where FastRoute gave
 # -428 ps on the same database, so its routes are the ones kept.
-global_route -use_cugr -congestion_report_file $reports/9_congestion.rpt -verbose
-estimate_parasitics -global_routing
+set final [file rootname $::env(OUT)]
+global_route -use_cugr -congestion_report_file ${final}_congestion.rpt -verbose
+estimate_parasitics -global_routing -spef_file $final.spef
 report_stage "after global route"
-
-# repair with routed wires
-# Repair can fail to build its trees from CUGR's routes (RSZ-0074, a route
-# that misses one pin of a net, and GRT-0265, a segment that is not straight),
-# and a second CUGR run in one session overflows and leaves nets without
-# guides (GRT-0076). So each repair runs until it stops, the repaired
-# placement is written, and the next stage routes it again in a fresh session.
-read_sdc $top_sdc
-estimate_parasitics -global_routing
-foreach step {
-  {repair_design}
-  {repair_timing -setup -repair_tns 100}
-  {repair_timing -hold -hold_margin 5 -max_buffer_percent 5}
-} {
-  set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-  if {[string match *-hold* $step]} {
-    unset_dont_use $hold_cells
-  }
-  if {[catch $step message]} {
-    puts "[lindex $step 0] on CUGR's routes stopped: $message"
-  }
-  set_dont_use $hold_cells
-}
-report_stage "after repair, on the routes before it"
-adopt_region_buffers
-detailed_placement
-global_connect
-connect_region_supply
-report_design_area
 
 write_db $::env(OUT)

@@ -74,9 +74,12 @@ $(eval $(call openroad_stage,$(TOP),7_scan,flow/top/scan_stitch.tcl,$(TOP)/6_dpl
 $(eval $(call top_backend_stage,8_1_tree,flow/top/clock_tree.tcl,$(TOP)/7_scan.odb))
 $(eval $(call top_backend_stage,8_2_balance,flow/top/clock_balance.tcl,$(TOP)/8_1_tree.odb))
 $(eval $(call top_backend_stage,8_cts,flow/top/clock_repair.tcl,$(TOP)/8_2_balance.odb))
-$(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/8_cts.odb))
-$(eval $(call top_backend_stage,9_1_guides,flow/top/route_guides.tcl,$(TOP)/9_1_grt.odb))
-$(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_guides.odb))
+# global routing in two passes, each followed by repair on its parasitics
+$(eval $(call top_backend_stage,9_0_grt,flow/top/global_route.tcl,$(TOP)/8_cts.odb))
+$(eval $(call top_backend_stage,9_0_repair,flow/top/route_repair.tcl,$(TOP)/9_0_grt.odb))
+$(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/9_0_repair.odb))
+$(eval $(call top_backend_stage,9_1_repair,flow/top/route_repair.tcl,$(TOP)/9_1_grt.odb))
+$(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_repair.odb))
 $(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_2_route.odb))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
@@ -113,7 +116,7 @@ scan-chains-top: $(TOP)/7_scan.odb
 tree-top: $(TOP)/8_1_tree.odb
 balance-top: $(TOP)/8_2_balance.odb
 cts-top: $(TOP)/8_cts.odb
-grt-top: $(TOP)/9_1_guides.odb
+grt-top: $(TOP)/9_1_repair.odb
 route-top: $(TOP)/9_2_route.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
