@@ -527,7 +527,7 @@ Routing and power grid
      - M1 to M7
      - M8 and M9 from the bumps, down to the tiles' M6 pins and the top's own rows
 
-Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal). Each net has a strap of the layers' maximum width (2 um) every 5 um, which halves their resistance against the first grid's 1.6 um every 8 um. The IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal). Each net has a strap of the layers' maximum width (2 um) every 6 um, with the 1 um that the deck asks between wide straps, which takes 40% off their resistance against the first grid's 1.6 um every 8 um. The IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~

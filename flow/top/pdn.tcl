@@ -25,16 +25,17 @@ set_voltage_domain -name PD_CAL -region PD_CAL -power VDD_CAL -ground VSS
 # Rails on M1 and M2 feed upright M5 straps, M6 crosses them, M7 drops onto the
 # tiles' own M6 straps, and M8 and M9 are wide interleaved straps under the bumps.
 # M8 and M9 carry nothing else, so each net takes a strap of the layers'
-# widest (2 um) every 5 um. With 1.6 um every 8 um the east SRAM's ground,
-# 50 um from its nearest VSS bump, read 2.56% of drop in sign-off.
+# widest (2 um) every 6 um, with the 1 um that wide straps need between them
+# (M8.S.8, M9.S.8). With 1.6 um every 8 um the east SRAM's ground, 50 um from
+# its nearest VSS bump, read 2.56% of drop in sign-off.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -50,8 +51,8 @@ add_pdn_stripe -grid region -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid region -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid region -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid region -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid region -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid region -layer M9 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid region -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid region -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid region -layers {M1 M2}
 add_pdn_connect -grid region -layers {M2 M5}
 add_pdn_connect -grid region -layers {M5 M6}
