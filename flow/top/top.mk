@@ -80,7 +80,8 @@ $(eval $(call top_backend_stage,9_0_repair,flow/top/route_repair.tcl,$(TOP)/9_0_
 $(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/9_0_repair.odb))
 $(eval $(call top_backend_stage,9_1_repair,flow/top/route_repair.tcl,$(TOP)/9_1_grt.odb))
 $(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_repair.odb))
-$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_2_route.odb))
+$(eval $(call top_backend_stage,9_3_eco,flow/top/eco.tcl,$(TOP)/9_2_route.odb))
+$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_3_eco.odb))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
@@ -111,13 +112,14 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/tic_top.hash
 $(TOP)/reports/final.png: $(TOP)/final.odb flow/top/picture.tcl
 	IN=$(TOP)/final.odb IMAGE=$@ $(OPENROAD) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
-.PHONY: scan-chains-top tree-top balance-top cts-top grt-top route-top final-top gds-top views-top picture-top signoff-top
+.PHONY: scan-chains-top tree-top balance-top cts-top grt-top route-top eco-top final-top gds-top views-top picture-top signoff-top
 scan-chains-top: $(TOP)/7_scan.odb
 tree-top: $(TOP)/8_1_tree.odb
 balance-top: $(TOP)/8_2_balance.odb
 cts-top: $(TOP)/8_cts.odb
 grt-top: $(TOP)/9_1_repair.odb
 route-top: $(TOP)/9_2_route.odb
+eco-top: $(TOP)/9_3_eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
