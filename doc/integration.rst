@@ -243,14 +243,14 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
 Status
 ------
 
-As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is routed on the tile's routed views with a zoned clock tree and fails its whole ``signoff`` run by small margins (runs/2026-12-24-top-zoned-clock.rst). The following are open:
+As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is routed on the tile's routed views and had a whole ``signoff`` run after its ECO stage (runs/2026-12-24-top-eco.rst). Hold, clock slew, port skew and the static drop of all three supplies pass there. The following are open:
 
-- setup (-12.9 ps) and hold (-29.1 ps) at the top, in every mode, and flat timing of both levels
-- the 50 routing markers where top wires end on the tiles' west edges, with one short in the GDS
-- the static drop on VSS at the east SRAM (2.56% against 2.1%)
-- the four-state simulation of the final top, where ``scan_out[18]`` stays unknown after reset
+- setup at the top (-18.4 ps at SS) on long control nets
+- the routing rules after the ECO stage's second detailed route (37,280 markers, mostly minimum area), and one net that shorts to the supplies inside the east edge of ``u_tile7``
+- port buffers on 24 AXI inputs
+- flat timing of both levels, the power cycle and the clamp check on this top
 - the hand-off views of the top on a top that meets timing
 
-The clamp check passed on every database of the earlier top (64 nets leave the region, each through a clamp, 65 with the scan chain's), and has not yet run on the routed top of the zoned tree. The top's scan shift simulation passes on all 20 chains of its final netlist.
+The clamp check passed on every database of the earlier tops (64 nets leave the region, each through a clamp, 65 with the scan chain's). The four-state simulation and the top's scan shift simulation of all 20 chains pass on the final netlist of this top.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.

@@ -177,5 +177,25 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 50 router markers; lvs finds one short
      - 36,536 own cells at the tree
      - 2026-12-24-top-zoned-clock.rst
+   * - top
+     - 622dad9
+     - two global-routing passes with repair on their SPEF, detailed route (edges blocked)
+     - -58.0 ps (extracted)
+     - -374 ps
+     - -31.4 ps at SS, -18.1 ps at FF (extracted)
+     - 0
+     - 4 router markers on one net
+     - 36,904 placed cells
+     - 2026-12-24-top-eco.rst
+   * - top
+     - 035ec7a
+     - ECO stage on extracted wires, whole route again, fill, GDS; whole sign-off run
+     - -18.4 ps (sign-off)
+     - -109 ps (sign-off, 16 endpoints)
+     - +2.4 ps (sign-off)
+     - 0
+     - 7 router markers; 37,280 in sign-off's rule check
+     - 36,904 placed cells
+     - 2026-12-24-top-eco.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
