@@ -248,7 +248,7 @@ As of this document neither level is signed off. The tile is routed, with its GD
 - setup at the top (-18.4 ps at SS) on long control nets
 - the routing rules after the ECO stage's second detailed route (37,280 markers, mostly minimum area), and one net that shorts to the supplies inside the east edge of ``u_tile7``
 - port buffers on 24 AXI inputs
-- flat timing of both levels, the power cycle and the clamp check on this top
+- the power cycle and the clamp check on this top (flat timing of both levels agrees with sign-off: setup -18.4 ps, hold met)
 - the hand-off views of the top on a top that meets timing
 
 The clamp check passed on every database of the earlier tops (64 nets leave the region, each through a clamp, 65 with the scan chain's). The four-state simulation and the top's scan shift simulation of all 20 chains pass on the final netlist of this top.

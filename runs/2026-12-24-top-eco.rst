@@ -91,4 +91,4 @@ The whole run (``signoff run signoff/tic_top.toml --record``, 14 jobs, 29 minute
    * - lvs
      - one short (VDD, VSS, ``tile_out_valid[7]``)
 
-The ECO's detailed router reported 7 violations, against sign-off's 37,280 on the same database. The last run's sign-off found 50 markers on a route from the same detailed-routing settings in a session of its own. The minimum-area and enclosure markers point to patches that the router did not add in the ECO's session, but the cause was not looked into before this record. Flat timing, the power cycle, the clamp check and ``make targets`` were not run on this top.
+The ECO's detailed router reported 7 violations, against sign-off's 37,280 on the same database. The last run's sign-off found 50 markers on a route from the same detailed-routing settings in a session of its own. The minimum-area and enclosure markers point to patches that the router did not add in the ECO's session, but the cause was not looked into before this record. Flat timing over both levels (``make flat-timing``) read setup -18.4 ps at SS in ``func`` and -16.5 ps in ``caloff``, hold +8.8 ps at SS and +2.4 ps at FF, and +14.8 ps of hold across the tiles' edges, with every driver annotated. The power cycle, the clamp check and ``make targets`` were not run on this top.
