@@ -25,3 +25,8 @@ ir_drop_pct = 0.3
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: the core that 58% utilization gives the frozen tile's cells, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 6700

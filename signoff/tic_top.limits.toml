@@ -66,3 +66,8 @@ macro_mw.fakeram7_128x64 = 3.0
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: the tile column at 58% with channels of at most 10 um, the bands and the VDD_CAL region, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 98000
