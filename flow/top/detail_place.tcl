@@ -21,15 +21,22 @@ detailed_placement
 improve_placement
 optimize_mirroring
 
+# Every data input gets a buffer at its pin. Global placement's remove_buffers
+# takes out the ones from synthesis.
+buffer_ports -inputs
+adopt_region_buffers
+detailed_placement
+
 # slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 adopt_region_buffers
 detailed_placement
 
-# setup only, since hold waits for the clock tree
+# setup only, since hold waits for the clock tree; buffer removal is left out,
+# since it takes the port buffers off
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 adopt_region_buffers
 detailed_placement
 check_placement -verbose

@@ -101,23 +101,39 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The detailed router did not keep the routed wires beside new ones: with
-# only the touched nets left unrouted it reported 230,000 markers a fifth of
-# the way through its first pass. So every wire is removed, and the whole top
-# is routed again on the guides that its routes followed, with new guides
-# from the incremental router for the nets that repair touched.
+# Only the nets that the repair changed are routed again: a net whose pins
+# changed, or that reaches a cell which was added, resized or moved, loses its
+# wires and gets guides from the incremental router; every other net keeps its
+# wires. The nets in the last route's markers are routed again too.
 set pins_after [net_pins]
-set changed 0
+set places_after [inst_places]
+set touched {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    dict set touched $name 1
+  }
+}
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-    incr changed
+  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]
+                  || [lsearch -exact $marked $name] >= 0}]
+  if {!$redo} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $touched [[$pin getInst] getName]]} {
+        set redo 1
+        break
+      }
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$redo} {
+    lappend rerouted $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 global_route -end_incremental
@@ -125,56 +141,19 @@ global_connect
 connect_region_supply
 
 set unguided {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
-      ![llength [$net getGuides]]} {
+foreach net $rerouted {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
 }
 if {[llength $unguided]} {
   error "nets without guides: [lrange $unguided 0 9]"
 }
-puts "ECO: $changed nets changed by repair"
+puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets to route again"
 
-# A via from M7 down to M6 inside a tile puts its M6 pad in the tile's M6
-# obstruction, and the last route left one such net (tile_out_valid[7],
-# 0.15 and 0.28 um inside the east edge of u_tile7). V6 is blocked over the
-# outer 0.5 um of every tile's west and east sides, where the grid has no V6
-# of its own: a block over the whole tile covered the grid's vias onto the
-# tiles' straps and gave 230,000 markers.
-set v6 [[ord::get_db_tech] findLayer V6]
-set band [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set bands {}
-foreach tile [instances_of tic_tile] {
-  set box [$tile getBBox]
-  lappend bands [list [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]]
-  lappend bands [list [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach name {VDD VSS} {
-  foreach wire [[$block findNet $name] getSWires] {
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-        continue
-      }
-      foreach area $bands {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          error "an M7 strap of $name crosses the V6 block at the tile edge ($x0 to $x1)"
-        }
-      }
-    }
-  }
-}
-foreach area $bands {
-  odb::dbObstruction_create $block $v6 {*}$area
-}
-
-detailed_route -output_drc $reports/9_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
-if {![design_is_routed]} {
-  error "the top has unrouted nets after the ECO"
-}
-
-extract
-report_stage "routed, after the ECO"
+# The detailed route runs in a session of its own (detail_route.tcl, stage
+# 9_4_eco_route): run here, after extraction and repair in the same session,
+# it reported 7 markers but wrote 51 patches where a fresh session wrote
+# 83,507, and sign-off then found 34,748 Min_Area markers.
 report_design_area
 write_db $::env(OUT)

@@ -81,7 +81,8 @@ $(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/9_0_rep
 $(eval $(call top_backend_stage,9_1_repair,flow/top/route_repair.tcl,$(TOP)/9_1_grt.odb))
 $(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_repair.odb))
 $(eval $(call top_backend_stage,9_3_eco,flow/top/eco.tcl,$(TOP)/9_2_route.odb))
-$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_3_eco.odb))
+$(eval $(call top_backend_stage,9_4_eco_route,flow/top/detail_route.tcl,$(TOP)/9_3_eco.odb))
+$(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_4_eco_route.odb))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
@@ -119,7 +120,7 @@ balance-top: $(TOP)/8_2_balance.odb
 cts-top: $(TOP)/8_cts.odb
 grt-top: $(TOP)/9_1_repair.odb
 route-top: $(TOP)/9_2_route.odb
-eco-top: $(TOP)/9_3_eco.odb
+eco-top: $(TOP)/9_4_eco_route.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
