@@ -270,7 +270,7 @@ Register rules:
 AXI4-Lite behaviour
 -------------------
 
-The slave handles one transfer at a time. It raises ``s_axi_awready`` and ``s_axi_wready`` together, in the cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_arready`` in the cycle in which ``s_axi_arvalid`` is high, while it is idle and neither reset is asserted. When a write and a read are both presented to an idle slave in the same cycle, the write is taken first. The response waits for ``s_axi_bready`` or ``s_axi_rready`` as the protocol requires. A transfer to a register on ``clk`` crosses to ``clk`` and back, so its response comes a few cycles later than one on ``axi_clk``; the host must not rely on the number of cycles.
+The slave handles one transfer at a time. It raises ``s_axi_awready`` and ``s_axi_wready`` together, in the cycle in which both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and ``s_axi_arready`` in the cycle in which ``s_axi_arvalid`` is high, while it is idle, ``s_axi_aresetn`` is high and its own register of ``rst_n`` (under "Resets") is high. When a write and a read are both presented to an idle slave in the same cycle, the write is taken first. The response waits for ``s_axi_bready`` or ``s_axi_rready`` as the protocol requires. A transfer to a register on ``clk`` crosses to ``clk`` and back, so its response comes a few cycles later than one on ``axi_clk``; the host must not rely on the number of cycles.
 
 Requests that meet on one resource
 ----------------------------------
@@ -314,7 +314,7 @@ Resets
      - effect when asserted alone
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave accepts nothing while ``rst_n`` is low. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect, and so does a transfer whose handshake falls on an edge of ``s_axi_aclk`` at which ``rst_n`` is already sampled low, because its ready was raised the cycle before. Such a transfer is answered by the slave itself without crossing to ``clk``, so its response comes as soon as that of a transfer to ``CTRL`` or ``ID``. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
+     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave takes ``rst_n`` through a register on ``s_axi_aclk``, so it sees the reset one edge of ``s_axi_aclk`` late. It may still raise a ready at the first edge that samples ``rst_n`` low, and the transfer whose handshake follows at the next edge completes with SLVERR (zero data for a read) without taking effect. Such a transfer is answered by the slave itself without crossing to ``clk``, so its response comes as soon as that of a transfer to ``CTRL`` or ``ID``. After that handshake the slave raises no ready before the second edge that samples ``rst_n`` high. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect if it is answered after the first rising edge of ``clk`` that samples ``rst_n`` low. One answered at that edge completes with OKAY, because the ``clk`` side also takes the reset through a register, and the reset then clears whatever it changed. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk``
      - The AXI slave returns to idle, drops any response not yet taken, and raises no ready while the reset is low. ``CTRL`` and ``STEP`` return to their reset values, so ``FREEZE`` is set and ``CAL_ON`` cleared, and the power controller starts a power-down. A request that had crossed to ``clk`` is cancelled if it has not taken effect, and its reply is dropped. The data path and the master copy are not affected.
@@ -322,7 +322,7 @@ Resets
      - the longer of the two
      - both effects above; the slave accepts nothing until both are high
 
-Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low. From the edge at which ``s_axi_aresetn`` is sampled low, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. The first cycle after a reset ends is an ordinary cycle for the register interface: an AXI transfer may be accepted in the cycle after both resets are sampled high. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
+Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low. From the edge at which ``s_axi_aresetn`` is sampled low, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. An AXI transfer may be accepted in the cycle after ``s_axi_aresetn`` is sampled high. After ``rst_n`` it is accepted one edge of ``s_axi_aclk`` later, in the cycle after the second edge that samples ``rst_n`` high, because the slave sees the pin through its register. The transfer is then an ordinary one. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
 
 Power-down and power-up
 -----------------------

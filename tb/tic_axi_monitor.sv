@@ -53,9 +53,16 @@ module tic_axi_monitor (
   // a ready raised before a reset was sampled may still meet the first edge that samples it
   property no_ready_in_reset;
     @(posedge s_axi_aclk) disable iff (!enable)
-      !s_axi_aresetn || !rst_n |=> !s_axi_awready && !s_axi_wready && !s_axi_arready;
+      !s_axi_aresetn |=> !s_axi_awready && !s_axi_wready && !s_axi_arready;
   endproperty
   assert property (no_ready_in_reset) else flag("ready raised while a reset is asserted");
+
+  // the slave sees rst_n one edge late, so the ready may still rise at the first edge that samples it low
+  property no_ready_in_rst_n;
+    @(posedge s_axi_aclk) disable iff (!enable)
+      !$past(rst_n) |=> !s_axi_awready && !s_axi_wready && !s_axi_arready;
+  endproperty
+  assert property (no_ready_in_rst_n) else flag("ready raised while rst_n is asserted");
 
   // responses
   property write_response_held;

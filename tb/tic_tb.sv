@@ -1947,7 +1947,7 @@ module tic_tb;
     end
     check_monotonic(outcome, "read cut by rst_n");
 
-    // handshakes on the first edge that samples rst_n low
+    // transfers taken at the first edge that samples rst_n low
     // A transfer refused this way never reaches its register, so one to a register on clk
     // must be answered as soon as one to ID or CTRL, without the crossing's extra cycles.
     access_at_rst_n(1'b0, A_ID, 32'h0, local_edges);
@@ -2084,15 +2084,16 @@ module tic_tb;
     if (resp != OKAY) error($sformatf("first read after s_axi_aresetn responded %0d", resp));
   endtask
 
-  // The ready rises on an edge that still samples rst_n high, and rst_n falls just before
-  // the edge that completes the handshake. The response is left waiting while the axi_clk
+  // The valid and the fall of rst_n meet the same edge of s_axi_aclk, the first one that
+  // samples rst_n low. The slave sees the pin one edge late, so it raises the ready there and
+  // refuses the handshake at the next edge. The response is left waiting while the axi_clk
   // edges up to the first one that samples it are counted.
   task automatic access_at_rst_n(input bit write, input logic [11:0] addr, input logic [31:0] value,
                                  output int edges);
     logic [31:0] data;
     logic [1:0] resp;
 
-    axi_drive_point();
+    axi_sample_point();
     if (write) begin
       awaddr = addr;
       awvalid = 1'b1;
@@ -2103,18 +2104,22 @@ module tic_tb;
       araddr = addr;
       arvalid = 1'b1;
     end
-    do axi_sample_point(); while (!(write ? awready && wready : arready));
     rst_n = 1'b0;
-    axi_drive_point();
-    awvalid = 1'b0;
-    wvalid = 1'b0;
-    arvalid = 1'b0;
     fork
       begin
         wait_cycles(8);
         rst_n = 1'b1;
       end
       begin
+        axi_sample_point();
+        if (!(write ? awready && wready : arready)) begin
+          error($sformatf("%s of 0x%03h not taken at the first edge that samples rst_n low", write ? "write" : "read", addr));
+        end
+        while (!(write ? awready && wready : arready)) axi_sample_point();
+        axi_drive_point();
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        arvalid = 1'b0;
         edges = 0;
         do begin
           axi_sample_point();

@@ -121,10 +121,19 @@ module tic_axi_slave #(
     end
   end
 
+  // rst_n register
+  // The pin comes from the clk side late in the cycle, so it steers nothing here before
+  // it has passed a register of its own on s_axi_aclk.
+  logic reset_n;
+
+  always_ff @(posedge s_axi_aclk) begin
+    reset_n <= rst_n;
+  end
+
   // transfer sequence
   // The ready registers mark the accept cycle, so the handshake is always at the edge
-  // that ends it. A transfer accepted at an edge where rst_n is already low cannot be
-  // refused any more, so it completes with SLVERR and has no effect.
+  // that ends it. A ready raised at the first edge that samples rst_n low cannot be
+  // withdrawn, so its transfer completes with SLVERR at the next edge and has no effect.
   typedef enum logic [1:0] {
     IDLE,
     REMOTE,
@@ -140,8 +149,8 @@ module tic_axi_slave #(
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
   assign s_axi_arready = read_ready;
-  assign write_now = write_ready && rst_n;
-  assign read_now = read_ready && rst_n;
+  assign write_now = write_ready && reset_n;
+  assign read_now = read_ready && reset_n;
 
   always_ff @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn) begin
@@ -178,9 +187,9 @@ module tic_axi_slave #(
               s_axi_rdata <= read_now ? read_local : '0;
               state <= RESPONSE;
             end
-          end else if (rst_n && s_axi_awvalid && s_axi_wvalid) begin
+          end else if (reset_n && s_axi_awvalid && s_axi_wvalid) begin
             write_ready <= 1'b1;
-          end else if (rst_n && s_axi_arvalid) begin
+          end else if (reset_n && s_axi_arvalid) begin
             read_ready <= 1'b1;
           end
         end

@@ -1,7 +1,6 @@
 module tic_register_file (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_pin_n,
 
   // request from the axi_clk side
   input  logic        request,
@@ -40,15 +39,13 @@ module tic_register_file (
 
   // Four-phase handshake. The acknowledge follows the request down, so it needs no
   // reset and keeps answering while rst_n is low, with SLVERR and no effect.
-  // The reset pin is watched as well, because rst_n reaches the other registers one
-  // cycle late and an answer at that edge must already be an error.
   logic open;
   logic in_reset;
   logic ready;
   logic clear_limit;
 
   assign open = request && !acknowledge;
-  assign in_reset = !rst_n || !reset_pin_n;
+  assign in_reset = !rst_n;
   assign ready = in_reset || !request_coefficient || (request_write ? host_write_ready : host_read_ready);
 
   assign host_write_request = open && rst_n && request_coefficient && request_write;
@@ -105,8 +102,7 @@ module tic_register_file (
     end
   end
 
-  // The data loads in every cycle of an open request, so the reset pin, which arrives late,
-  // only clears it and does not steer the load enable of all 32 bits.
+  // loaded in every cycle of an open request
   always_ff @(posedge clk) begin
     if (open) begin
       acknowledge_data <= request_write || refused ? '0 : read_value;

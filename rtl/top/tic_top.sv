@@ -582,7 +582,6 @@ module tic_top (
   tic_register_file u_register_file (
     .clk                  (clk),
     .rst_n                (reset_n),
-    .reset_pin_n          (rst_n),
     .request              (local_request),
     .request_write        (local_write),
     .request_status       (local_status),
