@@ -13,16 +13,9 @@ file mkdir $reports
 # timing on extracted wires
 # The global routes' parasitics put the clock's mean arrival 48 ps later than
 # extraction does, and the routed top then missed hold by 32 ps, so the last
-# repair reads extracted wires.
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global platform reports
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $reports/9_3_eco.spef
-  read_spef -corner SS $reports/9_3_eco.spef
-  read_spef -corner FF $reports/9_3_eco.spef
-}
-extract
+# repair reads extracted wires, from a session of its own (extract.tcl).
+read_spef -corner SS $::env(SPEF)
+read_spef -corner FF $::env(SPEF)
 read_sdc $top_sdc
 report_stage "routed, before the ECO"
 
@@ -151,9 +144,6 @@ if {[llength $unguided]} {
 }
 puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets to route again"
 
-# The detailed route runs in a session of its own (detail_route.tcl, stage
-# 9_4_eco_route): run here, after extraction and repair in the same session,
-# it reported 7 markers but wrote 51 patches where a fresh session wrote
-# 83,507, and sign-off then found 34,748 Min_Area markers.
+# the detailed route of these nets is stage 9_4_eco_route
 report_design_area
 write_db $::env(OUT)

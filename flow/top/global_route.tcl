@@ -5,6 +5,7 @@ read_top_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc $top_sdc
 source $platform/setRC.tcl
+source $::env(TIC_ROOT)/flow/top/layer_rc.tcl
 set_dont_use $top_dont_use
 
 # The top routes on M1 to M7, with M1 left to the cells' pins, and only M7
@@ -23,22 +24,56 @@ set_global_routing_layer_adjustment M7 0.15
 # tile edges
 # The first M7 track inside a tile's west edge lies 16 nm from it, and a via
 # down to M6 there puts its M6 pad across the edge into the tile's M6 straps.
-# The detailed router left 46 such shorts after five passes. M7 and V6 are
-# therefore blocked in a strip 60 nm either side of each tile's west and east
-# edges, which costs two M7 tracks at each edge. Each routing pass runs this
-# script, and only the first adds them.
+# M7 and V6 are therefore blocked in a strip 60 nm either side of each tile's
+# west and east edges, which costs two M7 tracks at each edge. The gcell that
+# holds an edge can still lie almost wholly over the tile, and the global
+# router then put an M7 to M6 change there (tile_out_valid[7] at the east edge
+# of u_tile7, shorted to both supplies), so M6 and V6 are also blocked over
+# the outer 0.6 um of the tile, a gcell and a little more. Each routing pass
+# runs this script, and only the first adds them.
 set block [ord::get_db_block]
-set edge_strip [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
-set edge_layers [lmap name {M7 V6} {[ord::get_db_tech] findLayer $name}]
+set dbu [$block getDbUnitsPerMicron]
+set edge_strip [expr {round(0.06 * $dbu)}]
+set edge_band [expr {round(0.6 * $dbu)}]
+set tech [ord::get_db_tech]
 set blocked [lmap obstruction [$block getObstructions] {[[$obstruction getBBox] getTechLayer] getName}]
 if {[lsearch -exact $blocked V6] < 0} {
+  set bands {}
   foreach tile [instances_of tic_tile] {
     set box [$tile getBBox]
     foreach x [list [$box xMin] [$box xMax]] {
-      foreach layer $edge_layers {
-        odb::dbObstruction_create $block $layer [expr {$x - $edge_strip}] [$box yMin] \
-          [expr {$x + $edge_strip}] [$box yMax]
+      odb::dbObstruction_create $block [$tech findLayer M7] [expr {$x - $edge_strip}] [$box yMin] \
+        [expr {$x + $edge_strip}] [$box yMax]
+    }
+    lappend bands [list [expr {[$box xMin] - $edge_strip}] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]]
+    lappend bands [list [expr {[$box xMax] - $edge_band}] [$box yMin] [expr {[$box xMax] + $edge_strip}] [$box yMax]]
+  }
+
+  # the grid has no V6 or M6 of its own in these bands
+  foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          set layers [lmap part [$via getBoxes] {[$part getTechLayer] getName}]
+        } else {
+          set layers [[$box getTechLayer] getName]
+        }
+        if {[lsearch -exact $layers V6] < 0 && [lsearch -exact $layers M6] < 0} {
+          continue
+        }
+        foreach area $bands {
+          lassign $area x0 y0 x1 y1
+          if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            error "the $name grid has M6 or V6 in the band at a tile edge ($x0 to $x1)"
+          }
+        }
       }
+    }
+  }
+  foreach area $bands {
+    foreach layer {M6 V6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$area
     }
   }
 }
@@ -58,5 +93,23 @@ set final [file rootname $::env(OUT)]
 global_route -use_cugr -congestion_report_file ${final}_congestion.rpt -verbose
 estimate_parasitics -global_routing -spef_file $final.spef
 report_stage "after global route"
+
+# M6 guides over a tile
+set tiles [lmap tile [instances_of tic_tile] {$tile getBBox}]
+set over 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M6"} {
+      continue
+    }
+    set area [$guide getBox]
+    foreach box $tiles {
+      if {[$area xMin] >= [$box xMin] && [$area xMax] <= [$box xMax] && [$area yMin] >= [$box yMin] && [$area yMax] <= [$box yMax]} {
+        incr over
+      }
+    }
+  }
+}
+puts "M6 guides inside a tile: $over"
 
 write_db $::env(OUT)

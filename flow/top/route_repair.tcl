@@ -3,14 +3,18 @@ source $::env(TIC_ROOT)/flow/top/corners.tcl
 read_db $::env(IN)
 read_top_corners {SS FF}
 source $platform/setRC.tcl
+source $::env(TIC_ROOT)/flow/top/layer_rc.tcl
 set_dont_use $top_dont_use
 
 # repair with routed wires
 # Repair fails to build its trees from CUGR's routes (RSZ-0074, a route that
 # misses one pin of a net, and GRT-0265, a segment that is not straight, then
 # EST-0104), so it reads the routes' parasitics from the SPEF that the last
-# stage wrote, and new nets go without wires. The margins cover the step from
-# global to extracted wires, which cost 2 to 6 ps of hold on the last top.
+# stage wrote, and new nets go without wires.
+# The estimate takes its capacitance per layer from the extraction of a routed
+# top (layer_rc.tcl), and the margins from what was left between the two: over
+# the worst 1,000 endpoints the estimate was optimistic by up to 37 ps of setup
+# (95th percentile, the AXI ports' paths left out) and 8.9 ps of hold at FF.
 foreach corner {SS FF} {
   read_spef -corner $corner [file rootname $::env(IN)]_$corner.spef
 }
@@ -29,10 +33,10 @@ global_route -start_incremental
 # Setup repair keeps its hands off buffers: removing them took the port
 # buffers off 25 AXI inputs and hold buffers off the paths behind them.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_buffer_removal -setup_margin 5 -repair_tns 100
+repair_timing -setup -skip_buffer_removal -setup_margin 40 -repair_tns 100
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+repair_timing -hold -hold_margin 9 -max_buffer_percent 5
 set_dont_use $hold_cells
 report_stage "after repair, on the routes before it"
 

@@ -58,7 +58,7 @@ place-top: $(TOP)/reports/6_dpl_func.rpt
 ir-top: $(TOP)/reports/ir.rpt
 
 # after placement: chains, tree, routing and views
-TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl
+TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl flow/top/layer_rc.tcl
 
 # $(1) stage, $(2) script, $(3) input
 define top_backend_stage
@@ -80,7 +80,19 @@ $(eval $(call top_backend_stage,9_0_repair,flow/top/route_repair.tcl,$(TOP)/9_0_
 $(eval $(call top_backend_stage,9_1_grt,flow/top/global_route.tcl,$(TOP)/9_0_repair.odb))
 $(eval $(call top_backend_stage,9_1_repair,flow/top/route_repair.tcl,$(TOP)/9_1_grt.odb))
 $(eval $(call top_backend_stage,9_2_route,flow/top/detail_route.tcl,$(TOP)/9_1_repair.odb))
-$(eval $(call top_backend_stage,9_3_eco,flow/top/eco.tcl,$(TOP)/9_2_route.odb))
+# extraction of the route for the ECO, in a session that writes no database
+$(TOP)/9_2_extract.hash: FORCE $(TOP)/9_2_route.odb
+	@$(STAMP) $@ $(TOP)/9_2_route.odb flow/top/extract.tcl $(TOP_BACKEND_COMMON)
+
+$(TOP)/9_2_route.spef: $(TOP)/9_2_extract.hash
+	IN=$(TOP)/9_2_route.odb OUT=$@ $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP)/logs/9_2_extract.log
+
+$(TOP)/9_3_eco.hash: FORCE $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef
+	@$(STAMP) $@ $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef flow/top/eco.tcl $(TOP_BACKEND_COMMON)
+
+$(TOP)/9_3_eco.odb: $(TOP)/9_3_eco.hash
+	@mkdir -p $(TOP)/logs
+	IN=$(TOP)/9_2_route.odb SPEF=$(TOP)/9_2_route.spef OUT=$@ $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/9_3_eco.log
 $(eval $(call top_backend_stage,9_4_eco_route,flow/top/detail_route.tcl,$(TOP)/9_3_eco.odb))
 $(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_4_eco_route.odb))
 
@@ -113,6 +125,10 @@ $(TOP_VIEW_FILES) &: $(TOP_VIEWS)/tic_top.hash
 $(TOP)/reports/final.png: $(TOP)/final.odb flow/top/picture.tcl
 	IN=$(TOP)/final.odb IMAGE=$@ $(OPENROAD) flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
+# close views of u_tile7's east and west edges
+$(TOP)/reports/final_edge_%.png: $(TOP)/final.odb flow/top/picture_edge.tcl
+	EDGE=$* IN=$(TOP)/final.odb IMAGE=$@ $(OPENROAD) flow/top/picture_edge.tcl > $(TOP)/logs/picture_edge_$*.log 2>&1
+
 .PHONY: scan-chains-top tree-top balance-top cts-top grt-top route-top eco-top final-top gds-top views-top picture-top signoff-top
 scan-chains-top: $(TOP)/7_scan.odb
 tree-top: $(TOP)/8_1_tree.odb
@@ -124,7 +140,7 @@ eco-top: $(TOP)/9_4_eco_route.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
-picture-top: $(TOP)/reports/final.png
+picture-top: $(TOP)/reports/final.png $(TOP)/reports/final_edge_east.png $(TOP)/reports/final_edge_west.png
 
 signoff-top: $(TOP)/final.gds views-top signoff-tile
 	$(SIGNOFF) run signoff/tic_top.toml --out $(BUILD)/signoff/tic_top -j $(NUM_CORES)
