@@ -107,7 +107,7 @@ TOP_PLACED ?=
 TILE_CHECK := DB=$(TILE)/6_dpl.odb SETTINGS=flow/tile/settings.tcl
 FAULTS := $(BUILD)/tests/floorplan_faults
 
-.PHONY: check-floorplan check-floorplan-faults
+.PHONY: check-floorplan check-floorplan-faults check-floorplan-faults-top
 check-floorplan: $(TILE)/6_dpl.odb $(TOP_PLACED)
 	@mkdir -p $(TILE)/reports
 	$(TILE_CHECK) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/reports/check_floorplan.rpt
@@ -124,6 +124,18 @@ check-floorplan-faults: $(TILE)/6_dpl.odb
 	  grep -q "^FAIL $$item:" $(FAULTS)/check.log || { echo "check_floorplan missed the fault in $$item"; exit 1; }; \
 	done
 	@echo "check_floorplan rejects every planted fault"
+
+# the top's check must reject a scan pin and an AXI pin moved off the north edge
+TOP_FAULTS := $(BUILD)/tests/floorplan_faults_top
+
+check-floorplan-faults-top: $(TOP)/6_dpl.odb
+	@mkdir -p $(TOP_FAULTS)
+	IN=$(TOP)/6_dpl.odb OUT=$(TOP_FAULTS)/6_dpl.odb $(OPENROAD) tests/cases/floorplan_faults_top.tcl > $(TOP_FAULTS)/damage.log 2>&1
+	! DB=$(TOP_FAULTS)/6_dpl.odb SETTINGS=flow/top/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_FAULTS)/check.log 2>&1
+	for pin in 'scan_in\[19\] (west' 's_axi_rvalid (east'; do \
+	  grep -q "^FAIL pin_sides:.*$$pin, not north)" $(TOP_FAULTS)/check.log || { echo "check_floorplan missed $$pin"; exit 1; }; \
+	done
+	@echo "check_floorplan rejects the top's pins off the north edge"
 
 # sign-off
 TOP_EARLY ?= $(TOP)/1_synth.v
@@ -196,3 +208,4 @@ signoff:
 -include scripts/flat_timing.mk
 -include tests/gate_level.mk
 -include tests/scan/top.mk
+-include flow/handoff/handoff.mk

@@ -203,16 +203,22 @@ Calibration is a chain of units, each on its own schedule. The snapshot unit (al
 Snapshot
 ~~~~~~~~
 
-The snapshot unit watches the corrected stream at the output register. A 16-bit Galois LFSR (feedback mask 0xB400, state 0xACE1 after ``rst_n``) advances once for every draw, and the draw r is the low 9 bits of its new state. After ``rst_n`` the first candidate is the word r + 448 cycles after the reset ends; after a capture or a skip, the next candidate is the word 448 + r cycles after the previous candidate. The interval therefore runs from 448 to 959 cycles (703.5 on average), and its length modulo 512 is uniformly distributed, so each capture sees a phase of a 512-cycle period that is independent of the previous capture's, and no tone locked to a 512-cycle frame is seen at a fixed phase. Cycles are counted in rising edges of ``clk``, with edge 0 the first at which ``rst_n`` is sampled high, and the word of cycle n is the one that the output register loads at edge n. The first candidate is therefore loaded at edge 448 + r.
+The snapshot unit watches the corrected stream at the output register. Cycles are counted in rising edges of ``clk``, with edge 0 the first at which ``rst_n`` is sampled high, and the word of cycle n is the one that the output register loads at edge n. The residue of a candidate is its cycle modulo 16.
 
-A candidate word W is captured when W-1, W and W+1 are all valid; otherwise it is skipped and counted. A snapshot is 33 samples: the 32 outputs of W (samples 0 to 31) and position 0 of W+1 (sample 32). The snapshot drains to the region in nine beats of 48 bits on consecutive cycles. Beat b carries samples 4b to 4b+3 (sample 4b+j on bits 12j+11 to 12j); beat 8 carries sample 32 in lane 0 and zeros in lanes 1 to 3. Beat 0 carries the first-beat flag. There is no handshake.
+Candidates come in blocks of 16, and the 16 candidates of a block have 16 different residues. A 16-bit Galois LFSR (feedback mask 0xB400, state 0xACE1 after ``rst_n``) advances once for every candidate. Bits 12 to 9 of its new state give a starting residue, and the candidate takes the first residue at or above it, wrapping from 15 to 0, that its block has not used yet. Bits 8 to 4 give the coarse part h. The candidate is the word 448 + 16 h + d cycles after the previous candidate, where d (0 to 15) is its residue less the previous candidate's, modulo 16. The first candidate after ``rst_n`` opens a block, with edge 0 in place of the previous candidate, and the candidate after the 16th of a block opens the next one. With the first state 0xE270 (residue 1, h = 7) the first candidate is loaded at edge 448 + 16 x 7 + 1 = 561.
 
-Two captures are at least 448 cycles apart, because a skip also moves the next candidate on by at least 448 cycles. The estimator needs the nine beats of the drain and 128 read-modify-write operations on its single-port SRAM, about 270 cycles, so it has finished with a snapshot about 170 cycles before the next one can arrive. The drain needs no handshake for that reason. Note that no fixed frame would serve. A tone at 2.001953125 GHz advances 1/512 of a turn every word, so offsets of 0 to 127 words into a 512-word frame would see it within one quarter turn only, and every slice mean would be biased. An interval of 448 to 575 cycles is not enough either: its mean is close to 512, so the capture phase only drifts in a slow random walk and needs about 190 snapshots to cover the period. With the 9-bit draw every capture's phase is uniform on its own.
+The interval runs from 448 to 959 cycles, about 702.5 on average. The coarse part spreads the captures over every phase of a 512-cycle period, and the residues spread the 16 captures of a block evenly over the phases of every period that divides 16 cycles.
+
+A candidate word W is captured when W-1, W and W+1 are all valid; otherwise it is skipped and counted. A snapshot is 33 samples: the 32 outputs of W (samples 0 to 31) and position 0 of W+1 (sample 32). The snapshot drains to the region in nine beats of 48 bits on consecutive cycles. Beat b carries samples 4b to 4b+3 (sample 4b+j on bits 12j+11 to 12j). Beat 8 carries sample 32 in lane 0 and the block flag on bit 12 (bit 0 of lane 1), which is 1 when the snapshot's candidate opened a block, and zeros elsewhere. Beat 0 carries the first-beat flag. There is no handshake.
+
+Two captures are at least 448 cycles apart, because a skip also moves the next candidate on by at least 448 cycles. The estimator needs the nine beats of the drain and 128 read-modify-write operations on its single-port SRAM, about 270 cycles, so it has finished with a snapshot about 170 cycles before the next one can arrive. The drain needs no handshake for that reason. Note that no fixed frame would serve. A tone at 2.001953125 GHz advances 1/512 of a turn every word, so offsets of 0 to 127 words into a 512-word frame would see it within one quarter turn only, and every slice mean would be biased. An interval of 448 to 575 cycles is not enough either: its mean is close to 512, so the capture phase only drifts in a slow random walk and needs about 190 snapshots to cover the period.
+
+Phases drawn at random are not enough on their own for a short epoch. The 16 captures of an epoch at E = 4 fall on the four word phases of a 250 MHz tone (a period of four words) in unequal numbers, so every slice mean carries an error of about a sixth of the amplitude, new in each epoch. In the reference model a 250 LSB tone then left the offset of slice 5 1.09 LSB from its value. An epoch of whole blocks sees every word phase of such a tone equally often, and the same case settles within 0.28 LSB.
 
 Estimator
 ~~~~~~~~~
 
-For each snapshot and each position p (0 to 31) the estimator adds four statistics of the samples x (12-bit values as they leave the block) into 64-bit accumulators: ``A[0][p] += x_p``, ``A[1][p] += x_p^2``, ``A[2][p] += x_p^3`` and ``A[3][p] += x_p x_(p+1)``, where x_32 is sample 32. Accumulator ``A[j][p]`` is word 32j + p of the active SRAM. The first whole snapshot of an epoch writes its values in place of adding them. An epoch is 2^E snapshots, with E taken from ``CTRL.EPOCH_LOG2`` when the epoch starts. At the end of an epoch the two SRAMs swap roles, and the finished one is handed to the LMS engine. A snapshot whose first beat arrived before the region's reset ended is dropped.
+For each snapshot and each position p (0 to 31) the estimator adds four statistics of the samples x (12-bit values as they leave the block) into 64-bit accumulators: ``A[0][p] += x_p``, ``A[1][p] += x_p^2``, ``A[2][p] += x_p^3`` and ``A[3][p] += x_p x_(p+1)``, where x_32 is sample 32. Accumulator ``A[j][p]`` is word 32j + p of the active SRAM. The first whole snapshot of an epoch writes its values in place of adding them. An epoch is 2^E snapshots, with E taken from ``CTRL.EPOCH_LOG2`` when the epoch starts. For E of 4 or more an epoch starts only with a snapshot whose block flag is set, and snapshots that arrive before it are dropped, so an epoch without skips holds whole blocks. Without skips the wait is at most 15 snapshots, and every skipped first candidate of a block adds a block. Below E = 4 an epoch starts with the next snapshot. At the end of an epoch the two SRAMs swap roles, and the finished one is handed to the LMS engine. A snapshot whose first beat arrived before the region's reset ended is dropped.
 
 A sample lies in -2048 to 2047, so one term is at most 2^11 (``x``), 2^22 (``x^2`` and the neighbour product) or 2^33 (``x^3``) in magnitude. An accumulator sums 2^E terms.
 
@@ -240,7 +246,7 @@ A sample lies in -2048 to 2047, so one term is at most 2^11 (``x``), 2^22 (``x^2
      - 2^37
      - 26
 
-The cubic sum would first overflow at E = 31. ``EPOCH_LOG2`` is a 4-bit field, so E is at most 15 and no epoch can overflow, with 15 bits of margin. The longest epoch is 2^15 snapshots, about 16.8 ms at the mean interval of 511.5 cycles.
+The cubic sum would first overflow at E = 31. ``EPOCH_LOG2`` is a 4-bit field, so E is at most 15 and no epoch can overflow, with 15 bits of margin. The longest epoch is 2^15 snapshots, about 23 ms at the mean interval of 702.5 cycles.
 
 LMS update
 ~~~~~~~~~~
@@ -503,8 +509,8 @@ Tiles are stacked with plain channels of 8 um (at most 10 um) and placed R0 or M
      - north
      -
    * - ``scan_in[19]``, ``scan_out[19]``
-     - west
-     - beside the region, whose chain they carry
+     - north
+     - at the west and east ends, over the strips that their wires follow south to the region
    * - ``VDD``, ``VDD_CAL``, ``VSS``
      - bumps
      - M9, over the whole die
@@ -622,3 +628,18 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3456fce, the last change to rtl/, which cleared the LMS engine's write port and accumulators with the region's reset after the gate-level power cycle had failed. The first whole sign-off runs of both levels and the runs after them called for no further change to the logic: the top's remaining misses lie in its tree, repair and routing. From here on, a change to rtl/ needs a reason from a report, a review item or a failing test, and its commit message names that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 62c7404
+     - The AXI slave samples rst_n in a register of its own, and the register file uses only the registered reset.
+     - Sign-off of the routed top at 035ec7a, setup at SS in func: rst_n to u_axi_slave.s_axi_rdata[19], -4.4 ps.
+   * - 62c7404
+     - The master copy registers its write port and decodes the byte clock-gate enables from that register.
+     - The same report: u_power_control.isolation to a master-copy clock-gate enable, -18.4 ps.

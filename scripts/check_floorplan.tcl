@@ -43,11 +43,14 @@ if {$design eq "tic_tile"} {
   set allowed_top_layer M6
   set allowed_supply_layer M6
   set pin_sides {{* input west} {* output east}}
+  set optional_pins {}
 } elseif {$design eq "tic_top"} {
   set allowed_top_layer M7
   set allowed_supply_layer M9
   set pin_sides {{adc_* input west} {jtx_* output east} {clk input west} {rst_n input west}
-                 {s_axi_* * north} {scan_* * north} {cal_pgood input north}}
+                 {s_axi_* * north} {scan_en * north} {scan_in* * north} {scan_out* * north}
+                 {test_* * north} {cal_pgood input north}}
+  set optional_pins {test_*}
 } else {
   error "no floorplan rules for $design"
 }
@@ -130,6 +133,7 @@ proc side {box} {
 
 set misplaced {}
 set placed_pins 0
+set matched [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -139,6 +143,7 @@ foreach bterm [$block getBTerms] {
   foreach rule $pin_sides {
     lassign $rule pattern rule_direction wanted
     if {[string match $pattern $name] && [string match $rule_direction $direction]} {
+      dict incr matched $rule
       foreach pin [$bterm getBPins] {
         foreach box [$pin getBoxes] {
           incr placed_pins
@@ -155,6 +160,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {[llength $misplaced] == 0}] pin_sides "$placed_pins pin shapes, misplaced: [lrange $misplaced 0 4]"
+
+# a rule that matches no port would pass a renamed bus unchecked
+set unmatched {}
+foreach rule $pin_sides {
+  if {![dict exists $matched $rule] && [lindex $rule 0] ni $optional_pins} {
+    lappend unmatched [lrange $rule 0 1]
+  }
+}
+judge [expr {[llength $unmatched] == 0}] pin_rules "[llength $pin_sides] rules, matching no port: $unmatched"
 
 # macro orientation
 foreach macro $macros {

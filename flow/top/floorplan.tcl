@@ -146,18 +146,16 @@ spread {jtx_valid} $side_pin_layer $channel_bottom $channel_top $die_width east
 
 # Scan inputs go to the tiles' west edges and scan outputs come from their
 # east edges, so the register interface takes the middle of the north edge.
-# The region's chain enters and leaves on the west edge beside the region,
-# since 500 um of wire to the north edge after its clamp left scan_out[19]
-# 400 ps short of its budget in func mode.
-set region_pins_top [expr {$region_top - 5.0}]
-spread {scan_in[19] scan_out[19]} $side_pin_layer [expr {$region_pins_top - 10.0}] $region_pins_top 0 west
-set north [concat scan_en [bits scan_in 18 0] cal_pgood]
+# The region's chain takes the two ends, over the west and east strips that
+# its wires follow south, and repair buffers those two wires once the chains
+# are stitched.
+set north [concat {scan_in[19]} scan_en [bits scan_in 18 0] cal_pgood]
 foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
   if {[string match s_axi_* $bterm]} {
     lappend north $bterm
   }
 }
-set north [concat $north [bits scan_out 18 0]]
+set north [concat $north [bits scan_out 18 0] {scan_out[19]}]
 spread $north $north_pin_layer $core_x0 $core_x1 $die_height north
 
 foreach bterm [$block getBTerms] {
