@@ -28,9 +28,9 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R3
      - Snapshots exactly 512 cycles apart froze the phase of commensurate tones. A 250 MHz tone at an amplitude of 1000 LSB gave slice means from 395 to 854 LSB, and the offset loop fitted the tone.
      - high
-     - Snapshot phase made pseudo-random (now by interval, R12).
-     - model ``test_coherent_tone``, bench ``tone``
-     - open: bench ``tone`` passes and the model converges within 0.5 LSB for a 50 LSB tone at E = 4 and a 250 LSB tone at E = 8, but a 250 LSB tone at E = 4 leaves 1.09 LSB (listed miss, runs/2026-12-23-model-snapshot-interval.rst)
+     - Snapshot phase made pseudo-random (now by interval, R12). Random phases alone left a 250 LSB tone at E = 4 with slice 5 1.09 LSB off, because 16 captures fall on the four word phases of the tone unequally. Candidates therefore come in blocks of 16 with 16 different residues modulo 16, the first of a block is flagged on beat 8, and from E = 4 an epoch starts only with a flagged snapshot.
+     - model ``test_coherent_tone`` and ``test_snapshot_phase``, bench ``tone`` (two epochs at E = 4), bench ``gaps`` (schedule)
+     - model ``test_coherent_tone`` passes, with 0.28 LSB left for the 250 LSB tone at E = 4 and a region reset inside a block; bench ``tone`` and ``gaps`` pass; not yet run on a netlist
    * - R4
      - Order 4 broke the latency limits, with 16 cycles through the tile and 20 from pins to pins, while the sizing rule may choose it.
      - high

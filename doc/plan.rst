@@ -643,3 +643,6 @@ Changes after the freeze:
    * - 62c7404
      - The master copy registers its write port and decodes the byte clock-gate enables from that register.
      - The same report: u_power_control.isolation to a master-copy clock-gate enable, -18.4 ps.
+   * - R3SNAP
+     - Snapshot candidates come in blocks of 16 with every residue modulo 16 once, and from E = 4 an epoch starts with a block.
+     - Review item R3: the model's test_quarter_scale_tone_at_epoch_log2_4 failed at 1.09 LSB against 0.5 LSB.

@@ -5,7 +5,9 @@ from .datapath import OFFSET, GAIN, SKEW, C2, SLICES, WORD, rnd
 LFSR_MASK = 0xB400
 LFSR_RESET = 0xACE1
 INTERVAL_BASE = 448
-INTERVAL_MASK = 0x1FF
+BLOCK = 16
+ROTATION_SHIFT = 9
+HIGH_MASK = 0x1F0
 
 ADAPTED = (OFFSET, GAIN, SKEW, C2)
 STATISTIC = {OFFSET: 0, GAIN: 1, SKEW: 3, C2: 2}
@@ -34,35 +36,54 @@ def lfsr_next(state):
 
 
 class Schedule:
-    """Candidate words, counted in cycles at the output register from the end of rst_n."""
+    """Candidate words, counted in cycles at the output register from the end of rst_n.
+
+    Candidates come in blocks of 16 whose words differ modulo 16, so a tone whose
+    period divides 16 words is seen at every phase equally often in a whole block.
+    """
 
     def __init__(self, fixed_interval=None):
         self.state = LFSR_RESET
         self.candidate = 0
         self.fixed_interval = fixed_interval
+        self.used = 0
+        self.opens_block = True
         self.captured = 0
         self.skipped = 0
 
     def next_candidate(self):
-        if self.fixed_interval is None:
-            self.state = lfsr_next(self.state)
-            self.candidate += INTERVAL_BASE + (self.state & INTERVAL_MASK)
-        else:
+        if self.fixed_interval is not None:
             self.candidate += self.fixed_interval
+            return self.candidate
+
+        self.state = lfsr_next(self.state)
+        if self.used == (1 << BLOCK) - 1:
+            self.used = 0
+        self.opens_block = self.used == 0
+
+        # first residue still free in the block, searched upward from the draw
+        start = (self.state >> ROTATION_SHIFT) % BLOCK
+        residue = next(r % BLOCK for r in range(start, start + BLOCK) if not self.used >> (r % BLOCK) & 1)
+        self.used |= 1 << residue
+        self.candidate += INTERVAL_BASE + (residue - self.candidate) % BLOCK + (self.state & HIGH_MASK)
         return self.candidate
 
-    def take(self, count, valid=None):
-        """Words of the next `count` captures; `valid` maps word indices to booleans."""
+    def take(self, count, valid=None, aligned=False):
+        """Words of the next `count` captures; `valid` maps word indices to booleans.
+
+        With `aligned`, captures are dropped until one whose candidate opens a block.
+        """
         words = []
         while len(words) < count:
-            candidates = np.array([self.next_candidate() for _ in range(count - len(words))])
-            if valid is None:
-                keep = np.ones(len(candidates), dtype=bool)
+            word = self.next_candidate()
+            opens = self.opens_block or self.fixed_interval is not None
+            keep = valid is None or bool(np.all(valid(np.array([word - 1, word, word + 1]))))
+            if keep:
+                self.captured += 1
+                if words or opens or not aligned:
+                    words.append(word)
             else:
-                keep = valid(candidates - 1) & valid(candidates) & valid(candidates + 1)
-            words.extend(candidates[keep])
-            self.captured += int(keep.sum())
-            self.skipped += int((~keep).sum())
+                self.skipped += 1
         return np.array(words, dtype=np.int64)
 
 

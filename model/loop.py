@@ -45,7 +45,8 @@ class Loop:
 
     def epoch(self):
         epoch_log2 = self.epoch_log2
-        words = self.schedule.take(1 << epoch_log2, self.valid)
+        # an epoch of a whole number of blocks starts with a block
+        words = self.schedule.take(1 << epoch_log2, self.valid, aligned=epoch_log2 >= 4)
         accumulators = epoch_sums(self._samples(words))
 
         coef, record = self.lms.update(self.coef, accumulators, epoch_log2, self.steps, self.freeze)

@@ -208,8 +208,11 @@ module tic_tb;
 
   function automatic void on_reset_end();
     snap_lfsr = 16'hACE1;
+    snap_start = cycle;
     snap_last = cycle;
+    snap_used = '0;
     cand_q.delete();
+    opens_q.delete();
     extend_candidates();
     snap_armed = 1'b1;
     snap_captures = 0;
@@ -531,29 +534,44 @@ module tic_tb;
   // snapshot schedule
 
   logic [15:0] snap_lfsr;
+  logic [15:0] snap_used;
+  longint      snap_start;
   longint      snap_last;
   longint      cand_q [$];
+  bit          opens_q [$];
   bit          snap_armed = 1'b0;
   int          snap_captures = 0;
   int          snap_skips = 0;
   longint      last_candidate = -1;
   event        candidate_done;
 
+  // candidates come in blocks of 16 whose words differ modulo 16
   function automatic void extend_candidates();
+    int residue;
+
     while (cand_q.size() < 16) begin
       snap_lfsr = lfsr_next(snap_lfsr);
-      snap_last += 448 + int'(snap_lfsr[8:0]);
+      if (snap_used == 16'hFFFF) snap_used = '0;
+      opens_q.push_back(snap_used == '0);
+
+      residue = int'(snap_lfsr[12:9]);
+      while (snap_used[residue]) residue = (residue + 1) % 16;
+      snap_used[residue] = 1'b1;
+
+      snap_last += 448 + int'((residue - (snap_last - snap_start)) & 15) + 16 * int'(snap_lfsr[8:4]);
       cand_q.push_back(snap_last);
     end
   endfunction
 
   function automatic void snapshot_step();
     longint c;
+    bit opens;
     int samples [33];
     bit taken;
 
     if (!snap_armed || cand_q.size() == 0 || cycle != cand_q[0] + 1) return;
     c = cand_q.pop_front();
+    opens = opens_q.pop_front();
     extend_candidates();
     taken = out_valid[int'((c - 1) % RING)] && out_valid[int'(c % RING)] && out_valid[int'((c + 1) % RING)];
     last_candidate = c;
@@ -561,7 +579,7 @@ module tic_tb;
       snap_captures++;
       for (int p = 0; p < 32; p++) samples[p] = out_x[int'(c % RING)][p];
       samples[32] = out_x[int'((c + 1) % RING)][0];
-      region_snapshot(samples, c);
+      region_snapshot(samples, c, opens);
     end else begin
       snap_skips++;
     end
@@ -683,7 +701,7 @@ module tic_tb;
     update_count_model = 0;
   endfunction
 
-  function automatic void region_snapshot(int samples [33], longint c);
+  function automatic void region_snapshot(int samples [33], longint c, bit opens);
 
     if ($test$plusargs("debug")) begin
       $display("snapshot %0d region %0b: %0d %0d %0d %0d %0d %0d %0d %0d", c, region_on, samples[0], samples[1], samples[12], samples[13], samples[14], samples[15], samples[31], samples[32]);
@@ -694,6 +712,9 @@ module tic_tb;
       region_tentative = 1'b0;
       tentative_taken = 1'b1;
     end
+
+    // from E = 4 an epoch holds whole blocks, so it starts only with a snapshot that opens one
+    if (epoch_snaps == 0 && ctrl_model[11:8] >= 4'd4 && !opens) return;
 
     if (epoch_snaps == 0) begin
       epoch_log2 = int'(ctrl_model[11:8]);
@@ -1612,8 +1633,9 @@ module tic_tb;
     real start_offset;
     real final_offset;
     int epochs;
+    int first_epoch;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 70000;
     start();
     for (int i = 0; i < 128; i++) tone_table[i] = int'(50.0 * $sin(2.0 * 3.14159265358979 * i / 128.0));
     stim_bias[5] = 2;
@@ -1630,6 +1652,15 @@ module tic_tb;
     final_offset = relative_offset(5);
     $display("offset of slice 5 above the others: %0.1f, then %0.1f (+2 LSB is 128)", start_offset, final_offset);
     if (final_offset < 64.0 || final_offset > 192.0) error("offset of slice 5 did not settle within 1 LSB of +2 LSB");
+
+    // two epochs at E = 4, each starting with a snapshot that opens a block
+    // E is written well clear of a drain, because the estimator takes it when a snapshot arrives.
+    @(candidate_done);
+    wait_cycles(100);
+    write_reg(A_CTRL, ctrl_value(1'b0, 1'b1, 4));
+    first_epoch = epoch_count_model;
+    while (epoch_count_model < first_epoch + 2) @(epoch_done);
+    check_region_counts();
 
     write_after_switch(A_CTRL, ctrl_value(1'b1, 1'b1, 0));
     wait_cycles(1500);

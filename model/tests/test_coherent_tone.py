@@ -40,14 +40,20 @@ class CoherentTone(unittest.TestCase):
         self.assertLess(abs(residual[EPOCHS - 16:, 5]).max(), 0.5)
         self.assertFalse(loop.lms.limit)
 
-    # listed miss: at E = 4 a 250 LSB tone leaves slice 5 about 1.1 LSB off, because 16
-    # snapshots of a four-word tone give each slice mean an error of roughly A/6 per epoch
-    @unittest.expectedFailure
     def test_quarter_scale_tone_at_epoch_log2_4(self):
         converter = Converter(offset_lsb=np.where(np.arange(SLICES) == 5, 2.0, 0.0), noise_lsb=0.5)
         loop = Loop(converter, Tone(0.25, 250.0, 0.7), epoch_log2=4)
         residual = offset_residual(loop.run(EPOCHS))
         self.assertLess(abs(residual[EPOCHS - 16:, 5]).max(), 0.5)
+
+    def test_region_reset_inside_a_block(self):
+        # the first epoch waits for the next block, so later epochs still hold whole blocks
+        converter = Converter(offset_lsb=np.where(np.arange(SLICES) == 5, 2.0, 0.0), noise_lsb=0.5)
+        loop = Loop(converter, Tone(0.25, 250.0, 0.7), epoch_log2=4)
+        loop.schedule.take(5)
+        residual = offset_residual(loop.run(EPOCHS))
+        self.assertLess(abs(residual[EPOCHS - 16:, 5]).max(), 0.5)
+        self.assertEqual(loop.schedule.captured, 5 + 11 + EPOCHS * 16)
 
     def test_frame_locked_snapshots_fit_the_tone(self):
         # snapshots every 512 cycles see one phase of the tone, and the offsets follow it

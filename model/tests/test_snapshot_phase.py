@@ -2,7 +2,7 @@ import unittest
 
 import numpy as np
 
-from model.calibration import ADAPTED, INTERVAL_BASE, INTERVAL_MASK, LFSR_RESET, Schedule, lfsr_next
+from model.calibration import ADAPTED, BLOCK, INTERVAL_BASE, LFSR_RESET, Schedule, lfsr_next
 from model.converter import Converter, Tone
 from model.datapath import OFFSET, WORD, identity, snapshot_samples
 from model.loop import Loop
@@ -23,10 +23,11 @@ class Schedules(unittest.TestCase):
         self.assertEqual(state, LFSR_RESET)
         self.assertEqual(len(set(states)), 65535)
 
+        # the first residue is bits 12 to 9 of the first draw, and the rest of the block avoids it
         schedule = Schedule()
         words = [schedule.next_candidate() for _ in range(4)]
-        self.assertEqual(words[0], INTERVAL_BASE + 0x70)
-        self.assertEqual(np.diff(words).tolist(), [448 + (s & INTERVAL_MASK) for s in states[1:4]])
+        self.assertEqual(words[0], INTERVAL_BASE + (0xE270 >> 9) % BLOCK + (0xE270 & 0x1F0))
+        self.assertEqual(len({w % BLOCK for w in words}), 4)
 
     def test_intervals_visit_every_phase(self):
         schedule = Schedule()
@@ -34,6 +35,15 @@ class Schedules(unittest.TestCase):
         intervals = np.diff(words)
         self.assertEqual((intervals.min(), intervals.max()), (448, 959))
         self.assertEqual(len(np.unique(words % 512)), 512)
+
+    def test_blocks_cover_every_residue(self):
+        schedule = Schedule()
+        words = []
+        for _ in range(4096):
+            words.append(schedule.next_candidate())
+            self.assertEqual(schedule.opens_block, len(words) % BLOCK == 1)
+        residues = np.array(words).reshape(-1, BLOCK) % BLOCK
+        self.assertTrue((np.sort(residues, axis=1) == np.arange(BLOCK)).all())
 
     def test_valid_neighbours(self):
         # one invalid word in every 16

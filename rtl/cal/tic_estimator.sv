@@ -45,6 +45,7 @@ module tic_estimator (
   logic       beat_zero;
   logic       beat_next;
   logic       snapshot_ready;
+  logic       snapshot_start;
   logic [8:0] load_beat;
 
   assign beat_zero = drain_valid & drain_first;
@@ -105,7 +106,7 @@ module tic_estimator (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-    end else if (snapshot_ready) begin
+    end else if (snapshot_start) begin
       busy <= 1'b1;
     end else if (snapshot_end) begin
       busy <= 1'b0;
@@ -114,7 +115,7 @@ module tic_estimator (
 
   // step starts at -3 so that the statistics of position 0 are ready when its first read returns
   always_ff @(posedge clk) begin
-    if (snapshot_ready) begin
+    if (snapshot_start) begin
       step <= 9'h1fd;
     end else if (busy) begin
       step <= step + 9'd1;
@@ -278,14 +279,17 @@ module tic_estimator (
   assign epoch_last_count = 15'((16'd1 << epoch_log2) - 16'd1);
   assign epoch_end = snapshot_end & (snapshot_count == epoch_last_count);
 
+  // an epoch of whole blocks waits for a snapshot that opens a block, flagged in lane 1 of beat 8
+  assign snapshot_start = snapshot_ready & ~(epoch_first & (cfg_epoch_log2 >= 4'd4) & ~drain_data[12]);
+
   always_ff @(posedge clk) begin
-    if (snapshot_ready & epoch_first) begin
+    if (snapshot_start & epoch_first) begin
       epoch_log2 <= cfg_epoch_log2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snapshot_ready & epoch_first) begin
+    if (snapshot_start & epoch_first) begin
       snapshot_count <= '0;
     end else if (snapshot_end) begin
       snapshot_count <= snapshot_count + 15'd1;

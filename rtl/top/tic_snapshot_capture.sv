@@ -12,6 +12,7 @@ module tic_snapshot_capture #(
   input  logic                  capture_request,
   input  logic                  drain_first,
   input  logic                  drain_last,
+  input  logic                  drain_block,
   output logic                  capture_now,
 
   // drain to the region
@@ -105,17 +106,21 @@ module tic_snapshot_capture #(
   // drain commands, one register per row on the way north to row 0
   logic [ROWS:0] command_first;
   logic [ROWS:0] command_last;
+  logic [ROWS:0] command_block;
 
   assign command_first[ROWS] = drain_first;
   assign command_last[ROWS] = drain_last;
+  assign command_block[ROWS] = drain_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_first[ROWS-1:0] <= '0;
       command_last[ROWS-1:0] <= '0;
+      command_block[ROWS-1:0] <= '0;
     end else begin
       command_first[ROWS-1:0] <= command_first[ROWS:1];
       command_last[ROWS-1:0] <= command_last[ROWS:1];
+      command_block[ROWS-1:0] <= command_block[ROWS:1];
     end
   end
 
@@ -166,7 +171,7 @@ module tic_snapshot_capture #(
 
     if (row == 0) begin : g_source
       assign load = command_first[0] || command_last[0];
-      assign next_data = command_first[0] ? captured[0] : {36'd0, sample_next};
+      assign next_data = command_first[0] ? captured[0] : {35'd0, command_block[0], sample_next};
     end else begin : g_pass
       assign load = inject[row] || beat_valid[row - 1];
       assign next_data = inject[row] ? captured[row] : beat_data[row - 1];

@@ -264,6 +264,7 @@ module tic_top (
   logic        capture_now;
   logic        drain_first;
   logic        drain_last;
+  logic        drain_block;
   logic [15:0] taken_count;
   logic [15:0] skipped_count;
   logic        snap_valid;
@@ -282,6 +283,7 @@ module tic_top (
     .capture_request(capture_request),
     .drain_first    (drain_first),
     .drain_last     (drain_last),
+    .drain_block    (drain_block),
     .taken_count    (taken_count),
     .skipped_count  (skipped_count)
   );
@@ -296,6 +298,7 @@ module tic_top (
     .capture_request(capture_request),
     .drain_first    (drain_first),
     .drain_last     (drain_last),
+    .drain_block    (drain_block),
     .capture_now    (capture_now),
     .snap_valid     (snap_valid),
     .snap_first     (snap_first),
