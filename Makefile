@@ -190,8 +190,9 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks with their fault cases. Every step runs even after
 # one fails, so that the run shows all of its misses.
-SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top scan-test-top check-floorplan targets targets-faults \
-  flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults check-clamps check-clamps-faults
+SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top scan-test-top check-floorplan check-floorplan-faults-top \
+  targets targets-faults flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
+  check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 
 .PHONY: signoff
 signoff:
@@ -207,5 +208,6 @@ signoff:
 -include scripts/targets.mk
 -include scripts/flat_timing.mk
 -include tests/gate_level.mk
+-include scripts/upf.mk
 -include tests/scan/top.mk
 -include flow/handoff/handoff.mk

@@ -12,6 +12,7 @@
     "rtl/tile/tic_tile.sv",
     "rtl/cal/tic_cal_region.sv",
     "rtl/cal/tic_estimator.sv",
+    "tb/tic_estimator_checks.sv",
     "rtl/cal/tic_lms.sv",
     "rtl/cal/tic_sram_128x64.sv",
     "rtl/top/tic_axi_slave.sv",

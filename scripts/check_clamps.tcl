@@ -89,6 +89,59 @@ if {$source eq "" || [in_region [$source getInst]]} {
   fail enable "$pass_name is not driven from the always-on side"
 }
 
+proc sequential {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[string tolower [$mterm getName]] eq "clk"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The pass net's fan-in, traced through gates to its registers and ports, must stay on
+# the always-on side and start from at least one register (the isolation register).
+set registers {}
+set ports {}
+set pending [list $pass_net]
+set seen [dict create]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach port [$net getBTerms] {
+    lappend ports [$port getName]
+  }
+  set output [driver $net]
+  if {$output eq ""} {
+    continue
+  }
+  set inst [$output getInst]
+  if {[in_region $inst]} {
+    fail enable_source "$pass_name depends on region cell [$inst getName] through [$net getName]"
+    continue
+  }
+  if {[sequential $inst]} {
+    lappend registers [$inst getName]
+    continue
+  }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend pending [$input getNet]
+    }
+  }
+}
+puts "$pass_name comes from registers [join $registers {, }] and ports [join $ports {, }]"
+if {[llength $registers] == 0} {
+  fail enable_source "$pass_name comes from no register"
+}
+
 # every net that a region cell drives may load only region cells and clamps
 set leaving 0
 set clamps [dict create]
@@ -132,8 +185,46 @@ foreach name [dict keys $region] {
   }
 }
 
+# No path may start on the always-on side, pass the region's gates without a register
+# and leave it again: such a path breaks whenever the region is off.
+set through 0
+foreach name [dict keys $clamps] {
+  set clamp [$block findInst $name]
+  foreach pin [$clamp getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [pass_source [$pin getNet]] eq $pass_net} {
+      continue
+    }
+    set pending [list [$pin getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set output [driver $net]
+      if {[llength [$net getBTerms]] || $output eq "" || ![in_region [$output getInst]]} {
+        fail through "[$net getName] from the always-on side reaches clamp $name through the region without a register"
+        incr through
+        continue
+      }
+      set inst [$output getInst]
+      if {[sequential $inst]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+}
+
 puts "[dict size $region] instances on VDD_CAL, $always_on on VDD"
 puts "$leaving nets leave the region, through [dict size $clamps] clamps enabled from $pass_name"
+puts "$through paths from the always-on side pass through the region"
 if {$leaving == 0} {
   fail region "no net leaves the region"
 }

@@ -15,7 +15,8 @@ CLAMP_DB ?= $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/6_dpl.odb)
 POWER_UP_STATE ?= unknown
 
 FOURSTATE_CASE := tests/cases/fourstate_floating_bvalid.sed
-POWER_CYCLE_CASE := tests/cases/power_cycle_open_clamp.sed
+POWER_CYCLE_CASES := tests/cases/power_cycle_open_clamp.sed tests/cases/power_cycle_no_region_reset.sed \
+  tests/cases/power_cycle_pgood_ignored.sed tests/cases/power_cycle_tile_not_refreshed.sed
 CLAMP_CASE := tests/cases/clamp_faults.tcl
 
 .PHONY: fourstate fourstate-faults power-cycle power-cycle-faults check-clamps check-clamps-faults
@@ -41,24 +42,33 @@ power-cycle: $(GATE_TOP) $(GATE_TILE) $(GATE_MEMBERS)
 	  tests/power_cycle/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle 2>&1 \
 	  | tee $(GATE_LEVEL)/power_cycle/good_$(POWER_UP_STATE).log
 
-# One clamp is held open. The case runs with the region's flops coming up at random
-# levels, so that the only unknowns are those that the open clamp lets through.
+# A clamp held open, a region reset that never asserts, cal_pgood ignored by the power
+# controller and a tile cut off the coefficient bus. The cases run with the region's
+# flops coming up at random levels, so that the only unknowns are those of the fault.
 power-cycle-faults: $(GATE_TOP) $(GATE_TILE) $(GATE_MEMBERS)
 	@mkdir -p $(GATE_LEVEL)/power_cycle
-	MEMBERS=$(GATE_MEMBERS) POWER_UP_STATE=random \
-	  tests/power_cycle/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle $(POWER_CYCLE_CASE) 2>&1 \
-	  | tee $(GATE_LEVEL)/power_cycle/faults.log
+	rm -f $(GATE_LEVEL)/power_cycle/faults.log
+	missed=0; \
+	for case in $(POWER_CYCLE_CASES); do \
+	  MEMBERS=$(GATE_MEMBERS) POWER_UP_STATE=random \
+	    tests/power_cycle/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle $$case 2>&1 \
+	    | tee -a $(GATE_LEVEL)/power_cycle/faults.log || { echo "power cycle missed the fault in $$case"; missed=1; }; \
+	done; \
+	[[ $$missed -eq 0 ]]
+	@echo "the power cycle rejects every planted fault"
 
 check-clamps: $(CLAMP_DB)
 	@mkdir -p $(GATE_LEVEL)/clamps
 	DB=$(CLAMP_DB) $(OPENROAD) scripts/check_clamps.tcl 2>&1 | tee $(GATE_LEVEL)/clamps/check.log
 
-# a bypassed clamp, a clamp enabled from the wrong net and a region cell without its supply
+# a bypassed clamp, a clamp enabled from the wrong net, a region cell without its supply,
+# an always-on signal fed through the region into a clamp and a pass net that depends
+# on a region register
 check-clamps-faults: $(CLAMP_DB)
 	@mkdir -p $(GATE_LEVEL)/clamps
 	IN=$(CLAMP_DB) OUT=$(GATE_LEVEL)/clamps/faults.odb $(OPENROAD) $(CLAMP_CASE) > $(GATE_LEVEL)/clamps/damage.log 2>&1
 	! DB=$(GATE_LEVEL)/clamps/faults.odb $(OPENROAD) scripts/check_clamps.tcl > $(GATE_LEVEL)/clamps/faults.log 2>&1
-	[[ $$(grep -c "^EXPECT" $(GATE_LEVEL)/clamps/damage.log) -eq 3 ]]
+	[[ $$(grep -c "^EXPECT" $(GATE_LEVEL)/clamps/damage.log) -eq 5 ]]
 	grep "^EXPECT" $(GATE_LEVEL)/clamps/damage.log | cut -d' ' -f2- | while read -r line; do \
 	  grep -qF "FAIL $$line" $(GATE_LEVEL)/clamps/faults.log || { echo "check_clamps missed: $$line"; exit 1; }; \
 	done

@@ -37,7 +37,8 @@ add_pst_state cal_off -pst tic_pst -state {ON CAL_OFF GND}
 # isolation
 # Every output of the region passes an AND clamp on the always-on side, written
 # in the RTL (u_clamp_read, u_clamp_write and u_clamp_status, each a tic_iso_and
-# of AND2x2_ASAP7_75t_R cells). The clamps pass while isolation_pass is high,
+# of AND2 cells, which repair may size and swap between flavours). The clamps
+# pass while isolation_pass is high,
 # which is the isolation register's inverse ORed with scan_en. The strategy
 # describes those cells, and no tool is to insert others.
 set_isolation iso_cal_outputs -domain PD_CAL \
@@ -49,6 +50,8 @@ set_isolation iso_cal_outputs -domain PD_CAL \
   -location parent
 
 use_interface_cell cal_clamp -strategy iso_cal_outputs -domain PD_CAL \
-  -lib_cells {AND2x2_ASAP7_75t_R}
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+              AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL
+              AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}
 
 # no retention: the region restarts from its reset after every power-up

@@ -7,6 +7,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 connect_region_supply
+name_domain_cells
 report_design_area
 
 set final [file rootname $::env(OUT)]

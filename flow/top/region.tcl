@@ -92,3 +92,37 @@ proc adopt_region_buffers {} {
   }
   puts "$adopted buffers added to group PD_CAL"
 }
+
+# The UPF puts every cell under u_cal in PD_CAL and every other cell in
+# PD_TOP, while repair names its buffers after the net's module and the
+# region's supply follows the fence. Each logic cell is renamed to match the
+# supply it takes. Registers keep their names, since the equivalence check
+# pairs them by name.
+proc name_domain_cells {} {
+  set block [ord::get_db_block]
+  set region [$block findNet VDD_CAL]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm VDD]
+    if {$pin eq "NULL" || ![llength [lmap term [$inst getITerms] {if {[$term isInputSignal] || [$term isOutputSignal]} {set term} else continue}]]} {
+      continue
+    }
+    set name [$inst getName]
+    set inside [expr {[$pin getNet] eq $region}]
+    if {$inside && ![string match u_cal/* $name]} {
+      set new u_cal/$name
+    } elseif {!$inside && [string match u_cal/* $name]} {
+      set new [string map {/ _} $name]
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] isSequential]} {
+      error "register $name takes the other domain's supply"
+    }
+    if {[$block findInst $new] ne "NULL" || ![$inst rename $new]} {
+      error "can't rename $name to $new"
+    }
+    incr renamed
+  }
+  puts "$renamed cells renamed to their domain"
+}

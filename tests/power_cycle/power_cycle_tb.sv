@@ -11,6 +11,8 @@ module power_cycle_tb;
   localparam int CLAMPS = `CLAMP_COUNT;
   localparam int OUTPUTS = 446;
   localparam int RESET_CYCLES = 8;
+  localparam int REGION_RESET_CYCLES = 16;
+  localparam int ROUNDS = 2;
 
   localparam logic [11:0] A_CTRL = 12'h008;
   localparam logic [11:0] A_STEP = 12'h00C;
@@ -111,6 +113,12 @@ module power_cycle_tb;
   int    output_unknowns = 0;
   int    off_unknowns = 0;
   int    off_samples = 0;
+  int    rail_rises = 0;
+  int    rail_falls = 0;
+  int    reset_edges = 0;
+  int    pgood_low_cycles = 0;
+  int    releases = 0;
+  int    release_unknowns = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -161,6 +169,94 @@ module power_cycle_tb;
     $fclose(file);
   end
 
+  // The power controller's registers and the tiles' offset words are found among the
+  // always-on flops by name. A scan flop of the kit drives QN, so its level is inverted.
+  function automatic int find(string text, string pattern);
+    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
+      if (text.substr(i, i + pattern.len() - 1) == pattern) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_inverted(int index);
+    string name;
+    name = flop_name[index];
+    return name.substr(name.len() - 2, name.len() - 1) == "QN";
+  endfunction
+
+  function automatic logic flop_level(int index);
+    return is_inverted(index) ? ~flop_state[index] : flop_state[index];
+  endfunction
+
+  bit isolation_inverted;
+  bit reset_inverted;
+  bit clock_enable_inverted;
+
+  int isolation_flop = -1;
+  int reset_flop = -1;
+  int clock_enable_flop = -1;
+  int offset_flop [8][2][4][16];
+  int offset_flops = 0;
+
+  initial begin
+    #1;
+    foreach (offset_flop[t, b, s, k]) offset_flop[t][b][s][k] = -1;
+    for (int i = 0; i < FLOPS; i++) begin
+      int at;
+      if (find(flop_name[i], "u_power_control") >= 0) begin
+        if (find(flop_name[i], ".isolation$") >= 0) isolation_flop = i;
+        if (find(flop_name[i], ".region_reset_n$") >= 0) reset_flop = i;
+        if (find(flop_name[i], ".region_clock_enable$") >= 0) clock_enable_flop = i;
+      end
+      at = find(flop_name[i], "u_coefficient_bank.g_index[0].g_bank[");
+      if (at >= 0) begin
+        int tile;
+        int bank;
+        int slice;
+        int bit_index;
+        string name;
+        string field;
+        name = flop_name[i];
+        tile = find(name, "u_tile");
+        field = name.substr(at + 37, at + 37);
+        bank = field.atoi();
+        field = name.substr(at + 48, at + 48);
+        slice = field.atoi();
+        field = name.substr(at + 57, at + 58);
+        bit_index = field.atoi();
+        if (tile >= 0) begin
+          field = name.substr(tile + 6, tile + 6);
+          offset_flop[field.atoi()][bank][slice][bit_index] = i;
+          offset_flops++;
+        end
+      end
+    end
+    if (isolation_flop < 0 || reset_flop < 0 || clock_enable_flop < 0)
+      $fatal(1, "power controller registers not found among the always-on flops");
+    isolation_inverted = is_inverted(isolation_flop);
+    reset_inverted = is_inverted(reset_flop);
+    clock_enable_inverted = is_inverted(clock_enable_flop);
+    if (offset_flops != 8 * 2 * 4 * 16) $fatal(1, "%0d tile offset flops found, not %0d", offset_flops, 8 * 2 * 4 * 16);
+  end
+
+  wire isolation;
+  wire region_reset_n;
+  wire region_clock_enable;
+  wire [7:0] tile_bank;
+
+  assign isolation = flop_state[isolation_flop] ^ isolation_inverted;
+  assign region_reset_n = flop_state[reset_flop] ^ reset_inverted;
+  assign region_clock_enable = flop_state[clock_enable_flop] ^ clock_enable_inverted;
+
+  assign tile_bank = {dut.u_tile7.in_bank, dut.u_tile6.in_bank, dut.u_tile5.in_bank, dut.u_tile4.in_bank,
+                      dut.u_tile3.in_bank, dut.u_tile2.in_bank, dut.u_tile1.in_bank, dut.u_tile0.in_bank};
+
+  function automatic logic [15:0] tile_offset(int tile, int slice);
+    logic [15:0] value;
+    for (int k = 0; k < 16; k++) value[k] = flop_level(offset_flop[tile][tile_bank[tile]][slice][k]);
+    return value;
+  endfunction
+
   task automatic report_clamps();
     for (int i = 0; i < CLAMPS; i++) begin
       if (clamp_outputs[i] !== 1'b0 && clamp_outputs[i] !== 1'b1) $display("clamp %s passes %b", clamp_name[i], clamp_outputs[i]);
@@ -170,6 +266,8 @@ module power_cycle_tb;
   task automatic finish_run();
     $display("%0d cycles, %0d samples with VDD_CAL off, %0d always-on flop unknowns, %0d output unknowns, %0d of them with VDD_CAL off",
              cycle, off_samples, flop_unknowns, output_unknowns, off_unknowns);
+    $display("VDD_CAL off %0d times and on %0d times, isolation released %0d times, %0d region outputs unknown at the releases",
+             rail_falls, rail_rises, releases, release_unknowns);
     if (errors == 0) $display("POWER CYCLE PASS");
     else $display("POWER CYCLE FAIL: %0d errors", errors);
     $finish;
@@ -198,14 +296,14 @@ module power_cycle_tb;
       for (int i = 0; i < FLOPS; i++) begin
         if (flop_state[i] !== 1'b0 && flop_state[i] !== 1'b1) begin
           flop_unknowns++;
-          if (phase == "off") off_unknowns++;
+          if (vdd_cal !== 1'b1) off_unknowns++;
           if (flop_unknowns <= 20) error($sformatf("always-on flop %s is %b", flop_name[i], flop_state[i]));
         end
       end
     end
     if (monitoring && ^outputs === 1'bx) begin
       output_unknowns++;
-      if (phase == "off") off_unknowns++;
+      if (vdd_cal !== 1'b1) off_unknowns++;
       if (output_unknowns <= 10) error($sformatf("an output port is unknown: %b", outputs));
     end
   end
@@ -214,8 +312,13 @@ module power_cycle_tb;
   bit inputs_reported = 1'b0;
   bit outputs_reported = 1'b0;
 
+  always @(negedge vdd_cal) begin
+    inputs_reported = 1'b0;
+    outputs_reported = 1'b0;
+  end
+
   always @(negedge clk) begin
-    if (phase == "off" && vdd_cal === 1'b0) begin
+    if (vdd_cal === 1'b0) begin
       off_samples++;
       if (clamp_inputs !== {CLAMPS{1'bx}} && !inputs_reported) begin
         inputs_reported = 1'b1;
@@ -227,6 +330,41 @@ module power_cycle_tb;
         report_clamps();
       end
     end
+  end
+
+  // isolation against the rail, power-good and the region's reset
+  // Isolation may open only after the region's reset has been held for 16 clocked edges
+  // with the rail on, counted afresh from each rise of the rail, and must be closed while
+  // the rail is off or 5 cycles after cal_pgood falls at the pin.
+
+  always @(posedge vdd_cal) if (monitoring) rail_rises++;
+  always @(negedge vdd_cal) begin
+    if (monitoring) rail_falls++;
+    reset_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (vdd_cal === 1'b1 && region_reset_n === 1'b0 && region_clock_enable === 1'b1) reset_edges++;
+    pgood_low_cycles = cal_pgood === 1'b1 ? 0 : pgood_low_cycles + 1;
+  end
+
+  logic last_isolation = 1'b1;
+
+  always @(negedge clk) begin
+    if (monitoring && isolation !== 1'b1 && vdd_cal !== 1'b1) error("isolation open with VDD_CAL off");
+    if (monitoring && isolation !== 1'b1 && pgood_low_cycles > 5)
+      error($sformatf("isolation open %0d cycles after cal_pgood fell", pgood_low_cycles));
+    if (monitoring && region_reset_n !== 1'b0 && pgood_low_cycles > 5)
+      error($sformatf("region reset not asserted %0d cycles after cal_pgood fell", pgood_low_cycles));
+    if (last_isolation === 1'b1 && isolation === 1'b0) begin
+      if (monitoring) releases++;
+      for (int i = 0; i < CLAMPS; i++) if (clamp_inputs[i] !== 1'b0 && clamp_inputs[i] !== 1'b1) release_unknowns++;
+      $display("cycle %0d: isolation released after %0d reset edges", cycle, reset_edges);
+      if (reset_edges < REGION_RESET_CYCLES)
+        error($sformatf("isolation released after %0d reset edges of the region since VDD_CAL came up", reset_edges));
+      if (region_reset_n !== 1'b1) error("isolation released with the region still in reset");
+    end
+    last_isolation = isolation;
   end
 
   // Converter words carry a per-slice offset with noise. Each word is held for 8 cycles,
@@ -357,6 +495,37 @@ module power_cycle_tb;
     end
   endtask
 
+  task automatic wait_region_reset(int limit);
+    int start;
+    start = cycle;
+    while (!(region_clock_enable === 1'b1 && region_reset_n === 1'b0) && cycle - start < limit) @(negedge clk);
+    if (cycle - start >= limit) error($sformatf("the region's reset did not start within %0d cycles", limit));
+  endtask
+
+  // every tile's active bank must hold the master copy's offsets of its slice group
+  task automatic check_tiles(input logic [255:0] offsets, input int round);
+    logic [31:0] status;
+    int wrong;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      wrong = 0;
+      for (int t = 0; t < 8; t++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (tile_offset(t, s) !== offsets[16 * (4 * (t % 4) + s) +: 16]) begin
+            wrong++;
+            if (attempt == 1) error($sformatf("tile %0d slice %0d offset 0x%04h, master copy 0x%04h after power-up %0d",
+                                              t, 4 * (t % 4) + s, tile_offset(t, s), offsets[16 * (4 * (t % 4) + s) +: 16], round));
+          end
+        end
+      end
+      if (wrong == 0) break;
+      // a later update may have moved the master copy meanwhile
+      read(A_STATUS, status);
+      repeat (200) @(negedge clk);
+      read_offsets(offsets);
+    end
+    if (wrong == 0) $display("cycle %0d: all 8 tiles hold the updated offsets after power-up %0d", cycle, round);
+  endtask
+
   task automatic baseline();
     int unknown;
     unknown = 0;
@@ -370,7 +539,7 @@ module power_cycle_tb;
     $display("cycle %0d: baseline with %0d of %0d always-on flops unknown", cycle, unknown, FLOPS);
     if (errors > 0) begin
       report_clamps();
-      $display("the power cycle was not run, since the block holds unknowns before it");
+      $display("the power cycle was not run, since the block failed before it");
       finish_run();
     end
     monitoring = 1'b1;
@@ -407,60 +576,96 @@ module power_cycle_tb;
     read(A_STATUS, data);
     baseline();
 
-    // power-down: CAL_ON cleared with FREEZE set, CAL_OFF within 200 cycles
-    phase = "power-down";
-    write(A_CTRL, ctrl(1'b1, 1'b0));
-    seen = accept_cycle;
-    wait_status(1, 260, seen);
-    if (seen > accept_cycle + 200 + 10) error($sformatf("CAL_OFF %0d cycles after the CTRL write", seen - accept_cycle));
-    read_offsets(old_offsets);
+    for (int round = 1; round <= ROUNDS; round++) begin
+      // power-down: CAL_ON cleared with FREEZE set, CAL_OFF within 200 cycles
+      phase = "power-down";
+      write(A_CTRL, ctrl(1'b1, 1'b0));
+      seen = accept_cycle;
+      wait_status(1, 260, seen);
+      if (seen > accept_cycle + 200 + 10) error($sformatf("CAL_OFF %0d cycles after the CTRL write", seen - accept_cycle));
+      read_offsets(old_offsets);
 
-    // rail off: power-good falls first, then the rail
-    phase = "off";
-    cal_pgood = 1'b0;
-    repeat (5) @(posedge clk);
-    vdd_cal = 1'b0;
-    $display("cycle %0d: VDD_CAL off", cycle);
+      // rail off: power-good falls first, then the rail
+      phase = "off";
+      cal_pgood = 1'b0;
+      repeat (5) @(posedge clk);
+      vdd_cal = 1'b0;
+      $display("cycle %0d: VDD_CAL off (round %0d)", cycle, round);
 
-    // the master copy and the refresh keep working with the region off
-    read(A_REGION, data, SLVERR);
-    if (data !== '0) error($sformatf("REGION_STATUS read 0x%08h while isolated", data));
-    write(A_COMMAND, 32'h1);
-    repeat (200) @(negedge clk);
-    read(A_STATUS, data);
-    if (data[3:0] !== 4'b0010) error($sformatf("STATUS 0x%08h with the region off", data));
-    commits = int'(data[31:16]);
-    write(A_CTRL, ctrl(1'b1, 1'b1));
-    repeat (200) @(negedge clk);
-    read(A_STATUS, data);
-    if (data[2:0] !== 3'b010) error($sformatf("STATUS 0x%08h before cal_pgood", data));
+      // the master copy and the refresh keep working with the region off
+      read(A_REGION, data, SLVERR);
+      if (data !== '0) error($sformatf("REGION_STATUS read 0x%08h while isolated", data));
+      write(A_COMMAND, 32'h1);
+      repeat (200) @(negedge clk);
+      read(A_STATUS, data);
+      if (data[3:0] !== 4'b0010) error($sformatf("STATUS 0x%08h with the region off", data));
+      commits = int'(data[31:16]);
+      write(A_CTRL, ctrl(1'b1, 1'b1));
+      repeat (200) @(negedge clk);
+      read(A_STATUS, data);
+      if (data[2:0] !== 3'b010) error($sformatf("STATUS 0x%08h before cal_pgood", data));
 
-    // power-up: the rail, then power-good, the region's reset and the isolation release
-    phase = "power-up";
-    vdd_cal = 1'b1;
-    repeat (20) @(posedge clk);
-    cal_pgood = 1'b1;
-    $display("cycle %0d: VDD_CAL on", cycle);
-    wait_status(0, 200, seen);
-    read(A_REGION, data);
-    if (data !== '0) error($sformatf("REGION_STATUS 0x%08h after the region's reset", data));
+      // power-up: the rail, then power-good, the region's reset and the isolation release
+      phase = "power-up";
+      vdd_cal = 1'b1;
+      repeat (20) @(posedge clk);
+      cal_pgood = 1'b1;
+      $display("cycle %0d: VDD_CAL on (round %0d)", cycle, round);
 
-    // updates resume once FREEZE is cleared
-    phase = "resumed";
-    write(A_CTRL, ctrl(1'b0, 1'b1));
-    wait_update(1, commits, 3000);
-    read_offsets(new_offsets);
-    changed = 0;
-    for (int s = 0; s < 16; s++) if (new_offsets[16 * s +: 16] !== old_offsets[16 * s +: 16]) changed++;
-    $display("%0d of 16 offsets changed by the update after power-up", changed);
-    if (changed == 0) error("no offset in the master copy changed after power-up");
+      // In the second round power-good falls while the region is held in reset with the
+      // power-up requested, and the rail dips. The region must stay isolated and start
+      // its reset again once power-good returns.
+      if (round == 2) begin
+        phase = "pgood-fault";
+        wait_region_reset(100);
+        repeat (4) @(posedge clk);
+        cal_pgood = 1'b0;
+        $display("cycle %0d: cal_pgood falls during the power-up", cycle);
+        repeat (8) @(posedge clk);
+        if (isolation !== 1'b1 || region_reset_n !== 1'b0 || region_clock_enable !== 1'b0)
+          error($sformatf("8 cycles after cal_pgood fell: isolation %b, region reset_n %b, region clock enable %b",
+                          isolation, region_reset_n, region_clock_enable));
+        vdd_cal = 1'b0;
+        $display("cycle %0d: VDD_CAL off for 100 cycles", cycle);
+        repeat (100) @(posedge clk);
+        read(A_STATUS, data);
+        if (data[2:0] !== 3'b010) error($sformatf("STATUS 0x%08h while cal_pgood is low", data));
+        vdd_cal = 1'b1;
+        repeat (20) @(posedge clk);
+        cal_pgood = 1'b1;
+        $display("cycle %0d: VDD_CAL on again", cycle);
+        phase = "power-up";
+      end
+
+      wait_status(0, 200, seen);
+      read(A_REGION, data);
+      if (data !== '0) error($sformatf("REGION_STATUS 0x%08h after the region's reset", data));
+
+      // updates resume once FREEZE is cleared, and reach every tile
+      phase = "resumed";
+      write(A_CTRL, ctrl(1'b0, 1'b1));
+      wait_update(1, commits, 3000);
+      read_offsets(new_offsets);
+      changed = 0;
+      for (int s = 0; s < 16; s++) if (new_offsets[16 * s +: 16] !== old_offsets[16 * s +: 16]) changed++;
+      $display("%0d of 16 offsets changed by the update after power-up %0d", changed, round);
+      if (changed == 0) error("no offset in the master copy changed after power-up");
+      check_tiles(new_offsets, round);
+      if (errors > 0) begin
+        $display("run stopped after round %0d", round);
+        finish_run();
+      end
+    end
+
     repeat (100) @(negedge clk);
-    if (off_samples < 100) error("too few samples with VDD_CAL off");
+    if (rail_falls < ROUNDS || rail_rises < ROUNDS) error($sformatf("VDD_CAL went off %0d times and on %0d times", rail_falls, rail_rises));
+    if (releases < ROUNDS) error($sformatf("isolation released %0d times after the baseline", releases));
+    if (off_samples < 200) error("too few samples with VDD_CAL off");
     finish_run();
   end
 
   initial begin
-    #12us;
+    #25us;
     error("time-out");
     finish_run();
   end

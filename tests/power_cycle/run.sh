@@ -3,7 +3,8 @@
 # MEMBERS names a list of the region's instances (one a line) for a netlist without
 # the u_cal hierarchy, and POWER_UP_STATE=random brings region flops up at random levels
 # in place of unknown. A fault is a sed script applied to a copy of the top netlist, and
-# the run must then fail with an unknown while VDD_CAL is off.
+# the run must then fail with the error that its "# expect:" line names, or with an
+# unknown at an always-on flop while VDD_CAL is off.
 set -euo pipefail
 
 top=$1
@@ -60,7 +61,14 @@ if [[ -z $fault ]]; then
   [[ $verdict == "POWER CYCLE PASS" ]]
 else
   [[ $verdict == "POWER CYCLE FAIL"* ]] || { echo "the damaged netlist passed: $fault"; exit 1; }
-  grep -q "^ERROR at cycle [0-9]* (off): always-on flop" "$work/run.log" \
-    || { echo "the damaged netlist failed, but with no unknown while VDD_CAL was off"; exit 1; }
-  echo "the damaged netlist fails, as it must"
+  # a case names the error that it must cause in a comment line, and an unknown at an
+  # always-on flop while VDD_CAL is off otherwise
+  expect=$(sed -n 's/^# expect: //p' "$fault")
+  pattern="^ERROR at cycle [0-9]* \([a-z-]*\): $expect"
+  if [[ -z $expect ]]; then
+    pattern="^ERROR at cycle [0-9]* \(off\): always-on flop"
+  fi
+  grep -Eq "$pattern" "$work/run.log" \
+    || { echo "the damaged netlist failed, but not with: $pattern"; exit 1; }
+  echo "the damaged netlist fails with: $(grep -Em1 "$pattern" "$work/run.log")"
 fi
