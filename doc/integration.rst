@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``tic_top`` corrects the interleaving mismatch and the static nonlinearity of a 32 GS/s time-interleaved ADC. It takes one word of 32 ten-bit codes a cycle at 1.0 GHz and delivers 32 corrected 12-bit samples 11 + 2N cycles later, where N is the polynomial order (17 cycles at the planned order 3). It contains eight hardened ``tic_tile`` instances, two ``fakeram7_128x64`` macros and a calibration region on its own supply, VDD_CAL, which the board regulator switches. Ports, registers and the host procedures are specified in the interface, and the arithmetic, calibration, floorplan and budgets in the plan.
+``tic_top`` corrects the interleaving mismatch and the static nonlinearity of a 32 GS/s time-interleaved ADC. It takes one word of 32 ten-bit codes a cycle at 1.0 GHz and delivers 32 corrected 12-bit samples 11 + 2N cycles later, where N is the polynomial order. The block is built at N = 2, so the latency is 15 cycles. It contains eight hardened ``tic_tile`` instances, two ``fakeram7_128x64`` macros and a calibration region on its own supply, VDD_CAL, which the board regulator switches. Ports, registers and the host procedures are specified in the interface, and the arithmetic, calibration, floorplan and budgets in the plan.
 
 Instantiation
 -------------
 
-``tic_top`` is instantiated once, with no parameters. The polynomial order is fixed when the block is built and can be read from ``CONFIG``. The block uses every metal layer from M1 to M9, signals up to M7 and supplies on M8 and M9, so no chip route may cross it. Its supplies come only from the bumps over it.
+``tic_top`` is instantiated once, with no parameters. The polynomial order is fixed when the block is built and can be read from ``CONFIG``. The block is 179.172 um wide and 541.350 um tall. It uses every metal layer from M1 to M9, with signals on M1 to M7 and the supply straps on M7 to M9, so no chip route may cross it. Its supplies come only from the bumps over it.
 
 .. list-table::
    :header-rows: 1
@@ -39,41 +39,71 @@ Instantiation
 
 The block has no back-pressure. It accepts a word every cycle, and ``jtx_data`` is zero whenever ``jtx_valid`` is low.
 
-Hand-off views
---------------
+Pin placement
+-------------
 
-The views are built by the Makefile from a clean checkout, for both levels. The tile views are needed only to re-time or re-verify the top.
+Pins are placed by the top's floorplan script on the die boundary. West and east pins are on M4, north pins on M5. Tile 0 is at the north, and tile k carries positions 4k to 4k+3, so each converter code enters and each corrected sample leaves beside the tile that corrects it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 56
+   :widths: 30 10 10 50
 
-   * - view
-     - variants
-     - notes
-   * - GDS
-     - one per level
-     - the top holds the tiles, and an empty cell for each SRAM
-   * - LEF
-     - one per level
-     - pins, obstructions, and the supply pins (the bump pads on M9 for the top, M6 for the tile)
-   * - Liberty
-     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - written with one corner loaded at a time and without the driving cell on the clock port, so that no arc carries a driver's delay
-   * - netlist
-     - one per level
-     - Verilog, with scan chains and isolation clamps as kit cells
-   * - SPEF
-     - one per level
-     - the kit has one RC set, which serves every corner
-   * - SDC
-     - ``func``, ``caloff``, ``shift``
-     - one per mode and level
-   * - UPF
-     - top only
-     - domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), with the clamps described as they stand in the netlist and no power switch
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``adc_data[40k+39:40k]``
+     - west
+     - M4
+     - spread evenly over the row of ``u_tile``\ k (pitch 1.242 um), from bit 40k+39 at the south end to bit 40k at the north end
+   * - ``jtx_data[48k+47:48k]``
+     - east
+     - M4
+     - spread evenly over the row of ``u_tile``\ k (pitch 1.035 um), from bit 48k+47 at the south end to bit 48k at the north end
+   * - ``adc_valid``, ``clk``, ``rst_n``
+     - west
+     - M4
+     - in the channel between ``u_tile3`` and ``u_tile4``, in that order from south to north
+   * - ``jtx_valid``
+     - east
+     - M4
+     - in the same channel
+   * - ``scan_in[19]``, ``scan_en``, ``scan_in[18:0]``, ``cal_pgood``, ``s_axi_*``, ``scan_out[18:0]``, ``scan_out[19]``
+     - north
+     - M5
+     - in that order from west to east, spread evenly over the whole width (150 pins, pitch 1.194 um). The ``s_axi_`` pins, ``s_axi_aclk`` among them, are in dictionary order of their names, and the bits of each scan bus run from the high index to the low one.
+   * - ``VDD``, ``VDD_CAL``, ``VSS``
+     - top
+     - M9
+     - bumps, under "Bumps and IR drop"
 
-The SRAMs are the kit's ``fakeram7_128x64`` placeholders, which have an abstract and a typical timing view but no layout, and they are timed with a 10% derate. The chip must replace them with real macros of the same footprint and pins, and timing and IR figures that involve them are estimates.
+``scan_in[19]`` and ``scan_out[19]`` carry the region's chain and sit at the two ends of the north edge, over the west and east strips that their wires follow south to the region. The register interface takes the middle of the north edge.
+
+The tiles of the routed top stand at the following rows (R0, from x = 22.464 um to 156.708 um). The channels between them are 8.06 to 8.11 um, because each tile is snapped to its pins' tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - y (um)
+   * - ``u_tile0``
+     - 473.616 to 523.296
+   * - ``u_tile1``
+     - 415.824 to 465.504
+   * - ``u_tile2``
+     - 358.032 to 407.712
+   * - ``u_tile3``
+     - 300.240 to 349.920
+   * - ``u_tile4``
+     - 242.496 to 292.176
+   * - ``u_tile5``
+     - 184.704 to 234.384
+   * - ``u_tile6``
+     - 126.912 to 176.592
+   * - ``u_tile7``
+     - 69.120 to 118.800
+
+The north band lies above ``u_tile0``. Below ``u_tile7`` lie the always-on band and, under y = 55.2 um, the calibration region. The two SRAMs (16.72 x 21.6 um) sit in the region's south-west and south-east corners at y = 1.104 um.
 
 Clocks
 ------
@@ -94,12 +124,16 @@ Clocks
      - 500 MHz
      - 100 MHz
 
-``s_axi_aclk`` must be divided from ``clk`` outside the block, with its rising edges on every other rising edge of ``clk`` at the block's pins. Paths between the two clocks are timed as synchronous, so any offset between them at the pins counts against those paths as skew. The block's timing includes 30 ps of setup uncertainty and 8 ps of hold uncertainty at the pins. ``cal_pgood`` is asynchronous and passes a two-stage synchronizer inside.
+The block contains no clock divider. ``s_axi_aclk`` must be divided by two from ``clk`` outside the block, so that its rising edges fall on every other rising edge of ``clk`` at the block's pins. The constraints give both clocks their first rising edge at 0 and ``axi_clk`` a 50% duty cycle, and the testbench makes ``axi_clk`` by toggling it at every rising edge of ``clk``. In ``shift`` both clocks are timed at 10 ns with their rising edges together, so ``s_axi_aclk`` then runs at the frequency of ``clk``, as the scan testbench drives it.
+
+Paths between the two clocks are timed as synchronous, with no exception and no synchronizer. An AXI access crosses to ``clk`` and back through registers that hold it until the other side has taken it, and every such path has at least one period of ``clk``. Note that ``clk`` enters on the west edge and ``s_axi_aclk`` on the north edge, and any offset between them at the pins counts against those paths as skew. Inside the block the ``axi_clk`` registers are balanced against the mean arrival of the ``clk`` registers on estimated wires. On the extracted wires of the routed top at 035ec7a the mean arrivals at SS are 459.9 ps on ``clk`` and 430.6 ps on ``axi_clk``, counted from the clock pins. Every clock is timed with 30 ps of setup and 8 ps of hold uncertainty.
+
+``cal_pgood`` is asynchronous and passes a two-stage synchronizer on ``clk``.
 
 Resets
 ------
 
-Both resets are synchronous and active low, and the chip must release each one in step with its own clock.
+Both resets are synchronous and active low, so each clock must run while its reset is asserted, and the chip must release each one in step with its own clock.
 
 .. list-table::
    :header-rows: 1
@@ -108,22 +142,81 @@ Both resets are synchronous and active low, and the chip must release each one i
    * - reset
      - clock
      - minimum length
-     - note
+     - timing at the pin
    * - ``rst_n``
      - ``clk``
      - 8 cycles of ``clk``
-     - timed like ``adc_data``, 450 ps input delay
+     - like ``adc_data``, 450 ps input delay
    * - ``s_axi_aresetn``
      - ``axi_clk``
      - 4 cycles of ``axi_clk``
-     - timed like the AXI inputs, 1.0 ns input delay
+     - like the AXI inputs, 1.0 ns input delay
 
-Either reset may be asserted alone or with the other, in any order. What each does alone is given in the interface, under "Resets". ``CTRL`` and ``STEP`` survive ``rst_n``, so a block that had calibration on powers the region up again after ``rst_n``, while ``s_axi_aresetn`` sets ``FREEZE`` and starts a power-down.
+Either reset may be asserted alone or with the other, in any order. What each does alone is given in the interface, under "Resets". After both, the region is off and isolated, ``FREEZE`` is set and ``CAL_ON`` is cleared, so the host powers the region up as under "Calibration supply". ``CTRL`` and ``STEP`` survive ``rst_n``, so a block that had calibration on powers the region up again after ``rst_n`` alone, while ``s_axi_aresetn`` sets ``FREEZE`` and starts a power-down.
+
+The first word that the block corrects after ``rst_n`` is the one sampled at the second rising edge of ``clk`` at which ``rst_n`` is high. The word sampled at the first such edge is dropped. An AXI transfer may be accepted in the cycle after ``s_axi_aresetn`` is sampled high, and after ``rst_n`` in the cycle after the second edge of ``s_axi_aclk`` that samples ``rst_n`` high.
+
+Port timing
+-----------
+
+Every budget is the delay outside the block, counted from the block's mean clock arrival at its registers (the constraints name the register nearest that mean as the reference). The minimum delay outside is 0 on every port. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 16 18 18 16
+
+   * - ports
+     - clock
+     - ``func``, ``caloff``
+     - ``shift``
+     - direction
+   * - ``adc_data``, ``adc_valid``, ``rst_n``
+     - ``clk``
+     - 450 ps
+     - 450 ps
+     - input
+   * - ``jtx_data``, ``jtx_valid``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - output
+   * - ``s_axi_*`` inputs other than ``s_axi_aclk``
+     - ``axi_clk``
+     - 1.0 ns
+     - 1.0 ns
+     - input
+   * - ``s_axi_*`` outputs
+     - ``axi_clk``
+     - 1.0 ns
+     - 1.0 ns
+     - output
+   * - ``scan_in``, ``scan_out`` except chain 18
+     - ``clk``
+     - 200 ps
+     - 2.0 ns
+     - input, output
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``axi_clk``
+     - 400 ps (see below)
+     - 2.0 ns
+     - input, output
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+     - input
+   * - ``cal_pgood``
+     - none
+     - at most 1.0 ns from the pin to the first synchronizer stage, clock latency ignored
+     - the same
+     - input
+
+The scan budgets are a fifth of the period on each side. The constraints and the sign-off configuration disagree on chain 18 in ``func`` and ``caloff``. The constraints give ``scan_in[18]`` and ``scan_out[18]`` a fifth of the ``axi_clk`` period (400 ps), while the sign-off configuration gives every ``scan_in`` and ``scan_out`` port 0.2 ns, which for chain 18 is a tenth of its period. This is an open point. Until it is settled, the chip should allow chain 18 no more than 200 ps outside the block, which holds under either figure.
 
 Calibration supply
 ------------------
 
-VDD must be on whenever the block is used. VDD_CAL may be off while VDD is on, but must never be on while VDD is off. The host sequences the rail as follows, and the interface gives the details under "Power-down and power-up".
+VDD must be on whenever the block is used. VDD_CAL may be off while VDD is on, but must never be on while VDD is off. The UPF's power-state table holds these two states (``run`` and ``cal_off``). The host sequences the rail as follows, and the interface gives the details under "Power-down and power-up".
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +235,68 @@ VDD must be on whenever the block is used. VDD_CAL may be off while VDD is on, b
      - switch VDD_CAL off
      - wait until ``STATUS.CAL_READY`` reads 1, then clear ``FREEZE``
 
-The regulator's power-good drives ``cal_pgood``. It must be high only while VDD_CAL is within its operating range, and low while the rail is off or ramping. While the synchronized ``cal_pgood`` is low, the block holds the region isolated and in reset whatever ``CTRL`` holds. The clamps close at most about 5 ns after ``cal_pgood`` falls at the pin (the wire to the synchronizer, three cycles of synchronizing and one for the isolation register), so on a rail fault that the host did not request, ``cal_pgood`` must fall at least that long before the rail leaves its range.
+The power controller carries out each sequence on ``clk``. Going down, it raises isolation in the first cycle in which ``CAL_ON`` is 0 and no LMS write burst is in progress, then stops the region's clock and asserts the region's reset in the next cycle, and ``CAL_OFF`` then reads 1. Coming up, once ``CAL_ON`` is 1 and the synchronized ``cal_pgood`` is high, it runs the region's clock with the region's reset asserted for 16 cycles, releases the reset, waits 4 cycles and releases isolation, and ``CAL_READY`` then reads 1. A power-up that is cancelled before isolation is released returns the region to off.
+
+The regulator's power-good drives ``cal_pgood``. It must be high only while VDD_CAL is within its operating range, and low while the rail is off or ramping. ``STATUS.PGOOD`` reads the synchronized value. While the synchronized ``cal_pgood`` is low, the block holds the region isolated, its clock stopped and its reset asserted, whatever ``CTRL`` holds. A fall of ``cal_pgood`` does all three at one edge. The clamps close at most about 5 ns after ``cal_pgood`` falls at the pin (the wire to the synchronizer, three cycles of synchronizing and one for the isolation register), so on a rail fault that the host did not request, ``cal_pgood`` must fall at least that long before the rail leaves its range.
 
 To load coefficients from the host, set ``FREEZE``, write the ``COEF`` registers, write ``COMMAND.COMMIT`` and wait until ``STATUS.REFRESH_BUSY`` reads 0. A write to ``COEF`` with ``FREEZE`` at 0 is refused with SLVERR.
+
+Bumps and IR drop
+-----------------
+
+Bumps are 16 um pads on M9 at 50 um pitch in both directions, four columns centred across the die (the first at x = 14.6 um) and eleven rows from y = 11.9 um northward, 44 bumps in all. The row over the calibration region lies over the middle of the two SRAMs, with VDD_CAL at both ends, so each VDD_CAL bump stands over one SRAM. The first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. Every row above the region holds two VDD and two VSS bumps, alternating from the edges inward, so that neither rail has a column of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - over
+     - x = 14.6
+     - 64.6
+     - 114.6
+     - 164.6 um
+   * - 0
+     - 11.9
+     - region, SRAMs
+     - VDD_CAL
+     - VSS
+     - VSS
+     - VDD_CAL
+   * - 1, 3, 5, 7, 9
+     - 61.9, 161.9, 261.9, 361.9, 461.9
+     - always-on band, tile column
+     - VSS
+     - VDD
+     - VDD
+     - VSS
+   * - 2, 4, 6, 8, 10
+     - 111.9, 211.9, 311.9, 411.9, 511.9
+     - tile column
+     - VDD
+     - VSS
+     - VSS
+     - VDD
+
+That gives 20 VDD, 2 VDD_CAL and 22 VSS bumps. The map is computed by the top's bump script from the die and the placed SRAMs, and the IR script writes it into the sign-off configuration as the M9 straps under each pad, which feed the analysis. The supply pins of the top's LEF are the grid's M9 straps (2 um every 6 um for each net), not the pads, so the chip's bumps must land at the positions above.
+
+The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power of the sustained workload (full-scale random codes with calibration running), with each SRAM counted as 3 mW. The top takes 2.1% at the workload and the tile 0.3%. The analysis starts at the pad footprint of each bump, so the drop in the bumps, the package and the board is the chip's. The sign-off run of the routed top at 035ec7a read the following drops at the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - limit
+   * - VDD
+     - 1.07%
+     - 2.1%
+   * - VDD_CAL
+     - 1.01% (estimate)
+     - 2.1%
+   * - VSS
+     - 1.79% at the east SRAM's pin (estimate)
+     - 2.1%
 
 Scan
 ----
@@ -176,7 +328,7 @@ The block is full scan with 20 chains, each within one clock and one power domai
      - ``clk`` through the region's clock gate
      - VDD_CAL
 
-The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The lengths below are those of the current stitched databases. They change whenever a level is stitched again, and the stitching log of each level gives them.
+The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The lengths below are those of the stitched databases of the routed tile and of the routed top at 035ec7a. They change whenever a level is stitched again, and the stitching log of each level gives them.
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +340,11 @@ The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every 
      - 1,240 each
      - not inverted
    * - 16
-     - 2,210
-     - not inverted
-   * - 17
-     - 2,217
+     - 2,197
      - inverted
+   * - 17
+     - 2,230
+     - not inverted
    * - 18
      - 103
      - inverted
@@ -202,43 +354,95 @@ The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every 
 
 Chain 19 leaves the region through an AND clamp on the always-on side, like every other net that leaves the region, and passes it while ``scan_en`` is high.
 
-Port timing
------------
+Hand-off views
+--------------
 
-Each budget counts from the mean clock arrival at the block's registers. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output with a 10 fF load.
+``make views`` writes every view of both levels from the level's final database (its database, SPEF, netlist and GDS) into ``build/handoff/tic_tile`` and ``build/handoff/tic_top``. Each Liberty corner is written in an OpenROAD session of its own, and each mode's SDC in another. The tile views are needed only to re-time or re-verify the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 14 22 64
+
+   * - view
+     - variants
+     - how it is written
+   * - GDS
+     - one per level
+     - copy of the final GDS, in which KLayout merged the routed DEF with the cells' GDS (and, for the top, the tile's GDS), with each SRAM as an empty cell
+   * - LEF
+     - one per level
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session, with every signal pin on its edge and layer, the supply pins (VDD and VSS on M6 for the tile, and VDD, VDD_CAL and VSS for the top, chiefly on its M9 straps) and obstructions over the whole outline on every used layer (M1 to M6 and the threshold-implant layers for the tile, M1 to M9 for the top), so the pins overlap them as the stock abstract writer gives them
+   * - Liberty
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - ``write_timing_model`` from the functional constraints, with ``set_driving_cell`` removed from a copy of them, global derates at 1.0 and clock uncertainty at 0, so that every arc carries the block's own delay only. The top's models are written on the routed tile's models of the same corner.
+   * - netlist
+     - one per level, with and without supply pins
+     - ``write_verilog`` and ``write_verilog -include_pwr_gnd``, fill and tap cells removed, with scan chains and isolation clamps as kit cells
+   * - SPEF
+     - one per level
+     - copy of the final SPEF, from one extraction corner (the platform's ``rcx_patterns.rules``, model index 0), which is read at SS, TT and FF alike
+   * - SDC
+     - ``func``, ``caloff``, ``shift``
+     - ``write_sdc`` after the mode's constraints are read on the routed database, so that each file names the reference register of its port budgets
+   * - UPF
+     - top only
+     - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
+
+No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value, and hold slack at an output can be overstated by the spread between its shortest and longest paths.
+
+``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top at 035ec7a.
+
+.. list-table::
+   :header-rows: 1
 
    * - ports
-     - clock
-     - delay outside the block
-   * - ``adc_data``, ``adc_valid``, ``rst_n``
-     - ``clk``
-     - 450 ps input
+     - setup difference
+     - hold difference
+     - result
+   * - ``adc_data``, ``adc_valid``
+     - -0.9 ps
+     - +3.7 ps
+     - pass
    * - ``jtx_data``, ``jtx_valid``
-     - ``clk``
-     - 400 ps output
-   * - ``s_axi_*``, ``s_axi_aresetn``
-     - ``axi_clk``
-     - 1.0 ns input and output
-   * - ``scan_in``, ``scan_out``
-     - ``clk`` (chain 18 on ``axi_clk``)
-     - a fifth of the period on each side, 2 ns in ``shift``
-   * - ``scan_en``
-     -
-     - constant in each mode, low in ``func`` and ``caloff``
-   * - ``cal_pgood``
-     - none
-     - asynchronous, at most 1.0 ns from the pin to the first synchronizer stage
+     - +12.0 ps
+     - +14.5 ps
+     - pass
+   * - ``rst_n``
+     - +4.2 ps
+     - +1.3 ps
+     - pass
+   * - ``s_axi_*`` inputs
+     - +23.4 ps
+     - -14.7 ps
+     - pass
+   * - ``s_axi_*`` outputs
+     - +31.0 ps (``s_axi_wready``)
+     - +22.5 ps
+     - miss
+   * - ``scan_in``
+     - -25.7 ps
+     - +25.9 ps
+     - pass
+   * - ``scan_out``
+     - +40.4 ps (``scan_out[8]``)
+     - +168.3 ps (``scan_out[19]``)
+     - miss
 
-Bumps and IR drop
------------------
+Four ports miss the tolerance, each with the model optimistic: ``s_axi_wready`` (setup 31.0 ps), ``scan_out[7]`` and ``scan_out[8]`` (setup 39.6 and 40.4 ps) and ``scan_out[19]`` (hold 168.3 ps). The hold miss on ``scan_out[19]`` follows from the single table for each arc. The cause of the setup misses was not found. The converter data match within 3.7 ps. The check is seen to fail on a wrong corner (``make views-model-faults``), where the FF model timed as the SS one misses on every group, the converter data by up to 118.6 ps of setup and 145.5 ps of hold. Only the SS model is compared.
 
-Bumps sit on M9 at 50 um pitch over the whole die. On the die of 179.2 x 541.4 um that is four columns and eleven rows, 44 bumps. The row over the calibration region at the south end lies over the middle of the two SRAMs and is VDD_CAL, VSS, VSS, VDD_CAL. The other rows alternate VDD and VSS from the edges inward, so that every tile row gets the same number of each and the first row above the region has VSS at both ends. The final map is given by the supply pins of the top's LEF.
+The views now in the build were written from the routed top of 035ec7a. That database predates the present floorplan, and its LEF has ``scan_in[19]`` and ``scan_out[19]`` on the west edge beside the region. The views follow the north placement above once the top is built again.
 
-The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power of the sustained workload (full-scale random codes with calibration running), with each SRAM counted as 3 mW. The analysis starts at the pad footprint of each bump, so the drop in the bumps, the package and the board is the chip's.
+SRAM model
+----------
+
+The SRAMs are the kit's ``fakeram7_128x64`` placeholders. They have an abstract and one Liberty view, at the typical corner (0.70 V, 25 C), and no layout. The flow reads that view at SS, TT and FF, and the top's constraints, which sign-off reads as well, derate its cell delays by 10% early and late (0.90 and 1.10) in every mode, twice the 5% of every other cell. The hand-off models keep that derate. The chip must replace the SRAMs with real macros of the same footprint and pins.
+
+The following figures rest on that model or on the abstract, and they are estimates:
+
+- setup and hold of every path that starts or ends at an SRAM pin, at every corner and in every mode
+- the static drop in the region, on VDD_CAL and at the east SRAM's VSS pin under "Bumps and IR drop", where each SRAM draws the 3 mW of the specification through its abstract's pins
+
+No port arc of the top's models passes an SRAM, because every port is registered on the always-on side. DRC and LVS of the top see each SRAM as an empty cell, so they do not cover the macros.
 
 Status
 ------

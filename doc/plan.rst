@@ -433,19 +433,19 @@ The die is a tall rectangle of about 3:1 with the tiles in one column, tile 0 at
      - height
      - contents
    * - north band
-     - 18 um
+     - 18 um (18.09)
      - AXI4-Lite slave, AXI, test and ``cal_pgood`` pins
    * - tile column
-     - 8h + 56 um
-     - tiles 0 to 7 with seven plain channels of 8 um
+     - 8h + 56 um (8h + 56.70)
+     - tiles 0 to 7 with seven plain channels of 8 um (8.10)
    * - always-on band
-     - 14 um
+     - 14 um (14.04)
      - master copy, refresh, power controller, isolation clamps, register file
    * - calibration region
-     - 55 um
+     - 55 um (55.08)
      - estimator, both SRAMs and the LMS engine, across the full width
 
-From west to east the die holds a 20 um strip (input registers, halo alignment, and the northbound coefficient and register buses), the tile column of width w, and a 20 um strip (output registers, snapshot capture and its southbound drain), with a 2.5 um keep-out between the column and each strip. The die is therefore about w + 45 um wide and 8h + 143 um tall. With the first cut tile of 125 x 48 um (48.06 um, 178 rows) it is 170 x 530 um, the height rounded up from 527.5 um.
+From west to east the die holds a 20 um strip (input registers, halo alignment, and the northbound coefficient and register buses), the tile column of width w, and a 20 um strip (output registers, snapshot capture and its southbound drain), with a 2.5 um keep-out between the column and each strip. The die is therefore about w + 45 um wide and 8h + 143 um tall. The floorplan rounds every band and channel up to whole rows of 0.27 um (the region and the north band each include the core margin of 1.08 um), which gives the heights in brackets above, and each strip with its keep-out (22.484 um) to whole sites of 0.054 um, 22.464 um. With the tile of 134.244 x 49.680 um the die is 179.172 x 541.350 um, 96,995 um2 at 3.02:1 (run record "Tile on a core sized by the measured growth", and ``die_area_um2`` in the sign-off record).
 
 Tile size
 ~~~~~~~~~
@@ -454,40 +454,40 @@ The tile is sized for 58% utilization on the final database, after the scan swap
 
     core area = (A + 0.073 F) g / 0.58
 
-where 0.073 um2 is the step from a flip-flop to its scan twin. Width and height are then chosen together so that the die keeps its outline, 8h + 143 = 3 (w + 45), with h a whole number of 0.27 um rows. Until synthesis and the first placement report their figures, the estimates below stand, and they are replaced by the measured ones.
+where 0.073 um2 is the step from a flip-flop to its scan twin. Width and height are then chosen together so that the die keeps its outline, 8h + 143 = 3 (w + 45), with h a whole number of 0.27 um rows. The estimates below stood until synthesis and the first placement, and the measured figures have replaced them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 40 26
+   :widths: 24 30 46
 
    * - quantity
      - estimate
-     - replaced by
+     - measured
    * - synthesized area A
      - 27,000 cells at about 0.124 um2, 3,340 um2
-     - the synthesis report
+     - 3,459 um2 at order 2, with F = 2,480 (run record "Tile size by polynomial order")
    * - scan swap and growth together
      - 15 to 25%
-     - F from synthesis, g from the first placed tile
+     - 9%, from 3,459 um2 through 3,649 um2 with the scan twins to 3,760 um2 routed, so g = 1.03 (run record "Tile first pass: scan chains to sign-off")
    * - final cell area
      - 3,840 to 4,180 um2
-     -
+     - 3,728 um2 on the resized core (sign-off, run record "Tile on a core sized by the measured growth")
    * - core area
      - 6,620 to 7,200 um2
-     -
+     - 6,418 um2, which is 3,649 um2 x 1.02 / 0.58 (the same run)
    * - tile w x h
      - 134 x 49.4 to 140 x 51.6 um
-     -
+     - 134.244 x 49.680 um (the same run)
    * - die
      - 179 x 538 to 185 x 556 um
-     -
+     - 179.172 x 541.350 um (the same run)
 
 The first cut of 125 x 48 um (6,000 um2), from which the flows start, reaches 58% only if A is 2,780 to 3,030 um2, a mean cell of 0.103 to 0.112 um2. At the estimate above it would be placed at 64 to 70%. The outline is therefore set again from the measured area before the tile floorplan is frozen.
 
 Tiles and pins
 ~~~~~~~~~~~~~~
 
-Tiles are stacked with plain channels of 8 um (at most 10 um) and placed R0 or MX. MY and R180 are never used, because they would swap the input and output edges. Inside a tile the four positions run as four horizontal bands from west to east. A tile takes all its inputs on its west edge and drives its outputs on its east edge, with signal pins on M4 and supply pins on M6.
+Tiles are stacked with plain channels of 8 um (at most 10 um) and placed R0 or MX. A channel is 8.10 um once rounded to whole rows, and 8.06 to 8.11 um once each tile is snapped to its pins' tracks (floorplan check of the run record "Top routed, first pass"). The outline leaves no room to widen them, because 1 um more on each of the seven channels would add 7 x 179.172 = 1,254 um2 to the die, more than the 1,005 um2 that the top's area goal leaves (under "Sizing"). MY and R180 are never used, because they would swap the input and output edges. Inside a tile the four positions run as four horizontal bands from west to east. A tile takes all its inputs on its west edge and drives its outputs on its east edge, with signal pins on M4 and supply pins on M6.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +515,7 @@ Tiles are stacked with plain channels of 8 um (at most 10 um) and placed R0 or M
      - bumps
      - M9, over the whole die
 
-West and east pins are on horizontal layers (M4, M6) and north pins on vertical layers (M5, M7). The two SRAMs (16.72 x 21.6 um) sit in the region with their pin edges facing the estimator.
+West and east pins are on M4, a horizontal layer, and north pins on M5, a vertical one. The two SRAMs (16.72 x 21.6 um) sit in the region with their pin edges facing the estimator.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -531,9 +531,45 @@ Routing and power grid
      - rails on M1 and M2, straps up to M6, pins on M6
    * - top
      - M1 to M7
-     - M8 and M9 from the bumps, down to the tiles' M6 pins and the top's own rows
+     - M5 to M9 from the bumps, M7 onto the tiles' M6 pins, rails on M1 and M2 for the top's own rows
 
-Bumps sit at 50 um pitch. M8 and M9 carry only the supplies, as wide interleaved straps under every bump (M9 vertical, M8 horizontal). Each net has a strap of the layers' maximum width (2 um) every 6 um, with the 1 um that the deck asks between wide straps, which takes 40% off their resistance against the first grid's 1.6 um every 8 um. The IR analysis is fed at the pad footprint of each bump on those straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs, because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
+The grid of the top has the following straps, each a pair of nets repeated at the pitch given. Rails on M1 and M2 feed upright M5 straps, M6 crosses them, M7 drops onto the tiles' own M6 straps, and M8 and M9 are wide interleaved straps under the bumps, which carry nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch of each net
+   * - M1, M2
+     - horizontal rails
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6.0 um
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6.0 um
+
+The M7 straps take 2 x 0.544 / 10.8 = 10% of M7, the only vertical layer that the tiles leave to the top over the column. On M8 and M9 each net has a strap of the layers' maximum width (2 um) every 6 um. Two nets of 2 um with the 1 um that the deck asks beside a wide strap (M8.S.8, M9.S.8) need 6 um, so no denser grid is possible at full width, and a first try at 2 um every 5 um broke those rules. Against the first grid's 1.6 um every 8 um, each net has 0.33 um of strap per micron instead of 0.2, which takes 40% off the straps' resistance. The first grid read 2.56% on VSS at the east SRAM's pin in sign-off, over the top's 2.1% (run record "Top clock tree by zones, and global routing"). On the present grid the placed estimate went from 1.18%, 1.89% and 1.31% to 0.79%, 1.33% and 0.96% on VDD, VDD_CAL and VSS, and sign-off of the routed top read 1.07%, 1.01% and 1.79% (run record "Top routing at the tile edges, repair on routed wires, and the ECO stage"). The figures at the SRAMs rest on their abstract and are estimates.
+
+Bumps are 16 um pads at 50 um pitch, four columns centred across the die and eleven rows, 44 in all (20 VDD, 2 VDD_CAL and 22 VSS). The IR analysis is fed at the pad footprint of each bump on the M9 straps. Bumps are assigned so that every tile row gets the same number of VDD and VSS bumps, and the row over the region, on the same 50 um grid, is VDD_CAL, VSS, VSS, VDD_CAL, with VDD_CAL over the SRAMs. The array is set so that this row lies over the middle of the SRAMs (y = 11.9 um), because M8 and M9 are too resistive to carry an SRAM's current far sideways, and the first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. The other rows alternate from the edges inward. Before the array was moved, sign-off of the first routed top read 2.73% on VDD_CAL at the west SRAM's pins and 3.25% on VSS at the east SRAM's pins (run record "Top routed, first pass"). With the region row over the SRAMs and the region's M5 straps repeated every 1.08 um over them, the next whole sign-off run read 1.69% on VDD_CAL (run record "Top clock tree by zones, and global routing"), and VSS then needed the wider M8 and M9 straps above. The region has a grid of its own. Its rows take VDD_CAL, with straps on M5 to M9 up to its bumps, and VSS is one net joined in metal with the rest of the block. The top's drop is estimated on the placed floorplan before the floorplan is settled, because it has the tightest budget.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -615,6 +651,63 @@ IR drop
 
 The specification limits the static drop to 3% on VDD and on VDD_CAL at 1.25 times the power of the workload. Static drop scales with current, so the limit is 2.4% at the workload itself, where the analysis runs. The drops of the two levels add, because a tile's drop is measured from its M6 pins, which sit at the drop of the top. Most of the resistance lies in the top's grid, between bumps 50 um apart and the tiles' M6 pins, while inside a tile the current reaches an M6 strap within a few microns. The top therefore takes 2.1% and the tile 0.3%. VDD_CAL feeds no tile and is held to the top's 2.1%, leaving 0.3% unused.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+Repair after global routing times an estimate of the wires, while sign-off times their extraction, so the margins of route repair follow from the estimate's error. The estimate takes the platform's resistance on every layer and a capacitance per layer fitted to the extraction of a routed top. The fit that commit 6a86cde added was made on the routed top before the ECO stage of 035ec7a (the row of 622dad9 in the table of runs). It compares the estimate on the global routes stored in the repaired database with OpenRCX on the detailed route of the same database, over 3,675 signal and 562 clock nets of 20 um or more. The fitting script writes the fitted values into the top's layer settings, which global routing and route repair read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform (fF/um)
+     - fitted (fF/um)
+     - change
+   * - M2
+     - 0.1845
+     - 0.0418
+     - -77%
+   * - M3
+     - 0.1540
+     - 0.1109
+     - -28%
+   * - M4
+     - 0.1894
+     - 0.1322
+     - -30%
+   * - M5
+     - 0.1716
+     - 0.1344
+     - -22%
+   * - M6
+     - 0.1761
+     - 0.1621
+     - -8%
+   * - M7
+     - 0.1470
+     - 0.1401
+     - -5%
+
+Summed over the nets, the platform's values gave 25% more capacitance than extraction on signal nets and 40% more on clock nets, and the fitted values give 3.6% less and 0.8% more. The estimate puts 15,147 um on M2 where the detailed route has 4,523 um, so the M2 value also takes up that excess length. Resistance fitted on the routed lengths lies within 0.87 to 1.05 of the platform's on M3 to M7 and on V1 to V6, so it is left as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - setup WNS at SS
+     - hold WNS at FF
+   * - estimate, platform values
+     - -110.6 ps
+     - +7.0 ps
+   * - estimate, fitted values
+     - +25.1 ps
+     - +0.5 ps
+   * - extraction of the detailed route
+     - -58.0 ps
+     - -18.1 ps
+
+Over the 1,000 endpoints with the worst extracted setup slack, the fitted estimate is optimistic by 37.3 ps of setup at the 95th percentile, with the 71 endpoints of the AXI slave (``s_axi_rdata`` and ``request_slice``) left out, and by 8.9 ps of hold at FF. Route repair therefore works to a setup margin of 40 ps and a hold margin of 9 ps. The AXI slave's endpoints are 51.4 ps optimistic on average, beyond that margin, and the worst extracted endpoint (``u_axi_slave.s_axi_rdata[5]``) reads +45.6 ps on the fitted estimate and -58.0 ps extracted. Only the ECO stage, which repairs on extracted wires with a hold margin of 5 ps (run record "Top routing at the tile edges, repair on routed wires, and the ECO stage"), sees those paths as they are. The fit has no run record, and its figures are taken from the summary that the fitting script wrote on that database. No finished run of the top has used these margins yet.
+
 Sizing
 ------
 
@@ -622,7 +715,30 @@ Sizing
 
 The first synthesis of the tile (ORFS for asap7 at the slow corner, LVT and RVT cells) gave 27,136 cells at order 2, 34,263 at order 3 and 41,136 at order 4 (runs/cell_counts.rst). Order 2 comes nearest the estimate, so the design is built at ``POLY_ORDER`` 2, with 11 cycles through a tile and 15 from pins to pins. The top's own logic came to 32,062 cells, 1.9 times its estimate of 17,000 and within its limit of 34,000. About 17,000 of them are in the calibration region, whose 64-bit accumulations and 68-bit errors are split into two stages each to meet the period. With the tiles' 27,485 placed and routed cells each, the block holds about 252,000 placed instances without taps, against the estimate of 233,000.
 
-The measured growth of the tile from the scan-swapped synthesis area to the routed database was 1.03 (3,649 to 3,760 um2) on the first floorplan, which had been sized with 1.2 and routed at 49.8%. The tile is therefore sized with g = 1.02, which gives 6,418 um2 of core, a tile of 134.2 x 49.7 um and a die of 179.2 x 541.4 um (3.02:1). That floorplan routed at 3,752 um2 of cells, 58.5% of its core (runs/2026-12-23-tile-resized.rst).
+The measured growth of the tile from the scan-swapped synthesis area to the routed database was 1.03 (3,649 to 3,760 um2) on the first floorplan, which had been sized with 1.2 and routed at 49.8% (run record "Tile first pass: scan chains to sign-off"). The tile is therefore sized with g = 1.02, which gives 6,418 um2 of core, a tile of 134.244 x 49.680 um and a die of 179.172 x 541.350 um (3.02:1). That floorplan routed at 3,728 um2 of cells, 58.1% of its core (58.4% with taps), and passed sign-off (run record "Tile on a core sized by the measured growth").
+
+The outline joined the targets at RTL freeze as a goal on ``die_area_um2`` at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - area
+     - goal
+     - left
+   * - tile
+     - 134.244 x 49.680 um
+     - 6,669 um2
+     - at most 6,700 um2
+     - 31 um2 (0.5%)
+   * - top
+     - 179.172 x 541.350 um
+     - 96,995 um2
+     - at most 98,000 um2
+     - 1,005 um2 (1.0%)
+
+The areas are ``die_area_um2`` in the sign-off record, for the tile from the run above and for the top from the run after the ECO stage at 035ec7a. The tile's die is its core of 132.084 x 48.6 um (6,419 um2) with margins of 1.08 um at the sides and 0.54 um at the top and bottom. One more pair of rows (0.54 um) at this width would add 72 um2 and miss the goal, so the tile outline holds only while its cells fit 58% of this core. The top's 1,005 um2 can't take seven channels 1 um wider (1,254 um2) or both strips 1 um wider (1,083 um2), so the channels and strips stay as they are.
 
 RTL freeze
 ----------
@@ -643,6 +759,6 @@ Changes after the freeze:
    * - 62c7404
      - The master copy registers its write port and decodes the byte clock-gate enables from that register.
      - The same report: u_power_control.isolation to a master-copy clock-gate enable, -18.4 ps.
-   * - R3SNAP
+   * - 1ee12be
      - Snapshot candidates come in blocks of 16 with every residue modulo 16 once, and from E = 4 an epoch starts with a block.
      - Review item R3: the model's test_quarter_scale_tone_at_epoch_log2_4 failed at 1.09 LSB against 0.5 LSB.
