@@ -5,6 +5,7 @@ to the extraction of the detailed route, and write flow/top/layer_rc.tcl."""
 import argparse
 import gzip
 import math
+import os
 import re
 import sys
 
@@ -14,13 +15,30 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 VIAS = ["V1", "V2", "V3", "V4", "V5", "V6", "V7"]
 CLOCK_NAME = re.compile(r"^(clk|clknet|axi_clk)")
 
-# setRC.tcl of the asap7 platform, in kohm/um and fF/um
-PLATFORM_R = {"M1": 7.04175e-02, "M2": 4.62311e-02, "M3": 3.63251e-02, "M4": 2.03083e-02,
-              "M5": 1.93005e-02, "M6": 1.18619e-02, "M7": 1.25311e-02}
-PLATFORM_C = {"M1": 1e-10, "M2": 1.84542e-01, "M3": 1.53955e-01, "M4": 1.89434e-01,
-              "M5": 1.71593e-01, "M6": 1.76146e-01, "M7": 1.47030e-01}
-PLATFORM_VIA = {"V1": 1.72e-02, "V2": 1.72e-02, "V3": 1.72e-02, "V4": 1.18e-02,
-                "V5": 1.18e-02, "V6": 8.20e-03, "V7": 8.20e-03}
+def platform_values():
+    """The platform's set_layer_rc values from $PLATFORM_DIR/setRC.tcl, the last
+    setting of each layer winning as when the file is sourced."""
+    path = os.path.join(os.environ["PLATFORM_DIR"], "setRC.tcl")
+    r_values, c_values = {}, {}
+    pattern = re.compile(r"^set_layer_rc\s+-(layer|via)\s+(\S+)((?:\s+-\w+\s+\S+)+)")
+    with open(path) as text:
+        for line in text:
+            match = pattern.match(line.strip())
+            if not match:
+                continue
+            options = dict(zip(match.group(3).split()[0::2], map(float, match.group(3).split()[1::2])))
+            if "-resistance" in options:
+                r_values[match.group(2)] = options["-resistance"]
+            if "-capacitance" in options:
+                c_values[match.group(2)] = options["-capacitance"]
+    missing = [name for name in LAYERS + VIAS if name not in r_values] + [name for name in LAYERS if name not in c_values]
+    if missing:
+        sys.exit(f"setRC.tcl gives no value for {', '.join(missing)}")
+    return ({name: r_values[name] for name in LAYERS}, {name: c_values[name] for name in LAYERS},
+            {name: r_values[name] for name in VIAS})
+
+
+PLATFORM_R, PLATFORM_C, PLATFORM_VIA = platform_values()
 UNITS = {"PF": 1e3, "FF": 1.0, "OHM": 1e-3, "KOHM": 1.0}
 
 
