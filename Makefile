@@ -140,6 +140,8 @@ check-floorplan-faults-top: $(TOP)/6_dpl.odb
 # sign-off
 TOP_EARLY ?= $(TOP)/1_synth.v
 SIGNOFF_OUT := $(BUILD)/signoff-ci
+# --release or --record for the whole runs of signoff-tile and signoff-top
+SIGNOFF_FLAGS ?=
 
 .PHONY: early-tile early-top
 early-tile: $(TILE)/6_dpl.odb

@@ -64,4 +64,4 @@ picture-tile: $(TILE)/reports/final.png
 scan-test-tile: $(SCAN_TEST)/result.txt
 
 signoff-tile: $(TILE)/final.gds routed-views-tile scan-test-tile
-	$(SIGNOFF) run signoff/tic_tile.toml --out $(BUILD)/signoff/tic_tile -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/tic_tile.toml --out $(BUILD)/signoff/tic_tile -j $(NUM_CORES) $(SIGNOFF_FLAGS)

@@ -142,5 +142,5 @@ gds-top: $(TOP)/final.gds
 views-top: $(TOP_VIEW_FILES)
 picture-top: $(TOP)/reports/final.png $(TOP)/reports/final_edge_east.png $(TOP)/reports/final_edge_west.png
 
-signoff-top: $(TOP)/final.gds views-top signoff-tile
-	$(SIGNOFF) run signoff/tic_top.toml --out $(BUILD)/signoff/tic_top -j $(NUM_CORES)
+signoff-top: $(TOP)/final.gds views-top $(TILE)/final.gds routed-views-tile
+	$(SIGNOFF) run signoff/tic_top.toml --out $(BUILD)/signoff/tic_top -j $(NUM_CORES) $(SIGNOFF_FLAGS)
