@@ -70,6 +70,7 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
 
+
 # repair
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
@@ -94,10 +95,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Only the nets that the repair changed are routed again: a net whose pins
-# changed, or that reaches a cell which was added, resized or moved, loses its
-# wires and gets guides from the incremental router; every other net keeps its
-# wires. The nets in the last route's markers are routed again too.
+# The nets that repair changed get guides from the incremental router: a net
+# whose pins changed, or that reaches a cell which was added, resized or
+# moved, and the nets in the last route's markers.
 set pins_after [net_pins]
 set places_after [inst_places]
 set touched {}
@@ -133,8 +133,24 @@ global_route -end_incremental
 global_connect
 connect_region_supply
 
+# Routing only those nets, with every other wire kept, did not converge: 1,129
+# violations after the first pass and 886 after the third for 33 nets, and
+# the database before that route already gave 406 markers in drt::check_drc
+# (end-of-line keep-outs and spacing on M2, spread over the die) where the
+# route before the ECO gave 14. So every wire is removed, and the whole top
+# is routed again on the guides, the old ones for the nets that repair left
+# alone.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set unguided {}
-foreach net $rerouted {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
@@ -142,8 +158,55 @@ foreach net $rerouted {
 if {[llength $unguided]} {
   error "nets without guides: [lrange $unguided 0 9]"
 }
-puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets to route again"
+puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets with new guides"
 
-# the detailed route of these nets is stage 9_4_eco_route
-report_design_area
-write_db $::env(OUT)
+# The first route's guides took tile_out_valid[7] up to M7 in the gcell column
+# that holds the east edge of u_tile7, 93% of it over the tile, and the
+# detailed router then dropped to M6 inside the tile's obstruction in every
+# pass, with the M6 and V6 block over the tile's outer 0.6 um as well. The
+# incremental router keeps a net's guides unless repair changed it, so the
+# guides of the nets in the markers are moved here: M5 to M7 in such a column
+# (in the channels too) go one gcell outward, and the lower layers and longer
+# guides reach that gcell too, so that every layer change can be made off the
+# tile.
+set tiles [lmap tile [instances_of tic_tile] {$tile getBBox}]
+set gcell [expr {round(0.57 * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach name $marked {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    set area [$guide getBox]
+    set layer [$guide getLayer]
+    set outward 0
+    foreach box $tiles {
+      if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMax] - $gcell} {
+        set outward 1
+      } elseif {[$area xMax] > [$box xMin] && [$area xMin] < [$box xMin] + $gcell} {
+        set outward -1
+      }
+      if {$outward} {
+        break
+      }
+    }
+    if {!$outward} {
+      continue
+    }
+    set x0 [$area xMin]
+    set x1 [$area xMax]
+    if {[$layer getName] in {M5 M6 M7} && $x1 - $x0 <= $gcell} {
+      incr x0 [expr {$outward * $gcell}]
+      incr x1 [expr {$outward * $gcell}]
+    } elseif {$outward > 0} {
+      incr x1 $gcell
+    } else {
+      incr x0 -$gcell
+    }
+    set rect [odb::Rect]
+    $rect init $x0 [$area yMin] $x1 [$area yMax]
+    odb::dbGuide_create $net $layer [$guide getViaLayer] $rect 0
+    odb::dbGuide_destroy $guide
+    puts "guide of $name on [$layer getName] from [$area xMin] to [$area xMax] now $x0 to $x1 ([$area yMin] to [$area yMax])"
+    incr moved
+  }
+}
+puts "$moved guides moved off the tiles' sides"
