@@ -210,3 +210,6 @@ foreach name $marked {
   }
 }
 puts "$moved guides moved off the tiles' sides"
+
+report_design_area
+write_db $::env(OUT)
