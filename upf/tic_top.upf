@@ -50,8 +50,7 @@ set_isolation iso_cal_outputs -domain PD_CAL \
   -location parent
 
 use_interface_cell cal_clamp -strategy iso_cal_outputs -domain PD_CAL \
-  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
-              AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL
-              AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL}
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_R
+              AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L}
 
 # no retention: the region restarts from its reset after every power-up

@@ -7,6 +7,33 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 check_placement -verbose
 global_connect
 connect_region_supply
+
+# Verilog gives nets and cells one name space, and synthesis left nets such as
+# u_cal/_15246_ beside a cell _15246_ that takes the region's supply, so a net
+# that holds the name such a cell is about to take is renamed first.
+set block [ord::get_db_block]
+set region [$block findNet VDD_CAL]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm VDD]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set inside [expr {[$pin getNet] eq $region}]
+  if {$inside && ![string match u_cal/* $name]} {
+    set new u_cal/$name
+  } elseif {!$inside && [string match u_cal/* $name]} {
+    set new [string map {/ _} $name]
+  } else {
+    continue
+  }
+  set net [$block findNet $new]
+  if {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] || [$block findNet ${new}_net] ne "NULL" || ![$net rename ${new}_net]} {
+      error "can't free the name $new for $name"
+    }
+  }
+}
 name_domain_cells
 report_design_area
 
