@@ -41,8 +41,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - A 300-cycle valid gap across a frame edge put two captures 212 cycles apart and overwrote the estimator's buffer mid-snapshot. A word beside an invalid one was captured with zeros in its halo.
      - high
      - A candidate is captured only when the words before and after it are valid, sample 32 comes from the next word, and otherwise it is skipped. Captures are at least 448 cycles apart.
-     - bench ``gaps``
-     - bench ``gaps`` passes; the busy-estimator assertion cannot be observed at the pins and is not checked
+     - bench ``gaps``; an immediate assertion bound into the estimator (no drain while it is busy)
+     - bench ``gaps`` passes, and the bound assertion holds in every bench run; a copy with a 200-cycle minimum interval fires it. Gate-level runs do not check it, since the netlist has no estimator module
    * - R6
      - With ``scan_en`` high the clamp enable followed the shifting isolation register, so a region chain of all ones read 1, 0, 1, 0 at ``scan_out``.
      - high

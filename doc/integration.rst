@@ -447,14 +447,10 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Status
 ------
 
-As of this document neither level is signed off. The tile is routed, with its GDS and its views at SS, TT and FF, and passes the whole ``signoff`` run. The top is routed on the tile's routed views and had a whole ``signoff`` run after its ECO stage (runs/2026-12-24-top-eco.rst). Hold, clock slew, port skew and the static drop of all three supplies pass there. The following are open:
+Neither level is signed off as a design. The tile passes the whole ``signoff`` run and its release run at 22d406c. The top's whole ``signoff`` run of b5ab005 passes setup (+7.6 ps at SS), hold (+2.7 ps at FF), routing, DRC on the windows it ran, LVS, clocks, IR drop of all three supplies and the function and layout checks (Top closure: extraction and the ECO, the estimate, port buffers and the RTL after the freeze). The following are open:
 
-- setup at the top (-18.4 ps at SS) on long control nets
-- the routing rules after the ECO stage's second detailed route (37,280 markers, mostly minimum area), and one net that shorts to the supplies inside the east edge of ``u_tile7``
-- port buffers on 24 AXI inputs
-- the power cycle and the clamp check on this top (flat timing of both levels agrees with sign-off: setup -18.4 ps, hold met)
-- the hand-off views of the top on a top that meets timing
+- ``scan_out[0]`` to ``scan_out[4]`` are driven straight from the tiles' scan pins, with no buffer at the port.
+- The placed instances number 256,735, 435 over the range that about 233,000 allows.
+- The top's Liberty model differs from flat timing by more than 30 ps on 8 ports.
 
-The clamp check passed on every database of the earlier tops (64 nets leave the region, each through a clamp, 65 with the scan chain's). The four-state simulation and the top's scan shift simulation of all 20 chains pass on the final netlist of this top.
-
-The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off. Those are covered only by the project's own gate-level simulation and clamp check above.
+On the final netlists and database of b5ab005 the VDD_CAL power cycle, the clamp check, the UPF check, the four-state simulation and the scan shift simulation of all 20 chains pass. The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on these checks.

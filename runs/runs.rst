@@ -197,5 +197,15 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 7 router markers; 37,280 in sign-off's rule check
      - 36,904 placed cells
      - 2026-12-24-top-eco.rst
+   * - top
+     - b5ab005
+     - RTL after the freeze, north test pins, fitted estimate, route, ECO with a whole route again, GDS; whole sign-off run
+     - +7.6 ps (sign-off)
+     - 0
+     - +2.7 ps (sign-off)
+     - 0
+     - 0 router markers; 0 in sign-off's rule check
+     - 37,413 placed cells
+     - 2026-12-24-top-closure.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
