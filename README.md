@@ -27,7 +27,7 @@ The picture is of the routed top of b5ab005 (runs/2026-12-24-top-closure.rst). T
 | SLVT share | at most 28% of instances | 0% | 0% | `make targets`, b5ab005 |
 | static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies; together at 1.25x: VDD 1.41%, VDD_CAL 1.34% (VSS 2.59%, for information) | `make targets`, b5ab005 |
 | size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 37,413 placed | 256,735 placed instances, taps and fill apart: 435 over (missed) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release run PASS | SIGNOFF FAIL at the recorded run (24 passed; routing, drc, lvs and slack failed only because their pending rows had become stale, since removed; electrical open) | runs/signoff.csv |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release run PASS | SIGNOFF FAIL at the recorded run (24 passed; routing, drc, lvs and slack failed only because their pending rows had become stale, since removed; electrical open); release run: 29 passed, electrical failed | runs/signoff.csv |
 
 ## Closed and open
 
@@ -53,7 +53,14 @@ Only a SIGNOFF PASS of the `signoff` command signs a level off. The design is si
 
 ## Release 1.0
 
-RELEASE_TEXT
+Release 1.0 reports the figures of commit b5ab005 (the top) and 22d406c (the tile), whose databases were built from the scripts of this repository. Release runs of the sign-off command (`signoff run --release`):
+
+| level | verdict |
+|---|---|
+| `tic_tile` | SIGNOFF PASS (28 checks passed; frozen, macros, antenna, rebuilt, levels and faults not applicable) |
+| `tic_top` | SIGNOFF FAIL: 29 checks passed, electrical failed (`scan_out[0]` to `scan_out[4]` without a port buffer, an open item, which the release bars do not allow) |
+
+The release is not signed off: every miss is listed under "Open" above and in signoff/pending.
 
 ## Building and testing
 
