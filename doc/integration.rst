@@ -328,7 +328,7 @@ The block is full scan with 20 chains, each within one clock and one power domai
      - ``clk`` through the region's clock gate
      - VDD_CAL
 
-The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The lengths below are those of the stitched databases of the routed tile and of the routed top at 035ec7a. They change whenever a level is stitched again, and the stitching log of each level gives them.
+The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every flip-flop inverts the data that passes it. A chain with an odd number of flip-flops delivers its input inverted at ``scan_out``, and the test program must expect that. The lengths below are those of the stitching logs of the routed tile and of the top's 7_scan stage (run of 2026-12-25, the same as at b5ab005). They change whenever a level is stitched again. Inside the top's chains 16 to 19 the order of the flip-flops between the first and the last is set again after the clock tree (8_cts), so the test program takes the order of the final netlist, not of the stitching log.
 
 .. list-table::
    :header-rows: 1
@@ -340,14 +340,14 @@ The scan flip-flops of ASAP7 (``SDFH``) have only an inverting output, so every 
      - 1,240 each
      - not inverted
    * - 16
-     - 2,197
-     - inverted
-   * - 17
-     - 2,230
+     - 2,148
      - not inverted
-   * - 18
-     - 103
+   * - 17
+     - 2,351
      - inverted
+   * - 18
+     - 104
+     - not inverted
    * - 19
      - 3,106
      - not inverted

@@ -413,7 +413,7 @@ An update that is cut between two bursts leaves the coefficients already written
 Test
 ----
 
-The design is full scan. Resets are synchronous because the kit has no scan flip-flop with an asynchronous reset, so every flip-flop is a plain D flip-flop with a scan twin in the kit. The twins are swapped in on the database (0.29 to 0.36 um2 a flip-flop at x1), and the chains are stitched by the project's own script. A chain stays within one power domain and one clock domain. Each tile has two chains, and the top has two for its always-on ``clk`` logic, one for its ``axi_clk`` logic and one for the region, 20 in all, as listed in the interface under "Scan".
+The design is full scan. Resets are synchronous because the kit has no scan flip-flop with an asynchronous reset, so every flip-flop is a plain D flip-flop with a scan twin in the kit. The twins are swapped in on the database (0.29 to 0.36 um2 a flip-flop at x1), and the chains are stitched by the project's own script, by place. Once the top's clock tree stands, its four chains are ordered again between their first and last flip-flops, branch by branch of the tree, because a shift link between two branches carries their skew and needs hold buffers (814 such links short of the hold margin as stitched, 130 after the new order). A chain stays within one power domain and one clock domain. Each tile has two chains, and the top has two for its always-on ``clk`` logic, one for its ``axi_clk`` logic and one for the region, 20 in all, as listed in the interface under "Scan".
 
 Every clock gate is an ``ICGx*`` cell inside ``tic_clock_gate``, with its SE pin on ``scan_en``, so every gated clock runs during shift, the region's included. Shift runs at 100 MHz on ``clk`` and ``s_axi_aclk``, with VDD_CAL on. The scan flip-flop of the kit has only an inverting output (QN), so a chain with an odd number of flip-flops delivers its input inverted. The inversion of each chain is given in the integration notes.
 

@@ -25,16 +25,17 @@ sdc = ["constraints/tic_top/shift.sdc"]
 name = ["rst_n"]
 input_ns = [0.0, 0.45]
 
-# a fifth of the period outside the block for the scan chains
+# a fifth of the period outside the block for the scan chains, of clk's
+# period for every chain but 18 and of axi_clk's for chain 18
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "caloff"]
-input_ns = [0.0, 0.2]
+input_pct = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "caloff"]
-output_ns = [0.0, 0.2]
+output_pct = [0.0, 20.0]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -1,4 +1,5 @@
 source $::env(TIC_ROOT)/flow/top/corners.tcl
+source $::env(TIC_ROOT)/flow/top/scan_reorder.tcl
 
 read_db $::env(IN)
 read_top_corners {SS FF}
@@ -9,6 +10,16 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $top_sdc
+
+# The chains follow the tree's branches (see scan_reorder.tcl), each with its
+# flops, its first and its last flop as stitched. On 8_2_balance this left 130
+# SI pins short of the hold margin, against 814 as stitched.
+reorder_scan_chains {16 1 17 0 18 1 19 0}
+estimate_parasitics -placement
+repair_design
+adopt_region_buffers
+detailed_placement
+
 estimate_parasitics -placement
 report_stage "after the tree"
 

@@ -2,6 +2,7 @@ source $::env(TIC_ROOT)/flow/common/libraries.tcl
 source $::env(TIC_ROOT)/flow/top/settings.tcl
 source $::env(TIC_ROOT)/flow/top/macros.tcl
 source $::env(TIC_ROOT)/flow/top/region.tcl
+source $::env(TIC_ROOT)/flow/common/scan_stitch.tcl
 
 read_db $::env(IN)
 read_cell_liberty SS
@@ -24,6 +25,30 @@ optimize_mirroring
 # Every data input gets a buffer at its pin. Global placement's remove_buffers
 # takes out the ones from synthesis.
 buffer_ports -inputs
+
+# An output port that a tile drives straight from its pin gets a buffer beside
+# the port. buffer_ports -outputs would buffer every output, 430 or so, where
+# the rest are driven by the top's own cells; the last sign-off found
+# scan_out[0] to scan_out[4] so, from the tiles' scan_out pins.
+set block [ord::get_db_block]
+set macro_outputs 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  regsub -all {[][]} [$port getName] _ name
+  set source [odb::dbNet_create $block "${name}tile"]
+  $driver disconnect
+  $driver connect $source
+  port_buffer $port BUFx2_ASAP7_75t_R "${name}port_buffer" $source
+  incr macro_outputs
+}
+puts "$macro_outputs output ports driven by a tile pin buffered"
 adopt_region_buffers
 detailed_placement
 

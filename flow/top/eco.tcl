@@ -134,7 +134,8 @@ global_connect
 connect_region_supply
 
 # Routing only those nets, with every other wire kept, did not converge: 1,129
-# violations after the first pass and 886 after the third for 33 nets, and
+# violations after the first pass, 1,101 after the second and 886 two fifths
+# into the third for 33 nets, and
 # the database before that route already gave 406 markers in drt::check_drc
 # (end-of-line keep-outs and spacing on M2, spread over the die) where the
 # route before the ECO gave 14. So every wire is removed, and the whole top

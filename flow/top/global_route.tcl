@@ -29,8 +29,10 @@ set_global_routing_layer_adjustment M7 0.15
 # holds an edge can still lie almost wholly over the tile, and the global
 # router then put an M7 to M6 change there (tile_out_valid[7] at the east edge
 # of u_tile7, shorted to both supplies), so M6 and V6 are also blocked over
-# the outer 0.6 um of the tile, a gcell and a little more. Each routing pass
-# runs this script, and only the first adds them.
+# the outer 0.6 um of the tile, a gcell and a little more. That band did not
+# move the net: CUGR places guides over these obstructions at a tile edge, and
+# the ECO (eco.tcl) moves the marked nets' guides off the tile instead. Each
+# routing pass runs this script, and only the first adds them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set edge_strip [expr {round(0.06 * $dbu)}]

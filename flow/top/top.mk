@@ -15,7 +15,7 @@ $(eval $(call openroad_stage,$(TOP),2_floorplan,flow/top/floorplan.tcl,$(TOP)/1_
 $(eval $(call openroad_stage,$(TOP),3_scan,flow/tile/scan_swap.tcl,$(TOP)/2_floorplan.odb,$(TOP_COMMON)))
 $(eval $(call openroad_stage,$(TOP),4_pdn,flow/top/pdn.tcl,$(TOP)/3_scan.odb,$(TOP_COMMON)))
 $(eval $(call openroad_stage,$(TOP),5_gpl,flow/top/global_place.tcl,$(TOP)/4_pdn.odb,$(TOP_COMMON)))
-$(eval $(call openroad_stage,$(TOP),6_dpl,flow/top/detail_place.tcl,$(TOP)/5_gpl.odb,$(TOP_COMMON)))
+$(eval $(call openroad_stage,$(TOP),6_dpl,flow/top/detail_place.tcl,$(TOP)/5_gpl.odb,$(TOP_COMMON) flow/common/scan_stitch.tcl))
 
 # placed timing in each mode, size, region and picture
 TOP_MODES := func caloff shift
@@ -58,7 +58,8 @@ place-top: $(TOP)/reports/6_dpl_func.rpt
 ir-top: $(TOP)/reports/ir.rpt
 
 # after placement: chains, tree, routing and views
-TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl flow/top/layer_rc.tcl
+TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl flow/top/layer_rc.tcl \
+  flow/top/scan_reorder.tcl flow/common/scan_stitch.tcl
 
 # $(1) stage, $(2) script, $(3) input
 define top_backend_stage
