@@ -447,10 +447,9 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Status
 ------
 
-Neither level is signed off as a design. The tile passes the whole ``signoff`` run and its release run at 22d406c. The top's whole ``signoff`` run of b5ab005 passes setup (+7.6 ps at SS), hold (+2.7 ps at FF), routing, DRC on the windows it ran, LVS, clocks, IR drop of all three supplies and the function and layout checks (Top closure: extraction and the ECO, the estimate, port buffers and the RTL after the freeze). The following are open:
+Both levels pass the sign-off command's release run: the tile at 22d406c and the top on the build of beca553 (setup +0.7 ps at SS, hold +6.3 ps, routing, DRC, LVS, electrical, clocks and IR drop of all three supplies; Top: scan order after the tree, and port buffers on the tiles' scan outputs). The following are open:
 
-- ``scan_out[0]`` to ``scan_out[4]`` are driven straight from the tiles' scan pins, with no buffer at the port.
-- The placed instances number 256,735, 435 over the range that about 233,000 allows.
-- The top's Liberty model differs from flat timing by more than 30 ps on 8 ports.
+- The top's Liberty model differs from flat timing by more than 30 ps on 8 ports (``s_axi_wdata[3]``, ``[8]``, ``[12]``, ``s_axi_wready``, ``scan_out[5]``, ``[9]``, ``[19]``).
+- The whole ``make signoff`` has not run from an empty build folder in one go.
 
-On the final netlists and database of b5ab005 the VDD_CAL power cycle, the clamp check, the UPF check, the four-state simulation and the scan shift simulation of all 20 chains pass. The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on these checks.
+On the final netlists and database of the build of beca553 the VDD_CAL power cycle, the clamp check, the UPF check, the four-state simulation and the scan shift simulation of all 20 chains pass. The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on these checks.

@@ -207,5 +207,15 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router markers; 0 in sign-off's rule check
      - 37,413 placed cells
      - 2026-12-24-top-closure.rst
+   * - top
+     - beca553
+     - from detailed placement: port buffers on the tiles' scan outputs, chains ordered again after the tree, route, ECO with a whole route again, GDS; whole sign-off run and release run
+     - +0.7 ps (sign-off)
+     - 0
+     - +6.3 ps (sign-off)
+     - 0
+     - 0 router markers; 0 in sign-off's rule check
+     - 36,449 placed cells
+     - 2026-12-25-top-scan-order.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
