@@ -197,4 +197,4 @@ Not run or not checked
 - The tile was not signed off again: its inputs did not change since its release run at 22d406c.
 - The setup slack of +0.7 ps comes from a whole route of the die in the ECO; no run measured how much it moves between two such routes of the same database.
 - Chain 19 reports no branch change before or after the new order: clock_branch finds one branch for all its 3,106 flops, which was not looked into further. Only its leaf and place order changed (10,341 to 7,337 um of links).
-- The cause of the model check's 8 port differences was not found.
+- The cause of the model check's 8 port differences was not found. What the report shows: on ``scan_out[5]`` to ``scan_out[15]``, whose nets run from the tiles' scan pins to the north edge through repair buffers, the model gives 13.0 to 42.0 ps more setup slack and up to 30.1 ps less hold slack than flat timing, so its arcs are shorter than the flat paths in both checks; on ``scan_out[0]`` to ``scan_out[4]``, which now have a port buffer beside the pin, the difference is 6.4 ps in setup and 2.7 ps or less in hold.
