@@ -89,7 +89,7 @@ $(TOP)/9_2_route.spef: $(TOP)/9_2_extract.hash
 	IN=$(TOP)/9_2_route.odb OUT=$@ $(OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP)/logs/9_2_extract.log
 
 $(TOP)/9_3_eco.hash: FORCE $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef
-	@$(STAMP) $@ $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef flow/top/eco.tcl $(TOP_BACKEND_COMMON)
+	@$(STAMP) $@ $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef flow/top/eco.tcl flow/top/boundary_buffers.tcl $(TOP_BACKEND_COMMON)
 
 $(TOP)/9_3_eco.odb: $(TOP)/9_3_eco.hash
 	@mkdir -p $(TOP)/logs

@@ -1,0 +1,94 @@
+# Boundary buffers for the hand-off model.
+#
+# write_timing_model ends an output arc at the boundary cell's output and
+# starts an input arc at the boundary cell's input, so the wire between that
+# cell and the pin is in no arc. On the build of beca553 the model check found
+# the hand-off Liberty's arcs 13 to 42 ps short of flat timing on the ports
+# whose boundary cell stood 80 to 180 um from the pin (repeaters that repair
+# had put on the long nets to the north edge), and within 6.4 ps on the ports
+# whose buffer stood beside the pin. Each port whose boundary cell stands more
+# than the given distance from its pin therefore gets a buffer beside the pin,
+# after the driver for an input and before the pin for an output.
+#
+# Left out: the clock ports, whose trees start there, and ports on constant
+# nets (a tie cell's output), which carry no arc.
+
+proc boundary_cell_distance {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set farthest 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      set location [[$iterm getInst] getLocation]
+      lassign $location pin_x pin_y
+    }
+    set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return [list $farthest $x $y]
+}
+
+proc constant_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# $limit_um: the largest distance in um from a pin to its boundary cells
+# $master: the buffer
+proc buffer_far_ports {limit_um master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set core [$block getCoreArea]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set height [[[ord::get_db] findMaster $master] getHeight]
+  set buffered {}
+  foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports || [constant_net $net]} {
+      continue
+    }
+    if {[$bterm getIoType] ni {INPUT OUTPUT}} {
+      error "$name: boundary buffers serve inputs and outputs, not [$bterm getIoType]"
+    }
+    lassign [boundary_cell_distance $bterm] distance x y
+    if {$distance <= $limit_um * $units} {
+      continue
+    }
+    set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    # insert_buffer appends a number to each name
+    set arguments [list -buffer_cell [lindex [get_lib_cells */$master] 0] -location $location \
+      -buffer_name boundary_buffer_ -net_name boundary_net_]
+    if {[$bterm getIoType] eq "INPUT"} {
+      # after the port, before all of its loads
+      insert_buffer -net [get_nets [$net getName]] {*}$arguments
+    } else {
+      # before this output alone, since a net may drive cells or other
+      # outputs as well
+      insert_buffer -load_pins [get_ports $name] {*}$arguments
+    }
+    lappend buffered [format "%s %.1f" $name [expr {double($distance) / $units}]]
+  }
+  puts "boundary buffers: [llength $buffered] ports had their boundary cell more than $limit_um um away"
+  foreach entry $buffered {
+    puts "  boundary buffer on [lindex $entry 0], boundary cell [lindex $entry 1] um from the pin"
+  }
+  return [llength $buffered]
+}
