@@ -165,9 +165,12 @@ if {![dict size $flat] || ![dict size $shifts]} {
   error "$flat_slacks holds no ports or no reference arrivals"
 }
 
-# wrapper around the model, one net for each port
+# wrapper around the model, one net for each port; the model times the late
+# paths, and its early companion, which gives the clock-to-output arcs their
+# earliest arrivals, times the early ones
 set model_lib [input_file MODEL_LIB]
-read_liberty $model_lib
+set early_lib [input_file MODEL_EARLY_LIB]
+read_liberty -max $model_lib
 set cell [get_lib_cells */tic_top]
 if {[llength $cell] != 1} {
   error "$model_lib: no single cell tic_top"
@@ -193,6 +196,10 @@ dict for {name width} $widths {
 puts $file "  tic_top u_block ([join [lmap name [dict keys $widths] {string cat . $name ( $name )}] {, }]);"
 puts $file "endmodule"
 close $file
+read_liberty -min $early_lib
+if {[llength [get_lib_cells */tic_top]] != 2} {
+  error "$early_lib: no single cell tic_top"
+}
 read_verilog $wrapper
 link_design tic_top_wrapper
 
@@ -272,7 +279,7 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
 }
 
 set lines {}
-lappend lines "model [file normalize $model_lib], constraints [file normalize $sdc], corner $corner"
+lappend lines "model [file normalize $model_lib], early [file normalize $early_lib], constraints [file normalize $sdc], corner $corner"
 dict for {clock shift} $shifts {
   lappend lines [format "port delays on %s count from its mean arrival in the flat netlist, %.1f ps" $clock $shift]
 }

@@ -1,17 +1,18 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func caloff shift
-HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/sdc.tcl flow/common/libraries.tcl
+HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/early_model.tcl flow/handoff/sdc.tcl flow/common/libraries.tcl
 
 # $(1) level
 handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v \
-  $(HANDOFF)/$(1)/$(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib) \
+  $(HANDOFF)/$(1)/$(1).spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner)_early.lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
 
 # Every view of a level comes from its final database, one openroad session
 # for each corner and each mode. The models are timed on a copy of the
 # constraints without set_driving_cell, since write_timing_model would add
-# the outside driver's delay to every arc.
+# the outside driver's delay to every arc. Each corner's model has an early
+# companion (_early.lib) with the earliest clock-to-output arrivals.
 # $(1) level, $(2) its build folder, $(3) further inputs
 define handoff_views
 $(HANDOFF)/$(1)/views.hash: FORCE $(2)/final.odb $(2)/final.spef $(2)/final.v $(2)/final.gds $(3)
@@ -59,9 +60,10 @@ MODEL_TOLERANCE_PS ?= 30
 MODEL_STA := sta -no_init -no_splash -threads 1 -exit
 MODEL_FLAT_INPUTS := scripts/check_model.tcl flow/common/libraries.tcl $(TOP)/final.v $(TOP)/final.spef \
   $(TILE_VIEWS)/tic_tile_SS.lib $(TOP_SDC)
+# $(1) model, $(2) its early companion, $(3) report
 model_session = SIDE=model CORNER=SS FLAT_SLACKS=$(MODEL_CHECK)/flat_SS.txt SDC=constraints/tic_top/func.sdc \
-  MODEL_LIB=$(1) TOLERANCE_PS=$(MODEL_TOLERANCE_PS) EXCLUDED_PORTS=cal_pgood REPORT=$(2).rpt \
-  $(MODEL_STA) scripts/check_model.tcl > $(2).log 2>&1
+  MODEL_LIB=$(1) MODEL_EARLY_LIB=$(2) TOLERANCE_PS=$(MODEL_TOLERANCE_PS) EXCLUDED_PORTS=cal_pgood REPORT=$(3).rpt \
+  $(MODEL_STA) scripts/check_model.tcl > $(3).log 2>&1
 
 $(MODEL_CHECK)/flat_SS.txt: $(MODEL_FLAT_INPUTS)
 	@mkdir -p $(@D)
@@ -69,14 +71,24 @@ $(MODEL_CHECK)/flat_SS.txt: $(MODEL_FLAT_INPUTS)
 	  NETLIST=$(TOP)/final.v SPEF=$(TOP)/final.spef $(MODEL_STA) scripts/check_model.tcl > $(MODEL_CHECK)/flat_SS.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(MODEL_CHECK)/flat_SS.log; exit 1; }
 
-views-model: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_SS.lib
-	$(call model_session,$(HANDOFF)/tic_top/tic_top_SS.lib,$(MODEL_CHECK)/SS) || { cat $(MODEL_CHECK)/SS.log; exit 1; }
+views-model: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_SS.lib $(HANDOFF)/tic_top/tic_top_SS_early.lib
+	$(call model_session,$(HANDOFF)/tic_top/tic_top_SS.lib,$(HANDOFF)/tic_top/tic_top_SS_early.lib,$(MODEL_CHECK)/SS) \
+	  || { cat $(MODEL_CHECK)/SS.log; exit 1; }
 	cat $(MODEL_CHECK)/SS.log
 
 # The fast model, timed as if it were the slow one, must fail, and on the
 # converter data as well, which the slow model matches within a picosecond.
-views-model-faults: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_FF.lib
-	! $(call model_session,$(HANDOFF)/tic_top/tic_top_FF.lib,$(MODEL_CHECK)/FF_as_SS)
+# The slow model given as its own early companion, as write_timing_model
+# alone leaves it, must fail on the hold of scan_out[19], whose earliest
+# path (the chain's last flop) is about 90 ps shorter than its latest
+# (through the isolation clamp's enable).
+views-model-faults: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_FF.lib $(HANDOFF)/tic_top/tic_top_FF_early.lib \
+  $(HANDOFF)/tic_top/tic_top_SS.lib
+	! $(call model_session,$(HANDOFF)/tic_top/tic_top_FF.lib,$(HANDOFF)/tic_top/tic_top_FF_early.lib,$(MODEL_CHECK)/FF_as_SS)
 	grep -q "^FAIL adc_data\[[0-9]*\]: setup slack" $(MODEL_CHECK)/FF_as_SS.rpt
 	grep "^[a-z_]* .*FAIL$$" $(MODEL_CHECK)/FF_as_SS.rpt
 	@echo "the model check rejects the fast model timed as the slow one"
+	sed 's/^library (tic_top_SS)/library (tic_top_SS_late_only)/' $(HANDOFF)/tic_top/tic_top_SS.lib > $(MODEL_CHECK)/tic_top_SS_late_only.lib
+	! $(call model_session,$(HANDOFF)/tic_top/tic_top_SS.lib,$(MODEL_CHECK)/tic_top_SS_late_only.lib,$(MODEL_CHECK)/SS_late_only)
+	grep "^FAIL scan_out\[19\]: hold slack" $(MODEL_CHECK)/SS_late_only.rpt
+	@echo "the model check rejects a model without its early arrivals"

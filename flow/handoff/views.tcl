@@ -30,6 +30,10 @@ set_clock_uncertainty 0 [all_clocks]
 file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
+# the early companion, for read_liberty -min (early_model.tcl gives the reason)
+source $::env(TIC_ROOT)/flow/handoff/early_model.tcl
+write_early_model $views/${level}_$corner.lib $views/${level}_${corner}_early.lib ${level}_${corner}_early
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 

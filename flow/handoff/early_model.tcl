@@ -1,0 +1,105 @@
+# The early companion of a timing model.
+#
+# write_timing_model gives each clock-to-output arc one table for each output
+# transition, from the latest arrival at the port, and the early and late
+# paths to an output then share the late value. A port whose shortest and
+# longest paths differ has its hold slack overstated by that spread: on the
+# build of beca553, scan_out[19] read 90 ps more hold slack in the top's SS
+# model than in flat timing, its shortest path coming from the chain's last
+# flop and its longest through the isolation clamp's enable. Liberty carries
+# early delays in a library of their own, which STA reads with
+# read_liberty -min. This writes one: a copy of the model whose
+# clock-to-output tables are moved, port by port, clock by clock and
+# transition by transition, by the earliest arrival less the latest one,
+# both timed in this session at the load that the constraints give the port.
+# Transition tables and every other group are copied unchanged.
+
+# the arrival at the last point of the worst path, or "" if there is none
+proc port_arrival {clock port edge min_max} {
+  set paths [find_timing_paths -from $clock -${edge}_to $port -path_delay $min_max]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
+}
+
+# $model: the Liberty file that write_timing_model wrote in this session
+# $early: the file to write
+# $library: the early library's name
+proc write_early_model {model early library} {
+  # the clock port of each clock, as the model names its related pin
+  set clock_of_port [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_of_port [get_full_name $source] $clock
+    }
+  }
+
+  set in [open $model]
+  set lines [split [read $in] \n]
+  close $in
+
+  set out {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set moved 0
+  set arcs 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^(\s*)library\s*\(\s*\S+\s*\)\s*\{\s*$} $line -> indent]} {
+      lappend out "${indent}library ($library) \{"
+      continue
+    }
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+      if {$type in {rising_edge falling_edge}} {
+        if {![dict exists $clock_of_port $related]} {
+          error "$model: $pin has a $type arc related to $related, which is no clock's port"
+        }
+        incr arcs
+      } elseif {[get_property [get_ports $pin] direction] eq "output" &&
+                $type ni {max_clock_tree_path min_clock_tree_path}} {
+        error "$model: $pin has an output arc of type $type, which has no early value here"
+      }
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+    } elseif {$table in {cell_rise cell_fall} && $type in {rising_edge falling_edge} &&
+              [regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set clock [dict get $clock_of_port $related]
+      set port [get_ports $pin]
+      set latest [port_arrival $clock $port $edge max]
+      set earliest [port_arrival $clock $port $edge min]
+      if {$latest eq "" || $earliest eq ""} {
+        error "$pin: no $edge path from [get_full_name $clock] [expr {$latest eq "" ? "late" : "early"}], though the model has its arc"
+      }
+      # both in the constraints' unit, ps, as the model
+      set shift [expr {$earliest - $latest}]
+      if {$shift > 0.05} {
+        error "$pin: the earliest $edge arrival is [format %.1f $shift] ps after the latest"
+      }
+      if {$shift < $largest} {
+        set largest $shift
+        set largest_at "$pin $edge from [get_full_name $clock]"
+      }
+      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      lappend out "$head[join $values ,]$tail"
+      incr moved
+      continue
+    }
+    lappend out $line
+  }
+  if {$arcs == 0 || $moved == 0} {
+    error "$model: no clock-to-output table found ($arcs arcs, $moved tables)"
+  }
+  set file [open $early w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts [format "early model %s: %d clock-to-output arcs, %d tables moved, the most by %.1f ps (%s)" \
+    $early $arcs $moved $largest $largest_at]
+}
