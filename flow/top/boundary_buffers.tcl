@@ -12,6 +12,15 @@
 #
 # Left out: the clock ports, whose trees start there, and ports on constant
 # nets (a tie cell's output), which carry no arc.
+#
+# An output's driver then drives the long wire to the new buffer's input,
+# which has a slew limit where the pin had none. In the first build with
+# these buffers, the BUFx2 repeaters before s_axi_rdata[9] and [5] (129 and
+# 79 um) reached 436 and 335 ps at their buffers' inputs at SS, against the
+# limit of 320. A buffer that drives such a wire over more than the second
+# distance is therefore given the drive of a BUFx12f, of its own threshold
+# flavour. Every such driver on this top is a buffer; any other cell stops
+# the stage.
 
 proc boundary_cell_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -42,9 +51,32 @@ proc constant_net {net} {
   return 0
 }
 
+# an output's driver, sized up to a BUFx12f if it is a weaker buffer
+proc strengthen_driver {net port_name} {
+  set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
+  if {[llength $drivers] != 1} {
+    error "$port_name: [llength $drivers] drivers on [$net getName]"
+  }
+  set inst [[lindex $drivers 0] getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
+    error "$port_name: driven by [$inst getName] ($master), which is no buffer to size up"
+  }
+  if {$drive >= 12} {
+    return ""
+  }
+  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
+  if {$strong eq "NULL"} {
+    error "no master BUFx12f_ASAP7_75t_$flavour"
+  }
+  $inst swapMaster $strong
+  return "[$inst getName] $master to BUFx12f_ASAP7_75t_$flavour"
+}
+
 # $limit_um: the largest distance in um from a pin to its boundary cells
 # $master: the buffer
-proc buffer_far_ports {limit_um master} {
+# $strong_um: the distance over which an output's driver is sized up
+proc buffer_far_ports {limit_um master strong_um} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set clock_ports {}
@@ -57,6 +89,7 @@ proc buffer_far_ports {limit_um master} {
   set width [[[ord::get_db] findMaster $master] getWidth]
   set height [[[ord::get_db] findMaster $master] getHeight]
   set buffered {}
+  set strengthened {}
   foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
@@ -82,6 +115,12 @@ proc buffer_far_ports {limit_um master} {
     } else {
       # before this output alone, since a net may drive cells or other
       # outputs as well
+      if {$distance > $strong_um * $units} {
+        set resized [strengthen_driver $net $name]
+        if {$resized ne ""} {
+          lappend strengthened $resized
+        }
+      }
       insert_buffer -load_pins [get_ports $name] {*}$arguments
     }
     lappend buffered [format "%s %.1f" $name [expr {double($distance) / $units}]]
@@ -89,6 +128,10 @@ proc buffer_far_ports {limit_um master} {
   puts "boundary buffers: [llength $buffered] ports had their boundary cell more than $limit_um um away"
   foreach entry $buffered {
     puts "  boundary buffer on [lindex $entry 0], boundary cell [lindex $entry 1] um from the pin"
+  }
+  puts "drivers sized up, of outputs more than $strong_um um from their pins: [llength $strengthened]"
+  foreach entry $strengthened {
+    puts "  sized up $entry"
   }
   return [llength $buffered]
 }
