@@ -18,7 +18,8 @@ TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 TILE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-$(TILE)/final.gds: $(TILE)/final.def
+# final.odb is named as well, as for the top's GDS (flow/top/top.mk)
+$(TILE)/final.gds: $(TILE)/final.odb $(TILE)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TILE)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE)
 	klayout -zz -rd design_name=tic_tile -rd in_def=$(TILE)/final.def -rd in_files="$(TILE_CELL_GDS)" \

@@ -103,7 +103,11 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 # platform and stays an empty cell, as the platform's own flow allows.
 TOP_LEFS = $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(TIC_TILE_VIEWS)/tic_tile.lef
 
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
+# final.odb is named as well: final.def has no recipe of its own, so within
+# one make run a GDS that final.def alone names is not made again after the
+# final stage is (seen in the build of 28c5a98, whose sign-off read the
+# previous pass's GDS)
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/final.def $(TILE)/final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tic_top -rd in_def=$(TOP)/final.def \
