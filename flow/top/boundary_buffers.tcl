@@ -21,6 +21,13 @@
 # distance is therefore given the drive of a BUFx12f, of its own threshold
 # flavour. Every such driver on this top is a buffer; any other cell stops
 # the stage.
+#
+# With those drivers, the second build still read 356, 326 and 324 ps at SS
+# at the inputs of place2692, boundary_buffer_7864 and wire1710: the
+# incremental router had taken each new long net (107 to 240 um of wire) on
+# M2 and M3 only, whose resistance sets the slew there. A long new net
+# therefore also gets a repeater halfway between its driver and its farthest
+# load, which quarters each half's wire delay.
 
 proc boundary_cell_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -73,10 +80,52 @@ proc strengthen_driver {net port_name} {
   return "[$inst getName] $master to BUFx12f_ASAP7_75t_$flavour"
 }
 
+# a repeater halfway along a net whose farthest load stands more than
+# $repeat_um from its driver; returns the net and that distance, or ""
+proc repeat_long_net {net repeat_um master} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    error "[$net getName]: no driver or no load to repeat between"
+  }
+  lassign [$driver getAvgXY] - x0 y0
+  set farthest 0
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set far $load
+      set x1 $x
+      set y1 $y
+    }
+  }
+  if {$farthest <= $repeat_um * $units} {
+    return ""
+  }
+  # before the farthest load alone, so that a pin beside the driver on the
+  # same net keeps its boundary cell there
+  set location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+  set far_pin [get_pins "[[$far getInst] getName]/[[$far getMTerm] getName]"]
+  insert_buffer -load_pins $far_pin -buffer_cell [lindex [get_lib_cells */$master] 0] -location $location \
+    -buffer_name boundary_repeater_ -net_name boundary_repeated_
+  return "[$net getName] [format %.1f [expr {double($farthest) / $units}]] um"
+}
+
 # $limit_um: the largest distance in um from a pin to its boundary cells
 # $master: the buffer
 # $strong_um: the distance over which an output's driver is sized up
-proc buffer_far_ports {limit_um master strong_um} {
+# $repeat_um, $repeater: the longest new net without a repeater, and its cell
+proc buffer_far_ports {limit_um master strong_um repeat_um repeater} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set clock_ports {}
@@ -90,6 +139,7 @@ proc buffer_far_ports {limit_um master strong_um} {
   set height [[[ord::get_db] findMaster $master] getHeight]
   set buffered {}
   set strengthened {}
+  set repeaters {}
   foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
@@ -112,6 +162,8 @@ proc buffer_far_ports {limit_um master strong_um} {
     if {[$bterm getIoType] eq "INPUT"} {
       # after the port, before all of its loads
       insert_buffer -net [get_nets [$net getName]] {*}$arguments
+      set long_net [[[$block findBTerm $name] getNet] getITerms]
+      set long_net [[[[lindex $long_net 0] getInst] findITerm Y] getNet]
     } else {
       # before this output alone, since a net may drive cells or other
       # outputs as well
@@ -122,6 +174,11 @@ proc buffer_far_ports {limit_um master strong_um} {
         }
       }
       insert_buffer -load_pins [get_ports $name] {*}$arguments
+      set long_net [[[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm A] getNet]
+    }
+    set repeated [repeat_long_net $long_net $repeat_um $repeater]
+    if {$repeated ne ""} {
+      lappend repeaters $repeated
     }
     lappend buffered [format "%s %.1f" $name [expr {double($distance) / $units}]]
   }
@@ -132,6 +189,10 @@ proc buffer_far_ports {limit_um master strong_um} {
   puts "drivers sized up, of outputs more than $strong_um um from their pins: [llength $strengthened]"
   foreach entry $strengthened {
     puts "  sized up $entry"
+  }
+  puts "repeaters halfway along the new nets longer than $repeat_um um: [llength $repeaters]"
+  foreach entry $repeaters {
+    puts "  repeater on $entry"
   }
   return [llength $buffered]
 }
