@@ -374,7 +374,7 @@ Hand-off views
      - ``write_abstract_lef -bloat_occupied_layers`` in the SS session, with every signal pin on its edge and layer, the supply pins (VDD and VSS on M6 for the tile, and VDD, VDD_CAL and VSS for the top, chiefly on its M9 straps) and obstructions over the whole outline on every used layer (M1 to M6 and the threshold-implant layers for the tile, M1 to M9 for the top), so the pins overlap them as the stock abstract writer gives them
    * - Liberty
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - ``write_timing_model`` from the functional constraints, with ``set_driving_cell`` removed from a copy of them, global derates at 1.0 and clock uncertainty at 0, so that every arc carries the block's own delay only. The top's models are written on the routed tile's models of the same corner.
+     - ``write_timing_model`` from the functional constraints, with ``set_driving_cell`` removed from a copy of them, global derates at 1.0 and clock uncertainty at 0, so that every arc carries the block's own delay only. The top's models are written on the routed tile's models of the same corner. Each corner's model has an early companion, ``<level>_<corner>_early.lib``, to be read with ``read_liberty -min``: ``write_timing_model`` gives a clock-to-output arc the latest arrival only, so the companion moves each output's tables, clock by clock and transition by transition, by its earliest arrival less its latest one, timed in the same session at the constraints' port load. Its setup and hold arcs on inputs are the model's own.
    * - netlist
      - one per level, with and without supply pins
      - ``write_verilog`` and ``write_verilog -include_pwr_gnd``, fill and tap cells removed, with scan chains and isolation clamps as kit cells
@@ -388,9 +388,9 @@ Hand-off views
      - top only
      - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
 
-No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value, and hold slack at an output can be overstated by the spread between its shortest and longest paths.
+No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge).
 
-``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top at 035ec7a.
+``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 28c5a98 (Both levels from an empty build folder: boundary buffers and early models).
 
 .. list-table::
    :header-rows: 1
@@ -404,33 +404,33 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
      - +3.7 ps
      - pass
    * - ``jtx_data``, ``jtx_valid``
-     - +12.0 ps
-     - +14.5 ps
+     - +9.4 ps
+     - -6.8 ps
      - pass
    * - ``rst_n``
-     - +4.2 ps
-     - +1.3 ps
+     - 0.0 ps
+     - +1.7 ps
      - pass
    * - ``s_axi_*`` inputs
-     - +23.4 ps
-     - -14.7 ps
+     - +5.1 ps (``s_axi_rready``)
+     - +3.3 ps
      - pass
    * - ``s_axi_*`` outputs
-     - +31.0 ps (``s_axi_wready``)
-     - +22.5 ps
-     - miss
+     - +16.2 ps (``s_axi_wready``)
+     - -13.3 ps (``s_axi_wready``)
+     - pass
    * - ``scan_in``
-     - -25.7 ps
-     - +25.9 ps
+     - +2.3 ps
+     - +3.4 ps
      - pass
    * - ``scan_out``
-     - +40.4 ps (``scan_out[8]``)
-     - +168.3 ps (``scan_out[19]``)
-     - miss
+     - +6.5 ps
+     - -4.1 ps
+     - pass
 
-Four ports miss the tolerance, each with the model optimistic: ``s_axi_wready`` (setup 31.0 ps), ``scan_out[7]`` and ``scan_out[8]`` (setup 39.6 and 40.4 ps) and ``scan_out[19]`` (hold 168.3 ps). The hold miss on ``scan_out[19]`` follows from the single table for each arc. The cause of the setup misses was not found. The converter data match within 3.7 ps. The check is seen to fail on a wrong corner (``make views-model-faults``), where the FF model timed as the SS one misses on every group, the converter data by up to 118.6 ps of setup and 145.5 ps of hold. Only the SS model is compared.
+Every port is within the tolerance. ``s_axi_wready`` is the farthest: its boundary buffer stands 94 um from the BUFx12f that also drives ``s_axi_awready``. Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
 
-The views now in the build were written from the routed top of 035ec7a. That database predates the present floorplan, and its LEF has ``scan_in[19]`` and ``scan_out[19]`` on the west edge beside the region. The views follow the north placement above once the top is built again.
+The tile's views that the top's flow reads (``build/tic_tile/views``) have no early companion, so the top's flow times a tile output's early paths on its late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
 
 SRAM model
 ----------
@@ -447,9 +447,10 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Status
 ------
 
-Both levels pass the sign-off command's release run: the tile at 22d406c and the top on the build of beca553 (setup +0.7 ps at SS, hold +6.3 ps, routing, DRC, LVS, electrical, clocks and IR drop of all three supplies; Top: scan order after the tree, and port buffers on the tiles' scan outputs). The following are open:
+``make signoff`` ran from an empty build folder at 28c5a98, in two passes in one folder (Both levels from an empty build folder: boundary buffers and early models). The tile passes the sign-off command (27 checks). The top passes setup (+15.8 ps at SS), hold (+7.3 ps at FF), routing, clocks, IR drop of all three supplies and power, and the model check of its hand-off Liberty passes on every port. The following are open:
 
-- The top's Liberty model differs from flat timing by more than 30 ps on 8 ports (``s_axi_wdata[3]``, ``[8]``, ``[12]``, ``s_axi_wready``, ``scan_out[5]``, ``[9]``, ``[19]``).
-- The whole ``make signoff`` has not run from an empty build folder in one go.
+- Electrical at the top: 3 pins over the 320 ps slew limit at SS, on long nets that the ECO's boundary buffers made and the router took on M2 and M3 only. The halfway repeaters committed after that run have been routed in a scratch folder only, which left 1 pin over the limit (354.1 ps).
+- drc and lvs of that run read the first pass's GDS; the GDS rule is fixed and neither check has run again.
+- The last top that passed the sign-off command's release run is the build of beca553 (Top: scan order after the tree, and port buffers on the tiles' scan outputs), without the boundary buffers.
 
-On the final netlists and database of the build of beca553 the VDD_CAL power cycle, the clamp check, the UPF check, the four-state simulation and the scan shift simulation of all 20 chains pass. The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on these checks.
+The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 28c5a98 in its run record).

@@ -217,5 +217,35 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router markers; 0 in sign-off's rule check
      - 36,449 placed cells
      - 2026-12-25-top-scan-order.rst
+   * - tile
+     - 4ab3866
+     - ``make signoff`` from an empty build folder, first pass; sign-off
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 27,415 placed cells
+     - 2026-12-25-clean-signoff.rst
+   * - top
+     - 4ab3866
+     - ``make signoff`` from an empty build folder, first pass: ECO with 150 boundary buffers, whole route again, GDS; sign-off
+     - +12.9 ps (sign-off)
+     - 0
+     - +7.2 ps (sign-off)
+     - 0
+     - 0 router markers; electrical: 2 pins over the slew limit
+     - 36,599 placed cells
+     - 2026-12-25-clean-signoff.rst
+   * - top
+     - 28c5a98
+     - second pass in the same folder, from the ECO (drivers sized up); sign-off
+     - +15.8 ps (sign-off)
+     - 0
+     - +7.3 ps (sign-off)
+     - 0
+     - 0 router markers; electrical: 3 pins over the slew limit; drc and lvs read the first pass's GDS
+     - 36,599 placed cells
+     - 2026-12-25-clean-signoff.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

@@ -2,11 +2,11 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. Both levels pass the sign-off command's release run (SIGNOFF PASS): the tile at 22d406c, the top on the build of beca553 (setup +0.7 ps, hold +6.3 ps; runs/2026-12-25-top-scan-order.rst). One project check still fails (the model check of the top's hand-off Liberty, on 8 ports), and `make signoff` has not run from an empty build folder in one go, so the design is **not yet signed off as a whole**.
+The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. `make signoff` ran from an empty build folder at 28c5a98 (runs/2026-12-25-clean-signoff.rst): the tile passes the sign-off command (SIGNOFF PASS); the top fails it on electrical (3 pins up to 36.5 ps over the 320 ps slew limit, on long nets that the ECO's new boundary buffers made) and on drc and lvs, which read a GDS that the makefile had not remade (fixed at 54b16d7, not yet re-run). The design is **not signed off**. The last top that passed the sign-off command's release run is the build of beca553 (runs/2026-12-25-top-scan-order.rst), whose hand-off model failed the project's model check.
 
 ![routed top level: signal routing by layer, the M7 to M9 grid, the VDD_CAL region outlined in yellow](runs/img/tic_top_routed.png)
 
-The picture is of the routed top built at beca553 (runs/2026-12-25-top-scan-order.rst). Tiles are grey and SRAMs violet; signal wires are blue (M2), green (M3), orange (M4), red (M5), cyan (M6) and pink (M7); the grid's straps are thin red (VDD), blue (VSS) and orange (VDD_CAL) lines. A close view of `u_tile7`'s east edge is in runs/img/tic_top_edge_east.png.
+The picture is of the routed top built by `make signoff` at 28c5a98 (runs/2026-12-25-clean-signoff.rst). Tiles are grey and SRAMs violet; signal wires are blue (M2), green (M3), orange (M4), red (M5), cyan (M6) and pink (M7); the grid's straps are thin red (VDD), blue (VSS) and orange (VDD_CAL) lines. A close view of `u_tile7`'s east edge, from the same build, is in runs/img/tic_top_edge_east.png.
 
 ## Targets and results
 
@@ -14,39 +14,37 @@ The picture is of the routed top built at beca553 (runs/2026-12-25-top-scan-orde
 
 | target | specification | tile (`tic_tile`) | top (`tic_top`) | commit, run |
 |---|---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps (sign-off) | +0.7 ps (sign-off; flat timing over both levels +0.7 ps) | tile 22d406c; top beca553, runs/2026-12-25-top-scan-order.rst |
-| hold at FF, 8 ps uncertainty | not negative | +9.5 ps (sign-off) | +6.3 ps (sign-off, worst over corners and modes; flat +5.9 ps, also across tile edges) | as above |
+| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps (sign-off) | +15.8 ps (sign-off; flat timing over both levels +15.8 ps) | `make signoff` at 28c5a98, runs/2026-12-25-clean-signoff.rst |
+| hold at FF, 8 ps uncertainty | not negative | +9.5 ps (sign-off) | +7.3 ps (sign-off, worst over corners and modes; flat +6.2 ps, also across tile edges) | as above |
 | modes `func`, `caloff`, `shift` | all close | all three pass in sign-off | all three pass in sign-off and in flat timing at SS and FF | as above |
-| routing, DRC, LVS | clean | clean (sign-off) | clean: no routing marker, the deck's rules beyond stock none, LVS clean (sign-off) | as above |
-| electrical | slew, capacitance, port buffers | pass | pass: slew, capacitance, and a buffer at every port | beca553 |
+| routing, DRC, LVS | clean | clean (sign-off) | no routing marker (sign-off); drc and lvs read a stale GDS in that run, so they are not judged (open) | as above |
+| electrical | slew, capacitance, port buffers | pass | **fail**: 3 pins over the slew limit at SS, up to 356.5 ps against 320 (open) | as above |
 | throughput | 1.0 word per cycle | - | 1.0 (bench `workload`) | sign-off bench |
 | latency | tile at most 15, pins at most 19, equal for all positions | 11 at order 2 | 15 pins to pins, all 32 positions | bench `latency`, tests/tile_latency |
-| tile utilization | 58% | 58.45% of the core on the final database | - | `make targets`, beca553 |
+| tile utilization | 58% | 58.45% of the core on the final database | - | `make targets`, 28c5a98 |
 | outline | die-area goals 6,700 and 98,000 um2, about 3:1 | 6,669 um2 (134.2 x 49.7 um) | 96,995 um2 (179.2 x 541.4 um), 3.02:1 | sign-off goals; `make targets` |
-| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets`, beca553 |
-| SLVT share | at most 28% of instances | 0% | 0% | `make targets`, beca553 |
-| static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies; together at 1.25x: VDD 1.41%, VDD_CAL 1.34% (VSS 2.59%, for information) | `make targets`, beca553 |
-| size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 36,449 placed | 255,771 placed instances, taps and fill apart (`make targets`, beca553) |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, release run PASS | recorded run: 28 passed, electrical failed only on its stale pending row (since removed); release run: SIGNOFF PASS, 30 passed | runs/signoff.csv, runs/2026-12-25-top-scan-order.rst |
+| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets`, 28c5a98 |
+| SLVT share | at most 28% of instances | 0% | 0% | `make targets`, 28c5a98 |
+| static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies; together at 1.25x: VDD 1.41%, VDD_CAL 1.34% | `make targets`, 28c5a98 |
+| size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 36,599 placed | 255,921 placed instances, taps and fill apart (`make targets`, 28c5a98) |
+| hand-off model | the project's model check, 30 ps on every port | - | every port within 30 ps, worst `s_axi_wready` +16.2 ps setup, -13.3 ps hold (the check's script run by hand on the final database; the `make signoff` step had not finished when this was written) | `make views-model`, 28c5a98 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks) | SIGNOFF FAIL: 26 passed; failed drc, lvs (stale GDS) and electrical | `make signoff` at 28c5a98 |
 
 ## Closed and open
 
 Closed:
-- The specification, the review table with its fifteen cases, the integration notes and the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS, TT and FF each from a session of its own, netlists with and without supplies, SPEF, SDC per mode, UPF).
-- The bit-accurate reference model, the RTL of both levels and the self-checking bench: function, mutants (30 of 30 and 20 of 20 on each level) and coverage (99.78% lines, 99.76% branches on the top) pass in sign-off. The coherent-tone case of review item R3 now converges to 0.28 LSB at E = 4, after the snapshot's residue blocks; review item R5's busy-estimator assertion is bound into the estimator.
-- The tile, signed off again in full and in a release run at 22d406c.
-- The top's routing: the ECO's 37,280 markers came from extraction in the ECO's session, which drops the router's patches; extraction now writes only a SPEF in a session of its own. `tile_out_valid[7]` is routed off `u_tile7`'s edge once its guides leave the gcell column over the tile. Sign-off finds no routing marker, nothing beyond stock in the deck, and a clean LVS.
-- Top setup and hold, after the reset pin's register in the AXI slave, the master copy's write register, and a wire estimate fitted to extraction with margins from the measured spread: the first detailed route landed at -1.1 and -2.7 ps, and the ECO (6 hold buffers) left +7.6 and +2.7 ps in sign-off and in flat timing at b5ab005. The build of beca553 reads +0.7 and +6.3 ps in sign-off.
-- Every port has a buffer: the inputs from detailed placement, and since beca553 the five outputs that tiles drove straight (`scan_out[0]` to `scan_out[4]`).
-- The instance count: the top's chains are ordered again after the clock tree, branch by branch, so that few shift links span two clock branches. Hold buffers fell from 2,234 to 1,344, and the count from 256,735 to 255,771 (at most 256,300).
-- Every data input has its port buffer. Every test and AXI pin is on the north edge, and the floorplan check holds them there (and fails on a scan pin on the west edge).
-- On the final netlists and database of the build of beca553: the VDD_CAL power cycle (twice off and on, a rail dip and a `cal_pgood` drop during power-up), the clamp check, the UPF check, the four-state simulation and the scan shift simulation of all 20 chains pass, each with its fault cases caught.
+- The specification, the review table with its fifteen cases, the integration notes and the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS, TT and FF each from a session of its own with an early companion for `read_liberty -min`, netlists with and without supplies, SPEF, SDC per mode, UPF).
+- The bit-accurate reference model, the RTL of both levels and the self-checking bench: function, mutants (30 of 30 and 20 of 20 on each level) and coverage (99.78% lines, 99.76% branches on the top) pass in sign-off. The coherent-tone case of review item R3 converges to 0.28 LSB at E = 4, after the snapshot's residue blocks; review item R5's busy-estimator assertion is bound into the estimator.
+- The tile, built from an empty build folder and signed off by `make signoff` at 28c5a98 (27 checks), figure for figure as at 22d406c.
+- The model check of the top's hand-off Liberty. Its 8 misses had two causes: `write_timing_model` leaves the wire between a port's boundary cell and its pin out of every arc, and it gives a clock-to-output arc the latest arrival only. The top's ECO now puts a buffer beside each pin whose boundary cell stood more than 20 um away (150 ports), and each model has an early companion with the earliest arrivals. On the top built at 28c5a98 every port is within 30 ps (worst `s_axi_wready`, +16.2 ps setup and -13.3 ps hold).
+- Top setup and hold at 28c5a98 in sign-off: +15.8 ps at SS and +7.3 ps at FF; routing with no marker.
+- The top's routing, the tile-edge pin, the ECO's extraction, the reset and isolation paths, the wire estimate, the input port buffers, the north-edge test pins and the instance count, as in the earlier runs (runs/runs.rst).
 
 Open, each with its figure in signoff/pending or in the run records:
-- The model check of the top's hand-off Liberty against flat timing: 8 ports differ by more than its 30 ps tolerance (s_axi_wdata[3], [8], [12], s_axi_wready and scan_out[5], [9], [19] in setup or hold), the same ports by about the same amounts on two builds; the cause was not found.
-- The ECO routes the whole top again (52 minutes at 12 threads in the last run): routing only its 33 changed nets did not converge, and the database before that route already held 406 markers whose cause was not found.
-- `make signoff` was not run from an empty build folder in one go; its steps ran on this build, which the content stamps kept current (runs/2026-12-25-top-scan-order.rst lists them).
-- Top setup at sign-off is +0.7 ps, after a whole route of the die in the ECO; how far such a route moves it was not measured.
+- Electrical at the top: 3 pins over the 320 ps slew limit at SS at 28c5a98 (`place2692/A` 356.5 ps, `boundary_buffer_7864/A` 325.5 ps, `wire1710/A` 323.7 ps). The ECO's new long nets are routed on M2 and M3 only. Two fixes have run through sign-off (the buffers alone: 2 pins; the drivers sized up: 3 pins); a third, halfway repeaters on the new nets over 60 um, is committed and was routed in a scratch folder only, where 1 pin is left (354.1 ps, the input net of a sized-up driver, rerouted on M2 and M3; runs/2026-12-25-clean-signoff.rst).
+- drc and lvs at 28c5a98 read the first pass's GDS, because the GDS rule did not name the final database. The rule is fixed at 54b16d7; neither check has run again on a remade GDS.
+- `make signoff` at the present commit has not run. The run at 28c5a98 is the first from an empty build folder, in two passes in one folder (the second after the ECO's first fix).
+- The ECO routes the whole top again (39 minutes at 14 threads). Routing only its changed nets did not converge in three earlier attempts (runs/2026-12-24-top-eco.rst, runs/2026-12-24-top-closure.rst).
 
 The RTL was frozen at commit 3456fce. Three changes followed, each named with its reason in the Corrector plan ("RTL freeze"): the reset pin's register in the AXI slave and the master copy's write register (62c7404, asked for by the setup report of the routed top) and the snapshot's residue blocks (1ee12be, review item R3).
 
