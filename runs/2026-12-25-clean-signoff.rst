@@ -124,11 +124,11 @@ Every step of ``make signoff`` ran on the second pass's databases and netlists, 
    * - ``fourstate``, ``fourstate-faults``
      - pass, 506 cycles after the resets, no unknown control output; the damaged netlist fails
    * - ``power-cycle``, ``power-cycle-faults``
-     - power cycle passes: VDD_CAL off 3 times and on 3 times, 5,581 cycles, 0 always-on flop or output unknowns, all 8 tiles hold the updated offsets after power-up 2; of the four fault cases, three had failed as they must (21, 22 and 103 errors) and the fourth (a tile not refreshed) was still running when this record was written
+     - power cycle passes: VDD_CAL off 3 times and on 3 times, 5,581 cycles, 0 always-on flop or output unknowns, all 8 tiles hold the updated offsets after power-up 2; the four fault cases (an open clamp, no region reset, a cal_pgood ignored, a tile not refreshed) are each rejected
    * - ``check-clamps``, ``check-clamps-faults``
-     - still running when this record was written
+     - pass: 65 nets leave the region, through 65 clamps enabled from ``isolation_pass``; every planted fault rejected
    * - ``check-upf``, ``check-upf-faults``
-     - still running when this record was written
+     - pass; every planted fault rejected
    * - ``views``
      - still running when this record was written
    * - ``views-model``, ``views-model-faults``
