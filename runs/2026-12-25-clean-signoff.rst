@@ -130,9 +130,9 @@ Every step of ``make signoff`` ran on the second pass's databases and netlists, 
    * - ``check-upf``, ``check-upf-faults``
      - pass; every planted fault rejected
    * - ``views``
-     - still running when this record was written
+     - pass: every view of both levels, with an early companion for each Liberty corner
    * - ``views-model``, ``views-model-faults``
-     - still running when this record was written. The same script, run by hand on a copy of the second pass's final database, SPEF and netlist, with views written there by flow/handoff/views.tcl: every port within 30 ps, the worst ``s_axi_wready`` at +16.2 ps setup and -13.3 ps hold (the table in the integration notes, "Hand-off views")
+     - pass: every port within 30 ps, the worst ``s_axi_wready`` at +16.2 ps setup and -13.3 ps hold (the table in the integration notes, "Hand-off views"); the FF model timed as the SS one fails on every group, and the SS model as its own early companion fails on ``scan_out[19]``'s hold (551.9 ps in the model, 459.6 ps flat)
 
 Scratch route of the repeaters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,3 +150,5 @@ The ECO of 08b5214 (150 boundary buffers, 6 drivers sized up, 36 halfway repeate
    hold at FF, flow              +7.3 ps         +5.4 ps
 
 The pin left is the input of ``s_axi_rdata[5]``'s sized-up driver. Its input net (``net4701``, from ``place4701``) is not one of the new nets: the ECO routes every net again, and this one, rerouted on new guides because its load was resized, runs on M2 and M3 only (84 and 114 um in the second pass). The repeaters do not reach it.
+
+The run ended with ``20 passed, 1 failed``: every step but ``signoff-top``.

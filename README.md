@@ -2,7 +2,7 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. `make signoff` ran from an empty build folder at 28c5a98 (runs/2026-12-25-clean-signoff.rst): the tile passes the sign-off command (SIGNOFF PASS); the top fails it on electrical (3 pins up to 36.5 ps over the 320 ps slew limit, on long nets that the ECO's new boundary buffers made) and on drc and lvs, which read a GDS that the makefile had not remade (fixed at 54b16d7, not yet re-run). The design is **not signed off**. The last top that passed the sign-off command's release run is the build of beca553 (runs/2026-12-25-top-scan-order.rst), whose hand-off model failed the project's model check.
+The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. `make signoff` ran from an empty build folder at 28c5a98 (runs/2026-12-25-clean-signoff.rst): the tile passes the sign-off command (SIGNOFF PASS); the top fails it on electrical (3 pins up to 36.5 ps over the 320 ps slew limit, on long nets that the ECO's new boundary buffers made) and on drc and lvs, which read a GDS that the makefile had not remade (fixed at 54b16d7, not yet re-run). Every other step of that run passed (20 of 21), the model check of the hand-off Liberty included. The design is **not signed off**. The last top that passed the sign-off command's release run is the build of beca553 (runs/2026-12-25-top-scan-order.rst), whose hand-off model failed the project's model check.
 
 ![routed top level: signal routing by layer, the M7 to M9 grid, the VDD_CAL region outlined in yellow](runs/img/tic_top_routed.png)
 
@@ -27,7 +27,7 @@ The picture is of the routed top built by `make signoff` at 28c5a98 (runs/2026-1
 | SLVT share | at most 28% of instances | 0% | 0% | `make targets`, 28c5a98 |
 | static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies; together at 1.25x: VDD 1.41%, VDD_CAL 1.34% | `make targets`, 28c5a98 |
 | size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 36,599 placed | 255,921 placed instances, taps and fill apart (`make targets`, 28c5a98) |
-| hand-off model | the project's model check, 30 ps on every port | - | every port within 30 ps, worst `s_axi_wready` +16.2 ps setup, -13.3 ps hold (the check's script run by hand on the final database; the `make signoff` step had not finished when this was written) | `make views-model`, 28c5a98 |
+| hand-off model | the project's model check, 30 ps on every port | - | every port within 30 ps, worst `s_axi_wready` +16.2 ps setup, -13.3 ps hold; both fault cases rejected | `make views-model`, 28c5a98 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (27 checks) | SIGNOFF FAIL: 26 passed; failed drc, lvs (stale GDS) and electrical | `make signoff` at 28c5a98 |
 
 ## Closed and open
