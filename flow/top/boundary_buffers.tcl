@@ -17,17 +17,19 @@
 # which has a slew limit where the pin had none. In the first build with
 # these buffers, the BUFx2 repeaters before s_axi_rdata[9] and [5] (129 and
 # 79 um) reached 436 and 335 ps at their buffers' inputs at SS, against the
-# limit of 320. A buffer that drives such a wire over more than the second
-# distance is therefore given the drive of a BUFx12f, of its own threshold
-# flavour. Every such driver on this top is a buffer; any other cell stops
-# the stage.
-#
-# With those drivers, the second build still read 356, 326 and 324 ps at SS
-# at the inputs of place2692, boundary_buffer_7864 and wire1710: the
-# incremental router had taken each new long net (107 to 240 um of wire) on
-# M2 and M3 only, whose resistance sets the slew there. A long new net
-# therefore also gets a repeater halfway between its driver and its farthest
-# load, which quarters each half's wire delay.
+# limit of 320. Their drivers were then sized up to BUFx12f (28c5a98), and
+# that build read 356, 326 and 324 ps at the inputs of place2692,
+# boundary_buffer_7864 and wire1710: the incremental router had taken each
+# new long net (107 to 240 um of wire) on M2 and M3 only, whose resistance
+# sets the slew there. A BUFx6f halfway along each new net over 60 um
+# (08b5214) left one pin, place2692/A at 354 ps, in a scratch route of that
+# ECO. That net (net4701, 118 um) was not new: it feeds one of the drivers
+# that had been sized up, and the ECO reroutes every net of a resized cell,
+# so it lost the guides that had kept it under 260 ps before the ECO (read
+# on the 9_2_route database of that build). Drivers are therefore left as
+# they are, and each new net gets as many repeaters, evenly spaced between
+# its driver and its farthest load, as keep every stretch within the given
+# length.
 
 proc boundary_cell_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -58,30 +60,9 @@ proc constant_net {net} {
   return 0
 }
 
-# an output's driver, sized up to a BUFx12f if it is a weaker buffer
-proc strengthen_driver {net port_name} {
-  set drivers [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]
-  if {[llength $drivers] != 1} {
-    error "$port_name: [llength $drivers] drivers on [$net getName]"
-  }
-  set inst [[lindex $drivers 0] getInst]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> drive flavour]} {
-    error "$port_name: driven by [$inst getName] ($master), which is no buffer to size up"
-  }
-  if {$drive >= 12} {
-    return ""
-  }
-  set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]
-  if {$strong eq "NULL"} {
-    error "no master BUFx12f_ASAP7_75t_$flavour"
-  }
-  $inst swapMaster $strong
-  return "[$inst getName] $master to BUFx12f_ASAP7_75t_$flavour"
-}
-
-# a repeater halfway along a net whose farthest load stands more than
-# $repeat_um from its driver; returns the net and that distance, or ""
+# repeaters along a net whose farthest load stands more than $repeat_um from
+# its driver, evenly spaced so that no stretch is longer than that; returns
+# the net, that distance and the number of repeaters, or ""
 proc repeat_long_net {net repeat_um master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -112,20 +93,38 @@ proc repeat_long_net {net repeat_um master} {
   if {$farthest <= $repeat_um * $units} {
     return ""
   }
+  set count [expr {int(ceil(double($farthest) / ($repeat_um * $units))) - 1}]
+  set name [$net getName]
   # before the farthest load alone, so that a pin beside the driver on the
-  # same net keeps its boundary cell there
-  set location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
-  set far_pin [get_pins "[[$far getInst] getName]/[[$far getMTerm] getName]"]
-  insert_buffer -load_pins $far_pin -buffer_cell [lindex [get_lib_cells */$master] 0] -location $location \
-    -buffer_name boundary_repeater_ -net_name boundary_repeated_
-  return "[$net getName] [format %.1f [expr {double($farthest) / $units}]] um"
+  # same net keeps its boundary cell there; the repeater nearest the load
+  # goes in first, and each next one before the input of the one before
+  set target $far
+  for {set i $count} {$i >= 1} {incr i -1} {
+    set fraction [expr {double($i) / ($count + 1)}]
+    set location [list [expr {($x0 + ($x1 - $x0) * $fraction) / $units}] \
+                       [expr {($y0 + ($y1 - $y0) * $fraction) / $units}]]
+    set target_pin [get_pins "[[$target getInst] getName]/[[$target getMTerm] getName]"]
+    insert_buffer -load_pins $target_pin -buffer_cell [lindex [get_lib_cells */$master] 0] -location $location \
+      -buffer_name boundary_repeater_ -net_name boundary_repeated_
+    set repeater ""
+    foreach iterm [[$target getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq "" || ![string match boundary_repeater_* [$repeater getName]]} {
+      error "$name: no repeater drives [[$target getInst] getName] after insert_buffer"
+    }
+    set target [$repeater findITerm A]
+  }
+  return "$name [format %.1f [expr {double($farthest) / $units}]] um, $count"
 }
 
 # $limit_um: the largest distance in um from a pin to its boundary cells
 # $master: the buffer
-# $strong_um: the distance over which an output's driver is sized up
-# $repeat_um, $repeater: the longest new net without a repeater, and its cell
-proc buffer_far_ports {limit_um master strong_um repeat_um repeater} {
+# $repeat_um, $repeater: the longest stretch of a new net without a
+# repeater, and the repeater's cell
+proc buffer_far_ports {limit_um master repeat_um repeater} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set clock_ports {}
@@ -138,7 +137,6 @@ proc buffer_far_ports {limit_um master strong_um repeat_um repeater} {
   set width [[[ord::get_db] findMaster $master] getWidth]
   set height [[[ord::get_db] findMaster $master] getHeight]
   set buffered {}
-  set strengthened {}
   set repeaters {}
   foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
     set bterm [$block findBTerm $name]
@@ -167,12 +165,6 @@ proc buffer_far_ports {limit_um master strong_um repeat_um repeater} {
     } else {
       # before this output alone, since a net may drive cells or other
       # outputs as well
-      if {$distance > $strong_um * $units} {
-        set resized [strengthen_driver $net $name]
-        if {$resized ne ""} {
-          lappend strengthened $resized
-        }
-      }
       insert_buffer -load_pins [get_ports $name] {*}$arguments
       set long_net [[[[lindex [[$bterm getNet] getITerms] 0] getInst] findITerm A] getNet]
     }
@@ -186,11 +178,7 @@ proc buffer_far_ports {limit_um master strong_um repeat_um repeater} {
   foreach entry $buffered {
     puts "  boundary buffer on [lindex $entry 0], boundary cell [lindex $entry 1] um from the pin"
   }
-  puts "drivers sized up, of outputs more than $strong_um um from their pins: [llength $strengthened]"
-  foreach entry $strengthened {
-    puts "  sized up $entry"
-  }
-  puts "repeaters halfway along the new nets longer than $repeat_um um: [llength $repeaters]"
+  puts "new nets longer than $repeat_um um, with their repeaters: [llength $repeaters]"
   foreach entry $repeaters {
     puts "  repeater on $entry"
   }

@@ -73,7 +73,7 @@ global_route -start_incremental
 # a buffer beside each pin whose boundary cell is far from it, ahead of the
 # repairs so that they time it (boundary_buffers.tcl gives the reason)
 source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
-buffer_far_ports 20 BUFx4_ASAP7_75t_R 50 60 BUFx6f_ASAP7_75t_R
+buffer_far_ports 20 BUFx4_ASAP7_75t_R 60 BUFx6f_ASAP7_75t_R
 
 # repair
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
