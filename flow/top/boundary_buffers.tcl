@@ -30,6 +30,16 @@
 # they are, and each new net gets as many repeaters, evenly spaced between
 # its driver and its farthest load, as keep every stretch within the given
 # length.
+#
+# The first clean build with those (e8a58bb) read one pin over: the
+# repeater on s_axi_rdata[5]'s net, 323.5 ps at SS. Its driver, a BUFx2 in
+# the channel south of u_tile0, stands 60 um from it across the tile, and
+# the router took the net west round the tile on M2 and M3: 145 um of wire,
+# 26.8 fF. The straight line between two cells is no measure of the route
+# where a tile stands between them. A driver weaker than
+# the repeater therefore gets a repeater beside it as well, so that every
+# stretch is driven by a BUFx6f at least, and the driver itself is neither
+# resized nor moved.
 
 proc boundary_cell_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -61,8 +71,9 @@ proc constant_net {net} {
 }
 
 # repeaters along a net whose farthest load stands more than $repeat_um from
-# its driver, evenly spaced so that no stretch is longer than that; returns
-# the net, that distance and the number of repeaters, or ""
+# its driver, evenly spaced so that no stretch is longer than that, and one
+# beside a weak driver; returns the net, that distance and the number of
+# repeaters, or ""
 proc repeat_long_net {net repeat_um master} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -95,11 +106,17 @@ proc repeat_long_net {net repeat_um master} {
   }
   set count [expr {int(ceil(double($farthest) / ($repeat_um * $units))) - 1}]
   set name [$net getName]
+  # a driver weaker than the repeater (or a block's pin) gets one more
+  # repeater beside it, which drives the first stretch in its place
+  set first 1
+  if {[drive_strength [[$driver getInst] getMaster]] < [drive_strength [[ord::get_db] findMaster $master]]} {
+    set first 0
+  }
   # before the farthest load alone, so that a pin beside the driver on the
   # same net keeps its boundary cell there; the repeater nearest the load
   # goes in first, and each next one before the input of the one before
   set target $far
-  for {set i $count} {$i >= 1} {incr i -1} {
+  for {set i $count} {$i >= $first} {incr i -1} {
     set fraction [expr {double($i) / ($count + 1)}]
     set location [list [expr {($x0 + ($x1 - $x0) * $fraction) / $units}] \
                        [expr {($y0 + ($y1 - $y0) * $fraction) / $units}]]
@@ -117,7 +134,16 @@ proc repeat_long_net {net repeat_um master} {
     }
     set target [$repeater findITerm A]
   }
-  return "$name [format %.1f [expr {double($farthest) / $units}]] um, $count"
+  return "$name [format %.1f [expr {double($farthest) / $units}]] um, [expr {$count + 1 - $first}]"
+}
+
+# the drive of a standard cell, from its name (BUFx2, BUFx6f, AO21x1: 2, 6,
+# 1); 0 for a fractional drive (xp5) and for a block
+proc drive_strength {master} {
+  if {[regexp {x(\d+)f?_ASAP7_} [$master getName] -> drive]} {
+    return $drive
+  }
+  return 0
 }
 
 # $limit_um: the largest distance in um from a pin to its boundary cells

@@ -80,7 +80,12 @@ set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 set_dont_use $hold_cells
-repair_timing -setup -skip_buffer_removal -repair_tns 100
+# The first clean build at e8a58bb repaired setup to +3.5 ps on these
+# parasitics, and its route read -0.1 ps (u_distributor.cb_data[13]); the
+# build before read +14.3 ps here and +15.8 ps routed. Repair therefore
+# aims 10 ps above zero, near three times the larger move (3.6 ps), since
+# only these two builds measure it.
+repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin 10
 
 # Only new and resized cells may move: every other cell is locked while they
 # are legalized.
