@@ -388,7 +388,7 @@ Hand-off views
      - top only
      - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
 
-No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge).
+No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge). Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 5e0c9ea), so that those nets meet the slew limit wherever the router takes them.
 
 ``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 28c5a98 (Both levels from an empty build folder: boundary buffers and early models).
 
@@ -428,7 +428,7 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
      - -4.1 ps
      - pass
 
-Every port is within the tolerance. ``s_axi_wready`` is the farthest: its boundary buffer stands 94 um from the BUFx12f that also drives ``s_axi_awready``. Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
+Every port is within the tolerance on that build. ``s_axi_wready`` is the farthest: its boundary buffer stands 94 um from the BUFx12f that also drives ``s_axi_awready``. On the build of 5e0c9ea, where no driver is sized up and repeaters from a BUFx3 reach that buffer, ``s_axi_wready`` fails (+38.1 ps setup, -35.2 ps hold) and every other port is within 9.7 ps (Both levels from an empty build folder at e8a58bb: repeaters on the ECO's long nets). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
 
 The tile's views that the top's flow reads (``build/tic_tile/views``) have no early companion, so the top's flow times a tile output's early paths on its late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
 
@@ -447,10 +447,10 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Status
 ------
 
-``make signoff`` ran from an empty build folder at 28c5a98, in two passes in one folder (Both levels from an empty build folder: boundary buffers and early models). The tile passes the sign-off command (27 checks). The top passes setup (+15.8 ps at SS), hold (+7.3 ps at FF), routing, clocks, IR drop of all three supplies and power, and the model check of its hand-off Liberty passes on every port. The following are open:
+``make signoff`` ran from an empty build folder at e8a58bb, and again at 5e0c9ea in a copy of that build folder, from the top's ECO on (Both levels from an empty build folder at e8a58bb: repeaters on the ECO's long nets). In the second pass the tile passes the sign-off command (SIGNOFF PASS, 27 checks) and so does the top (SIGNOFF PASS, 29 checks): setup +14.7 ps at SS, hold +6.4 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. The following are open:
 
-- Electrical at the top: 3 pins over the 320 ps slew limit at SS, on long nets that the ECO's boundary buffers made and the router took on M2 and M3 only. The halfway repeaters committed after that run have been routed in a scratch folder only, which left 1 pin over the limit (354.1 ps).
-- drc and lvs of that run read the first pass's GDS; the GDS rule is fixed and neither check has run again.
-- The last top that passed the sign-off command's release run is the build of beca553 (Top: scan order after the tree, and port buffers on the tiles' scan outputs), without the boundary buffers.
+- The run from an empty build folder itself failed the top's slack (-0.06 ps) and electrical (1 pin at 323.5 ps); the passing top is its second pass, whose changes (the ECO's repeaters and setup margin) no earlier stage reads. No single run from an empty folder has given SIGNOFF PASS on both levels.
+- The ECO routes the whole top again.
+- The model check of the top's hand-off Liberty fails on ``s_axi_wready`` on the build of 5e0c9ea: +38.1 ps setup and -35.2 ps hold against 30 ps. Every other port is within 9.7 ps. The cause in the model's arc has not been read.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 28c5a98 in its run record).

@@ -247,5 +247,35 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router markers; electrical: 3 pins over the slew limit; drc and lvs read the first pass's GDS
      - 36,599 placed cells
      - 2026-12-25-clean-signoff.rst
+   * - tile
+     - e8a58bb
+     - ``make signoff`` from an empty build folder at 10 threads; sign-off
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 27,415 placed cells
+     - 2026-12-25-clean-signoff-repeaters.rst
+   * - top
+     - e8a58bb
+     - same run: ECO with 150 boundary buffers and 46 evenly spaced repeaters, whole route again, GDS; sign-off
+     - -0.06 ps (sign-off)
+     - -0.06 ps
+     - +5.6 ps (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; electrical: 1 pin at 323.5 ps
+     - 36,645 placed cells
+     - 2026-12-25-clean-signoff-repeaters.rst
+   * - top
+     - 5e0c9ea
+     - second pass in a copy of that build folder, from the ECO (a repeater beside each weak driver, setup repair 10 ps above zero); sign-off
+     - +14.7 ps (sign-off)
+     - 0
+     - +6.4 ps (sign-off)
+     - 0
+     - 0 router markers; drc, lvs and electrical pass; SIGNOFF PASS
+     - 36,670 placed cells
+     - 2026-12-25-clean-signoff-repeaters.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
