@@ -40,6 +40,18 @@
 # the repeater therefore gets a repeater beside it as well, so that every
 # stretch is driven by a BUFx6f at least, and the driver itself is neither
 # resized nor moved.
+#
+# write_timing_model times each output's arc with every other output
+# unloaded, so an output whose net also leads to another output gives that
+# output an arc that misses its load. In the build of 5e0c9ea, s_axi_awready
+# and s_axi_wready shared one net, driven by a BUFx3 (place2745) beside
+# s_axi_awready; the ECO put s_axi_wready's boundary buffer 94 um away, fed
+# by repeaters from that net. The model's s_axi_wready arc was 36 ps earlier
+# than flat timing at SS, and the same session with every output unloaded
+# read s_axi_wready's arrival at 853.0 ps, the model's own figure, against
+# 904.1 ps with the outputs' 10 fF. An output whose net carries another
+# output, or a cell whose combinational fanout reaches one, therefore gets a
+# buffer beside its pin as well, which leaves its net to the pin alone.
 
 proc boundary_cell_distance {bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -59,6 +71,46 @@ proc boundary_cell_distance {bterm} {
     set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
   }
   return [list $farthest $x $y]
+}
+
+# the names of sequential cells and macros, whose outputs no combinational
+# path crosses
+proc path_stops_at {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]]}]
+}
+
+# 1 where an output's net carries another output, or a load whose
+# combinational fanout reaches another output
+proc shared_output {bterm} {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    return 0
+  }
+  set seen [dict create]
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach other [$net getBTerms] {
+      if {[$other getIoType] eq "OUTPUT" && [$other getName] ne [$bterm getName]} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [path_stops_at [[$iterm getInst] getMaster]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return 0
 }
 
 proc constant_net {net} {
@@ -174,7 +226,8 @@ proc buffer_far_ports {limit_um master repeat_um repeater} {
       error "$name: boundary buffers serve inputs and outputs, not [$bterm getIoType]"
     }
     lassign [boundary_cell_distance $bterm] distance x y
-    if {$distance <= $limit_um * $units} {
+    set shared [shared_output $bterm]
+    if {$distance <= $limit_um * $units && !$shared} {
       continue
     }
     set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
@@ -198,11 +251,20 @@ proc buffer_far_ports {limit_um master repeat_um repeater} {
     if {$repeated ne ""} {
       lappend repeaters $repeated
     }
-    lappend buffered [format "%s %.1f" $name [expr {double($distance) / $units}]]
+    lappend buffered [format "%s %.1f %s" $name [expr {double($distance) / $units}] \
+      [expr {$shared ? "shared" : "far"}]]
   }
-  puts "boundary buffers: [llength $buffered] ports had their boundary cell more than $limit_um um away"
+  puts "boundary buffers: [llength $buffered] ports had their boundary cell more than $limit_um um away or shared their net"
   foreach entry $buffered {
-    puts "  boundary buffer on [lindex $entry 0], boundary cell [lindex $entry 1] um from the pin"
+    lassign $entry name distance reason
+    puts "  boundary buffer on $name, boundary cell $distance um from the pin[expr {$reason eq "shared" ? ", net shared with another output's path" : ""}]"
+  }
+  # every output's net now leads to no other output
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![constant_net $net] && [shared_output $bterm]} {
+      error "[$bterm getName]: its net still leads to another output after the boundary buffers"
+    }
   }
   puts "new nets longer than $repeat_um um, with their repeaters: [llength $repeaters]"
   foreach entry $repeaters {
