@@ -388,9 +388,9 @@ Hand-off views
      - top only
      - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
 
-No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge). Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 5e0c9ea), so that those nets meet the slew limit wherever the router takes them.
+No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge). Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the ECO stops if any output's net still leads to another output.
 
-``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 28c5a98 (Both levels from an empty build folder: boundary buffers and early models).
+``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 92b1050 (Both levels from an empty build folder at 92b1050, in one run).
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +400,7 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
      - hold difference
      - result
    * - ``adc_data``, ``adc_valid``
-     - -0.9 ps
+     - -1.0 ps
      - +3.7 ps
      - pass
    * - ``jtx_data``, ``jtx_valid``
@@ -408,27 +408,27 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
      - -6.8 ps
      - pass
    * - ``rst_n``
-     - 0.0 ps
+     - -0.1 ps
      - +1.7 ps
      - pass
    * - ``s_axi_*`` inputs
-     - +5.1 ps (``s_axi_rready``)
-     - +3.3 ps
+     - +5.1 ps (``s_axi_bready``, ``s_axi_rready``)
+     - +3.3 ps (``s_axi_wdata``)
      - pass
    * - ``s_axi_*`` outputs
-     - +16.2 ps (``s_axi_wready``)
-     - -13.3 ps (``s_axi_wready``)
+     - +7.1 ps (``s_axi_bvalid``)
+     - -5.0 ps (``s_axi_bvalid``)
      - pass
    * - ``scan_in``
-     - +2.3 ps
-     - +3.4 ps
+     - +2.2 ps
+     - +3.5 ps
      - pass
    * - ``scan_out``
      - +6.5 ps
      - -4.1 ps
      - pass
 
-Every port is within the tolerance on that build. ``s_axi_wready`` is the farthest: its boundary buffer stands 94 um from the BUFx12f that also drives ``s_axi_awready``. On the build of 5e0c9ea, where no driver is sized up and repeaters from a BUFx3 reach that buffer, ``s_axi_wready`` fails (+38.1 ps setup, -35.2 ps hold) and every other port is within 9.7 ps (Both levels from an empty build folder at e8a58bb: repeaters on the ECO's long nets). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
+Every port is within the tolerance on that build; ``s_axi_wready`` reads +5.1 ps setup and -3.5 ps hold. On the build of 5e0c9ea, before its own buffer, ``s_axi_wready`` failed (+38.1 ps setup, -35.2 ps hold): it was fed from ``s_axi_awready``'s net, and the model's arc was its arrival with ``s_axi_awready`` unloaded (Both levels from an empty build folder at 92b1050, in one run). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
 
 The tile's views that the top's flow reads (``build/tic_tile/views``) have no early companion, so the top's flow times a tile output's early paths on its late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
 
@@ -447,10 +447,9 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Status
 ------
 
-``make signoff`` ran from an empty build folder at e8a58bb, and again at 5e0c9ea in a copy of that build folder, from the top's ECO on (Both levels from an empty build folder at e8a58bb: repeaters on the ECO's long nets). In the second pass the tile passes the sign-off command (SIGNOFF PASS, 27 checks) and so does the top (SIGNOFF PASS, 29 checks): setup +14.7 ps at SS, hold +6.4 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. The following are open:
+``make signoff`` ran from an empty build folder at 92b1050, in one run (Both levels from an empty build folder at 92b1050, in one run). The tile passes the sign-off command (SIGNOFF PASS, 28 checks) and so does the top (SIGNOFF PASS, 30 checks): setup +13.8 ps at SS, hold +6.6 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. Every project check of that run passed, the model check of the top's Liberty included. The following are open:
 
-- The run from an empty build folder itself failed the top's slack (-0.06 ps) and electrical (1 pin at 323.5 ps); the passing top is its second pass, whose changes (the ECO's repeaters and setup margin) no earlier stage reads. No single run from an empty folder has given SIGNOFF PASS on both levels.
 - The ECO routes the whole top again.
-- The model check of the top's hand-off Liberty fails on ``s_axi_wready`` on the build of 5e0c9ea: +38.1 ps setup and -35.2 ps hold against 30 ps. Every other port is within 9.7 ps. The cause in the model's arc has not been read.
+- The ECO's setup margin of 10 ps was taken from two builds.
 
-The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 28c5a98 in its run record).
+The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 92b1050 in its run record).

@@ -277,5 +277,25 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router markers; drc, lvs and electrical pass; SIGNOFF PASS
      - 36,670 placed cells
      - 2026-12-25-clean-signoff-repeaters.rst
+   * - tile
+     - 92b1050
+     - ``make signoff`` from an empty build folder at 14 threads, in one run; sign-off
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 27,415 placed cells
+     - 2026-12-25-one-run-signoff.rst
+   * - top
+     - 92b1050
+     - same run: ECO with 151 boundary buffers (one for a shared output net) and 71 repeaters, whole route again, GDS; sign-off, every project check
+     - +13.8 ps (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0 router markers; drc, lvs and electrical pass; SIGNOFF PASS; model check passes
+     - 36,671 placed cells
+     - 2026-12-25-one-run-signoff.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

@@ -15,16 +15,16 @@ tic_tile,timed_endpoints,15129
 tic_tile,wire_length_um,90768.9
 tic_top,bench_cycles,23235
 tic_top,bench_words_per_cycle,1
-tic_top,cell_area_um2,5807.14
+tic_top,cell_area_um2,5807.24
 tic_top,core_area_um2,96607.8
 tic_top,die_area_um2,96994.8
 tic_top,excepted_endpoints,6
 tic_top,exceptions,6
-tic_top,hold_slack_ns,0.006373
+tic_top,hold_slack_ns,0.006598
 tic_top,max_delays_ns,1
 tic_top,period_ns,1
 tic_top,power_mw,145.09
-tic_top,setup_slack_ns,0.014727
+tic_top,setup_slack_ns,0.01377
 tic_top,synth_cells,32606
 tic_top,timed_endpoints,51209
-tic_top,wire_length_um,312989
+tic_top,wire_length_um,312980
