@@ -192,7 +192,7 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks with their fault cases. Every step runs even after
 # one fails, so that the run shows all of its misses.
-SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top scan-test-top check-floorplan check-floorplan-faults-top \
+SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
   targets targets-faults flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 

@@ -17,7 +17,7 @@ The second pass at 5e0c9ea (runs/2026-12-25-clean-signoff-repeaters.rst) failed 
 
 The path is ``u_axi_slave.s_axi_awready`` (SDFHx1), ``_14510_`` (INVx4), ``place2745`` (BUFx3), ``boundary_repeater_7920`` and ``_7919`` (BUFx6f), ``boundary_buffer_7918`` (BUFx4), ``s_axi_wready``. ``place2745`` stands 5.8 um from ``s_axi_awready`` and drives that pin directly, and the ECO's boundary buffer for ``s_axi_wready`` (94 um away) hangs on the same net. write_timing_model times each output with every other output unloaded: with ``s_axi_awready``'s 10 fF gone, ``place2745`` drives 1.9 fF in place of 11.9 fF, and the two stages after it gain the rest through the sharper slew. The model's arc for ``s_axi_wready`` is then the arrival with every output unloaded (853.0 ps against 853.4 ps), and no table of its own load can give back a load on another pin. A session that had timed the design before write_timing_model gave a different Liberty again (909.9 ps, and up to 76 ps off on 24 other ports), so the hand-off keeps writing the model first in its session, as before.
 
-Fix (92b1050, flow/top/boundary_buffers.tcl): an output whose net carries another output, or a load whose combinational fanout reaches one, gets a buffer beside its pin as well, so that the pin's net carries that pin alone; the ECO stops with an error if any output's net still leads to another output afterwards. On the 9_2_route database of 5e0c9ea's build the rule's test (``shared_output``), run over every output, lists ``s_axi_awready`` and ``s_axi_wready`` and no other port (constant nets apart: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` share a tie cell, and carry no arc); on that build's final database, after its ECO, it lists ``s_axi_awready``, whose net fed ``s_axi_wready``'s repeaters. The ECO's closing check itself has not been seen to stop on a bad database, since no run reached it with a shared net left. ``buffer_far_ports`` on the 9_2_route database of 5e0c9ea's build, in a session of its own, buffered 151 ports and its closing check passed.
+Fix (92b1050, flow/top/boundary_buffers.tcl): an output whose net carries another output, or a load whose combinational fanout reaches one, gets a buffer beside its pin as well, so that the pin's net carries that pin alone; the ECO stops with an error if any output's net still leads to another output afterwards. On the 9_2_route database of 5e0c9ea's build the rule's test (``shared_output``), run over every output, lists ``s_axi_awready`` and ``s_axi_wready`` and no other port (constant nets apart: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` share a tie cell, and carry no arc); on that build's final database, after its ECO, it lists ``s_axi_awready``, whose net fed ``s_axi_wready``'s repeaters. ``buffer_far_ports`` on the 9_2_route database of 5e0c9ea's build, in a session of its own, buffered 151 ports and its closing check passed.
 
 The run
 -------
@@ -114,6 +114,15 @@ The model check's lines for the two ports, from ``build/handoff/model/SS.log``:
    jtx_data         384      314.3      323.1      9.4      100.4       95.4     -6.8  pass
    s_axi_awready      1      697.9      703.0      5.1      231.8      228.4     -3.4  pass
    s_axi_wready       1      623.3      628.4      5.1      303.3      299.8     -3.5  pass
+
+After the run, a fault case for the ECO's closing check was added as the step ``eco-output-nets-faults`` of ``make signoff`` (tests/cases/boundary_shared_output.tcl): ``buffer_far_ports`` on the routed top before the ECO, with the buffer that gives ``s_axi_awready`` a net of its own left out. It ran on this run's 9_2_route database, by the recipe's commands outside ``make``, and the ECO's check stopped as it must:
+
+.. code-block:: text
+
+   planted: no buffer before s_axi_awready
+   Error: boundary_shared_output.tcl, 33 s_axi_awready: its net still leads to another output after the boundary buffers
+
+The same procedure without the planted fault is this run's ECO, which passed the check. ``make signoff`` has not run with that step in its list.
 
 Release runs
 ~~~~~~~~~~~~

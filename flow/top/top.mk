@@ -95,6 +95,17 @@ $(TOP)/9_3_eco.odb: $(TOP)/9_3_eco.hash
 	@mkdir -p $(TOP)/logs
 	IN=$(TOP)/9_2_route.odb SPEF=$(TOP)/9_2_route.spef OUT=$@ $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/9_3_eco.log
 $(eval $(call top_backend_stage,9_4_eco_route,flow/top/detail_route.tcl,$(TOP)/9_3_eco.odb))
+
+# The ECO's closing check on output nets, on the routed top before the ECO,
+# with the buffer that gives s_axi_awready a net of its own left out: it must
+# stop and name that port (tests/cases/boundary_shared_output.tcl).
+.PHONY: eco-output-nets-faults
+eco-output-nets-faults: $(TOP)/9_2_route.odb
+	@mkdir -p $(TOP)/tests
+	! IN=$(TOP)/9_2_route.odb $(OPENROAD) tests/cases/boundary_shared_output.tcl > $(TOP)/tests/boundary_shared_output.log 2>&1
+	grep -q "^planted: no buffer before s_axi_awready" $(TOP)/tests/boundary_shared_output.log
+	grep "s_axi_awready: its net still leads to another output after the boundary buffers" $(TOP)/tests/boundary_shared_output.log
+	@echo "the ECO stops on an output net that leads to another output"
 $(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_4_eco_route.odb))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

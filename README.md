@@ -42,6 +42,7 @@ Closed:
 - drc and lvs of the top on a GDS made in the same run; the top's routing, the tile-edge pin, the ECO's extraction, the reset and isolation paths, the wire estimate, the port buffers, the north-edge test pins and the instance count, as in the earlier runs (runs/runs.rst).
 
 Open:
+- The step `eco-output-nets-faults` (the fault case of the ECO's closing check on output nets) joined `make signoff` after the run at 92b1050. It ran on that run's routed database by the recipe's commands and passed, but no `make signoff` has run with it in its list.
 - The ECO routes the whole top again (37 minutes at 14 threads). Routing only its changed nets did not converge in three attempts (runs/2026-12-24-top-eco.rst, runs/2026-12-24-top-closure.rst); a fourth probe, with every other wire kept, was stopped in the router's first pass for memory and decides nothing (runs/2026-12-25-clean-signoff-repeaters.rst). It fails no sign-off check, and it is not the ECO that the plan asks for.
 - The ECO's setup margin of 10 ps was taken from two builds; the two builds since landed at +14.7 and +13.8 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
@@ -97,7 +98,7 @@ The release is not signed off: every miss is listed under "Open" above and in si
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. Each stage keeps its database and is redone only when the content of its inputs changes.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: the ECO's closing check on output nets with its fault case (on the routed database before the ECO), the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. Each stage keeps its database and is redone only when the content of its inputs changes.
 
 The project needs these tools, installed on the machine: the `signoff` command (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, and Python 3 with NumPy.
 
