@@ -43,7 +43,7 @@ Closed:
 
 Open:
 - The step `eco-output-nets-faults` (the fault case of the ECO's closing check on output nets) joined `make signoff` after the run at 92b1050. It ran on that run's routed database by the recipe's commands and passed, but no `make signoff` has run with it in its list.
-- The ECO routes the whole top again (37 minutes at 14 threads). Routing only its changed nets did not converge in three attempts (runs/2026-12-24-top-eco.rst, runs/2026-12-24-top-closure.rst); a fourth probe, with every other wire kept, was stopped in the router's first pass for memory and decides nothing (runs/2026-12-25-clean-signoff-repeaters.rst). It fails no sign-off check, and it is not the ECO that the plan asks for.
+- The ECO routes the whole top again (37 minutes at 14 threads). Routing only its changed nets did not converge in three attempts (runs/2026-12-24-top-eco.rst, runs/2026-12-24-top-closure.rst); a fourth probe, with every other wire kept, was stopped in the router's first pass for memory and decides nothing (runs/2026-12-25-clean-signoff-repeaters.rst). It fails no sign-off check, but a change of 228 cells and 387 nets should be routed incrementally, with every other wire kept.
 - The ECO's setup margin of 10 ps was taken from two builds; the two builds since landed at +14.7 and +13.8 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
 - The top's flow reads the tile's views without an early companion, so it times a tile output's early paths on late arcs (up to 15.0 ps at SS). Sign-off and flat timing read the tile's netlist and parasitics and are not affected.
