@@ -221,8 +221,8 @@ The AXI4-Lite slave is on ``axi_clk``, with 32-bit data and 12-bit byte addresse
    * - 0x004
      - ``CONFIG``
      - RO
-     - N
-     - [3:0] ``POLY_ORDER``, [11:8] coefficients per slice (N + 2)
+     - see fields
+     - [3:0] ``POLY_ORDER``, [11:8] coefficients per slice (N + 2), [15:12] ``REVISION``: 1 from release 1.4, 0 in earlier releases
    * - 0x008
      - ``CTRL``
      - RW
@@ -242,7 +242,7 @@ The AXI4-Lite slave is on ``axi_clk``, with 32-bit data and 12-bit byte addresse
      - ``STATUS``
      - RO, W1C
      - 0x00000002
-     - [0] ``CAL_READY``: region on and isolation released; [1] ``CAL_OFF``: region isolated, clock stopped and reset, rail may be switched off; [2] ``PGOOD``: synchronized ``cal_pgood``; [3] ``REFRESH_BUSY``: a refresh is requested, streaming or waiting; [4] ``LIMIT``: sticky, an LMS update was skipped at a range limit, cleared by writing 1; [31:16] ``COMMIT_COUNT``: commits since ``rst_n``, wrapping
+     - [0] ``CAL_READY``: region on and isolation released; [1] ``CAL_OFF``: region isolated, clock stopped and reset, rail may be switched off; [2] ``PGOOD``: synchronized ``cal_pgood``; [3] ``REFRESH_BUSY``: a refresh is requested, streaming or waiting; [4] ``LIMIT``: sticky, an LMS update was skipped at a range limit, cleared by writing 1; [5] ``PGOOD_LOST`` (from release 1.4): sticky, ``cal_pgood`` fell while the region was not in ``CAL_OFF`` (under "Power-down and power-up"), cleared by writing 1; [31:16] ``COMMIT_COUNT``: commits since ``rst_n``, wrapping
    * - 0x018
      - ``REGION_STATUS``
      - RO, region
@@ -264,7 +264,7 @@ Register rules:
 - ``COEF[s][i]`` with i of N + 2 or more reads zero and ignores writes, with OKAY.
 - A write to ``COEF`` while ``CTRL.FREEZE`` is 0 has no effect and responds SLVERR. With ``FREEZE`` at 1 the write waits until no LMS write burst and no refresh stream is in progress, then takes effect, and only then is ``s_axi_bvalid`` raised. The new value reaches the tiles only through a refresh.
 - A read of ``REGION_STATUS`` while ``STATUS.CAL_READY`` is 0 responds SLVERR with zero data.
-- A write to a read-only register or field (``ID``, ``CONFIG``, ``REGION_STATUS``, ``SNAP_COUNT`` and the bits of ``STATUS`` other than ``LIMIT``) has no effect and responds OKAY.
+- A write to a read-only register or field (``ID``, ``CONFIG``, ``REGION_STATUS``, ``SNAP_COUNT`` and the bits of ``STATUS`` other than ``LIMIT`` and ``PGOOD_LOST``) has no effect and responds OKAY.
 - ``CTRL`` and ``STEP`` are on ``axi_clk`` and keep their values through ``rst_n``. Every other register is on ``clk``, or is read from it, and takes its reset value from ``rst_n``.
 
 AXI4-Lite behaviour
@@ -297,6 +297,8 @@ Requests that meet on one resource
      - SLVERR with zero data
    * - LMS range-limit event and a write of 1 to ``STATUS.LIMIT`` in the same cycle
      - ``LIMIT`` stays set
+   * - fall of synchronized ``cal_pgood`` that sets ``STATUS.PGOOD_LOST`` and a write of 1 to ``PGOOD_LOST`` in the same cycle
+     - ``PGOOD_LOST`` stays set, since a write of 1 clears only a loss that a read of ``STATUS`` accepted at the same edge would return
    * - host power-down request during an LMS burst
      - isolation is raised when the burst ends; the epoch in progress is discarded
    * - end of an epoch while the LMS engine is still busy with the previous update (possible only at E = 0, when a refresh holds off its write bursts)
@@ -343,6 +345,8 @@ Power-up, by the host:
 4. Clear ``FREEZE`` to start calibration. The LMS engine waits for the first complete epoch after the region's reset.
 
 While synchronized ``cal_pgood`` is low, isolation and the region's reset are forced on, whatever ``CTRL`` holds, and ``CAL_READY`` reads 0. A fall of ``cal_pgood`` while the region is on takes it straight to ``CAL_OFF``. ``cal_pgood`` passes a two-stage synchronizer, so the controller sees it two or three cycles late.
+
+From release 1.4 such a loss is recorded in ``STATUS.PGOOD_LOST``. The bit is set when synchronized ``cal_pgood`` falls while the controller is in any state other than ``CAL_OFF``, that is with the region on or in its power-up sequence, because the controller then forces the region off and the epoch in progress is lost. A power-down that the host requested does not set it, and neither does a fall of ``cal_pgood`` while the region is already off. The bit stays set until the host writes 1 to it or ``rst_n`` is asserted. The region's own reset leaves it unchanged.
 
 Snapshots and coefficient refresh
 ---------------------------------
