@@ -127,10 +127,11 @@ check-floorplan-faults: $(TILE)/6_dpl.odb
 
 # the top's check must reject a scan pin and an AXI pin moved off the north edge
 TOP_FAULTS := $(BUILD)/tests/floorplan_faults_top
+TOP_FAULTS_DB ?= $(TOP)/6_dpl.odb
 
-check-floorplan-faults-top: $(TOP)/6_dpl.odb
+check-floorplan-faults-top: $(TOP_FAULTS_DB)
 	@mkdir -p $(TOP_FAULTS)
-	IN=$(TOP)/6_dpl.odb OUT=$(TOP_FAULTS)/6_dpl.odb $(OPENROAD) tests/cases/floorplan_faults_top.tcl > $(TOP_FAULTS)/damage.log 2>&1
+	IN=$(TOP_FAULTS_DB) OUT=$(TOP_FAULTS)/6_dpl.odb $(OPENROAD) tests/cases/floorplan_faults_top.tcl > $(TOP_FAULTS)/damage.log 2>&1
 	! DB=$(TOP_FAULTS)/6_dpl.odb SETTINGS=flow/top/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(TOP_FAULTS)/check.log 2>&1
 	for pin in 'scan_in\[19\] (west' 's_axi_rvalid (east'; do \
 	  grep -q "^FAIL pin_sides:.*$$pin, not north)" $(TOP_FAULTS)/check.log || { echo "check_floorplan missed $$pin"; exit 1; }; \
@@ -213,3 +214,6 @@ signoff:
 -include scripts/upf.mk
 -include tests/scan/top.mk
 -include flow/handoff/handoff.mk
+-include eco/eco.mk
+-include eco/function.mk
+-include eco/checks.mk

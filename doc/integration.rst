@@ -444,6 +444,28 @@ The following figures rest on that model or on the abstract, and they are estima
 
 No port arc of the top's models passes an SRAM, because every port is registered on the always-on side. DRC and LVS of the top see each SRAM as an empty cell, so they do not cover the macros.
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on the final database of release 1.3. It adds ``STATUS.PGOOD_LOST`` and ``CONFIG.REVISION`` (Interface, "Register map"). The block's ports, pins, pin order, outline and every cell of release 1.3 stay where they were, and the clock tree keeps its cells, places and sinks but one new sink. The changes at the registers are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - register
+     - change
+   * - ``u_register_file.pgood_lost``
+     - new, an SDFHx1 on the register file's ``clk`` net, beside ``u_register_file.limit`` in the always-on band; reset by ``rst_n`` only
+   * - ``u_register_file.acknowledge_data[5]``
+     - next state includes ``PGOOD_LOST`` in a read of ``STATUS``
+   * - ``u_axi_slave.s_axi_rdata[12]``
+     - next state includes ``REVISION`` in a read of ``CONFIG``
+
+The new flop joins scan chain 17 between ``local_slice[1]`` and ``u_register_file.limit``. Chain 17 then has 2,352 flip-flops, and its data reaches ``scan_out[17]`` not inverted, where release 1.3 inverted it. The other chains are unchanged. The ECO's own stitching log (``build/tic_top_eco/logs/scan.log``) gives the lengths that the scan test reads.
+
+The patch's 17 gates and 12 repeaters stand beside the registers that they feed and the nets that they tap. The cells of ``PGOOD_LOST`` and of ``STATUS`` bit 5 lie in the always-on band at the register file. The cells of ``REVISION`` lie in the channels between the tiles, between the read decode at y = 470 um and ``s_axi_rdata[12]`` at y = 239 um, because that is where their inputs and their register stand. No port arc changes, since every port is registered. The ECO'd top's views are written as the released top's are, from its own final database (``make views-eco`` into ``build/handoff_eco/tic_top``), and ``make views-model-eco`` checks its model.
+
 Status
 ------
 
@@ -451,5 +473,7 @@ Status
 
 - The ECO routes the whole top again.
 - The ECO's setup margin of 10 ps was taken from two builds.
+
+Release 1.4 (above) passes every check of the sign-off command but routing and drc, which find 19 and 8 markers beside the patch (Functional ECO of release 1.4 on the released top). Its equivalence, slack, electrical, LVS and IR checks pass, and so do the project's checks on the ECO'd top.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 92b1050 in its run record).

@@ -297,5 +297,15 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 router markers; drc, lvs and electrical pass; SIGNOFF PASS; model check passes
      - 36,671 placed cells
      - 2026-12-25-one-run-signoff.rst
+   * - top, ECO
+     - this record's commit
+     - release 1.4: functional ECO on the final database of 92b1050 (17 gates, 1 flop, 12 repeaters, 8 cells removed), 72 nets routed alone with every other wire held; sign-off
+     - +14.5 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 19 sign-off routing markers and 8 deck markers beside the patch (pending); equivalence, slack, electrical and lvs pass
+     - 36,693 placed cells
+     - 2026-12-26-functional-eco.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

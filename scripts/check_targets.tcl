@@ -192,6 +192,10 @@ proc drop_share {variable name net} {
   if {[catch {json::json2dict $text} report]} {
     error "$path is not JSON ($report)"
   }
+  # a release built from the top under another configuration names it here
+  if {$name eq "tic_top" && [info exists ::env(TOP_REPORT_NAME)]} {
+    set name $::env(TOP_REPORT_NAME)
+  }
   if {![dict exists $report name] || [dict get $report name] ne $name} {
     error "$path is not a sign-off report of $name"
   }

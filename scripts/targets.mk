@@ -7,6 +7,7 @@ TARGETS_TOP_DB ?= $(TOP)/final.odb
 TARGETS_TILE_REPORT ?= $(BUILD)/signoff/tic_tile/report.json
 TARGETS_TOP_REPORT ?= $(BUILD)/signoff/tic_top/report.json
 TARGETS_FAULTS := $(BUILD)/tests/targets_faults
+TARGETS_REPORTS ?= $(BUILD)/reports
 TARGETS_ITEMS := slvt/tic_tile slvt/tic_top utilization channels aspect instances ir/VDD ir/VDD_CAL
 
 # $(1) tile database, $(2) top database, $(3) tile report, $(4) top report
@@ -15,8 +16,8 @@ check_targets = TILE_DB=$(1) TOP_DB=$(2) TILE_REPORT=$(3) TOP_REPORT=$(4) SETTIN
 
 .PHONY: targets targets-faults
 targets:
-	@mkdir -p $(BUILD)/reports
-	$(call check_targets,$(TARGETS_TILE_DB),$(TARGETS_TOP_DB),$(TARGETS_TILE_REPORT),$(TARGETS_TOP_REPORT)) 2>&1 | tee $(BUILD)/reports/targets.rpt
+	@mkdir -p $(TARGETS_REPORTS)
+	$(call check_targets,$(TARGETS_TILE_DB),$(TARGETS_TOP_DB),$(TARGETS_TILE_REPORT),$(TARGETS_TOP_REPORT)) 2>&1 | tee $(TARGETS_REPORTS)/targets.rpt
 
 # Every item must fail on damaged copies of both databases with reports of a
 # high drop, and must fail as not computed when its input is missing or the

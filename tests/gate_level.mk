@@ -14,6 +14,10 @@ GATE_MEMBERS := $(if $(GATE_REGION_DB),$(GATE_LEVEL)/power_cycle/members.txt)
 CLAMP_DB ?= $(firstword $(wildcard $(TOP)/final.odb) $(TOP)/6_dpl.odb)
 POWER_UP_STATE ?= unknown
 
+# an ECO runs the benches of its patched copy
+FOURSTATE_BENCH ?= tests/fourstate
+POWER_CYCLE_BENCH ?= tests/power_cycle
+
 FOURSTATE_CASE := tests/cases/fourstate_floating_bvalid.sed
 POWER_CYCLE_CASES := tests/cases/power_cycle_open_clamp.sed tests/cases/power_cycle_no_region_reset.sed \
   tests/cases/power_cycle_pgood_ignored.sed tests/cases/power_cycle_tile_not_refreshed.sed
@@ -23,23 +27,23 @@ CLAMP_CASE := tests/cases/clamp_faults.tcl
 
 fourstate: $(GATE_TOP) $(GATE_TILE)
 	@mkdir -p $(GATE_LEVEL)/fourstate
-	tests/fourstate/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/fourstate 2>&1 | tee $(GATE_LEVEL)/fourstate/good.log
+	$(FOURSTATE_BENCH)/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/fourstate 2>&1 | tee $(GATE_LEVEL)/fourstate/good.log
 
 # s_axi_bvalid loses its driver, so it floats and the check must report it
 fourstate-faults: $(GATE_TOP) $(GATE_TILE)
 	@mkdir -p $(GATE_LEVEL)/fourstate
-	tests/fourstate/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/fourstate $(FOURSTATE_CASE) 2>&1 \
+	$(FOURSTATE_BENCH)/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/fourstate $(FOURSTATE_CASE) 2>&1 \
 	  | tee $(GATE_LEVEL)/fourstate/faults.log
 	grep -q "^ERROR at cycle [0-9]*: s_axi_bvalid is z" $(GATE_LEVEL)/fourstate/faults.log
 
 $(GATE_LEVEL)/power_cycle/members.txt: $(GATE_REGION_DB)
 	@mkdir -p $(GATE_LEVEL)/power_cycle
-	DB=$< OUT=$@ $(OPENROAD) tests/power_cycle/region_members.tcl
+	DB=$< OUT=$@ $(OPENROAD) $(POWER_CYCLE_BENCH)/region_members.tcl
 
 power-cycle: $(GATE_TOP) $(GATE_TILE) $(GATE_MEMBERS)
 	@mkdir -p $(GATE_LEVEL)/power_cycle
 	MEMBERS=$(GATE_MEMBERS) POWER_UP_STATE=$(POWER_UP_STATE) \
-	  tests/power_cycle/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle 2>&1 \
+	  $(POWER_CYCLE_BENCH)/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle 2>&1 \
 	  | tee $(GATE_LEVEL)/power_cycle/good_$(POWER_UP_STATE).log
 
 # A clamp held open, a region reset that never asserts, cal_pgood ignored by the power
@@ -51,7 +55,7 @@ power-cycle-faults: $(GATE_TOP) $(GATE_TILE) $(GATE_MEMBERS)
 	missed=0; \
 	for case in $(POWER_CYCLE_CASES); do \
 	  MEMBERS=$(GATE_MEMBERS) POWER_UP_STATE=random \
-	    tests/power_cycle/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle $$case 2>&1 \
+	    $(POWER_CYCLE_BENCH)/run.sh $(GATE_TOP) $(GATE_TILE) $(GATE_LEVEL)/power_cycle $$case 2>&1 \
 	    | tee -a $(GATE_LEVEL)/power_cycle/faults.log || { echo "power cycle missed the fault in $$case"; missed=1; }; \
 	done; \
 	[[ $$missed -eq 0 ]]

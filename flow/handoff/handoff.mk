@@ -1,4 +1,5 @@
 HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func caloff shift
 HANDOFF_SCRIPTS := flow/handoff/views.tcl flow/handoff/early_model.tcl flow/handoff/sdc.tcl flow/common/libraries.tcl
@@ -40,7 +41,7 @@ $(call handoff_files,$(1)) &: $(HANDOFF)/$(1)/views.hash
 endef
 
 $(eval $(call handoff_views,tic_tile,$(TILE),))
-$(eval $(call handoff_views,tic_top,$(TOP),$(TILE_ROUTED_VIEW_FILES)))
+$(eval $(call handoff_views,tic_top,$(HANDOFF_TOP),$(TILE_ROUTED_VIEW_FILES)))
 
 $(HANDOFF)/tic_top/tic_top.upf: upf/tic_top.upf
 	@mkdir -p $(@D)
@@ -58,7 +59,7 @@ views: handoff-tile handoff-top
 MODEL_CHECK := $(HANDOFF)/model
 MODEL_TOLERANCE_PS ?= 30
 MODEL_STA := sta -no_init -no_splash -threads 1 -exit
-MODEL_FLAT_INPUTS := scripts/check_model.tcl flow/common/libraries.tcl $(TOP)/final.v $(TOP)/final.spef \
+MODEL_FLAT_INPUTS := scripts/check_model.tcl flow/common/libraries.tcl $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef \
   $(TILE_VIEWS)/tic_tile_SS.lib $(TOP_SDC)
 # $(1) model, $(2) its early companion, $(3) report
 model_session = SIDE=model CORNER=SS FLAT_SLACKS=$(MODEL_CHECK)/flat_SS.txt SDC=constraints/tic_top/func.sdc \
@@ -68,7 +69,7 @@ model_session = SIDE=model CORNER=SS FLAT_SLACKS=$(MODEL_CHECK)/flat_SS.txt SDC=
 $(MODEL_CHECK)/flat_SS.txt: $(MODEL_FLAT_INPUTS)
 	@mkdir -p $(@D)
 	SIDE=flat CORNER=SS FLAT_SLACKS=$@ SDC=constraints/tic_top/func.sdc TILE_LIB=$(TILE_VIEWS)/tic_tile_SS.lib \
-	  NETLIST=$(TOP)/final.v SPEF=$(TOP)/final.spef $(MODEL_STA) scripts/check_model.tcl > $(MODEL_CHECK)/flat_SS.log 2>&1 \
+	  NETLIST=$(HANDOFF_TOP)/final.v SPEF=$(HANDOFF_TOP)/final.spef $(MODEL_STA) scripts/check_model.tcl > $(MODEL_CHECK)/flat_SS.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(MODEL_CHECK)/flat_SS.log; exit 1; }
 
 views-model: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_SS.lib $(HANDOFF)/tic_top/tic_top_SS_early.lib

@@ -5,10 +5,13 @@
 # instead of scan_en, and chain 19 must then fail.
 SCAN_TOP_TEST := $(BUILD)/tests/scan_top
 SCAN_TOP_CASE := tests/cases/scan_top_clamp_follows_isolation.txt
-SCAN_TOP_INPUTS := $(TOP)/final.v $(TOP)/7_scan.odb $(TILE)/final.v $(TILE)/7_scan.odb \
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_TOP_STITCHED ?= $(TOP)/7_scan.odb
+SCAN_TOP_STITCH_LOG ?= $(TOP)/logs/7_scan.log
+SCAN_TOP_INPUTS := $(SCAN_TOP_NETLIST) $(SCAN_TOP_STITCHED) $(TILE)/final.v $(TILE)/7_scan.odb \
   tests/scan/run_top.sh tests/scan/cells.sh tests/scan/chains.py tests/scan/icg_model.v \
   tests/scan/scan_top_tb.sv rtl/sim/fakeram7_128x64.sv
-SCAN_TOP_RUN := tests/scan/run_top.sh $(TOP)/final.v $(TOP)/logs/7_scan.log \
+SCAN_TOP_RUN := tests/scan/run_top.sh $(SCAN_TOP_NETLIST) $(SCAN_TOP_STITCH_LOG) \
   $(TILE)/final.v $(TILE)/logs/7_scan.log $(SCAN_TOP_TEST)
 
 $(SCAN_TOP_TEST)/good.txt: $(SCAN_TOP_INPUTS)
