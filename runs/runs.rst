@@ -298,7 +298,7 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 36,671 placed cells
      - 2026-12-25-one-run-signoff.rst
    * - top, ECO
-     - this record's commit
+     - 0477f50 (flow), on the build of 92b1050
      - release 1.4: functional ECO on the final database of 92b1050 (17 gates, 1 flop, 12 repeaters, 8 cells removed), 72 nets routed alone with every other wire held; sign-off
      - +14.5 ps (sign-off)
      - 0
