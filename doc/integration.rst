@@ -447,7 +447,7 @@ No port arc of the top's models passes an SRAM, because every port is registered
 Release 1.4
 -----------
 
-Release 1.4 is a functional ECO on the final database of release 1.3. It adds ``STATUS.PGOOD_LOST`` and ``CONFIG.REVISION`` (Interface, "Register map"). The block's ports, pins, pin order, outline and every cell of release 1.3 stay where they were, and the clock tree keeps its cells, places and sinks but one new sink. The changes at the registers are:
+Release 1.4 is a functional ECO on the final database of release 1.3. It adds ``STATUS.PGOOD_LOST`` and ``CONFIG.REVISION`` (Interface, "Register map"). The block's ports, pins, pin order and outline are those of release 1.3, and so is the place of every cell that it keeps (8 cells that fed only the old logic are removed). The clock tree keeps its cells, places and sinks, with one new sink. The changes at the registers are:
 
 .. list-table::
    :header-rows: 1
