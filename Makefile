@@ -193,16 +193,56 @@ ci:
 # Every level from a clean checkout to GDS, the sign-off of each, and the
 # project's own checks with their fault cases. Every step runs even after
 # one fails, so that the run shows all of its misses.
-SIGNOFF_STEPS := signoff-tile scan-test-tile signoff-top eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
+#
+# The tile comes first (its sign-off runs its scan test), then the released
+# top's final database, GDS and views. From there three chains run side by
+# side, since none of them builds a file that another reads: the released
+# top's sign-off and checks (SIGNOFF_STEPS), the ECO's sign-off and the
+# checks that read that sign-off run (ECO_SIGNOFF_STEPS, eco/eco.mk and
+# eco/checks.mk), and the ECO's checks on its final database
+# (ECO_CHECK_STEPS), which start once the ECO's stages have built it. The two
+# sign-off runs of the top take turns on a lock, for memory. Each chain's
+# output is in build/logs/signoff_<chain>.log; the console shows each step
+# and its result.
+SIGNOFF_FIRST := signoff-tile scan-test-tile
+SIGNOFF_STEPS := signoff-top eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
   targets targets-faults flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
+SIGNOFF_TURNS := signoff-top signoff-top-eco
+SIGNOFF_RELEASE_PREP := gds-top views-top
+SIGNOFF_ECO_PREP := eco-top gds-top-eco views-top-eco eco-src
+SIGNOFF_LOGS = $(BUILD)/logs
 
 .PHONY: signoff
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/signoff_*.log $(SIGNOFF_LOGS)/signoff_*.count; \
+	chain() { \
+	  name=$$1; shift; passed=0; failed=0; \
+	  for step in "$$@"; do \
+	    echo "== $$step ($$name chain, $$(date -u +%H:%M) UTC)"; \
+	    lock=; case " $(SIGNOFF_TURNS) " in *" $$step "*) lock="flock $(SIGNOFF_LOGS)/signoff.lock";; esac; \
+	    if $$lock $(MAKE) --no-print-directory $$step >> $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1; then \
+	      passed=$$((passed + 1)); echo "== $$step passed"; \
+	    else failed=$$((failed + 1)); echo "== $$step failed ($(SIGNOFF_LOGS)/signoff_$$name.log)"; fi; \
+	  done; \
+	  echo "$$passed $$failed" > $(SIGNOFF_LOGS)/signoff_$$name.count; \
+	}; \
+	prepare() { \
+	  name=$$1; shift; echo "== building $$* ($$name chain, $$(date -u +%H:%M) UTC)"; \
+	  $(MAKE) --no-print-directory "$$@" >> $(SIGNOFF_LOGS)/signoff_$$name.log 2>&1 \
+	    || echo "== building $$* failed; its steps will fail ($(SIGNOFF_LOGS)/signoff_$$name.log)"; \
+	}; \
+	chain tile $(SIGNOFF_FIRST); \
+	prepare release $(SIGNOFF_RELEASE_PREP); \
+	chain release $(SIGNOFF_STEPS) & \
+	{ prepare eco $(SIGNOFF_ECO_PREP); \
+	  chain eco-checks $(ECO_CHECK_STEPS) & chain eco $(ECO_SIGNOFF_STEPS); wait; } & \
+	wait; \
+	passed=0; failed=0; \
+	for name in tile release eco eco-checks; do \
+	  if [[ -f $(SIGNOFF_LOGS)/signoff_$$name.count ]]; then read p f < $(SIGNOFF_LOGS)/signoff_$$name.count; \
+	  else p=0; f=1; echo "== the $$name chain left no count"; fi; \
+	  passed=$$((passed + p)); failed=$$((failed + f)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[[ $$failed -eq 0 ]]

@@ -56,11 +56,11 @@ $(ECO)/patch.tcl: $(ECO)/released.json $(ECO)/patched.json eco/targets.txt flow/
 
 # the patch on the released database, and guides for the nets that change
 $(ECO)/eco_1_patch.hash: FORCE $(ECO)/patch.tcl $(TOP)/final.odb
-	@$(STAMP) $@ $(ECO)/patch.tcl $(TOP)/final.odb $(TOP)/final.spef $(TOP)/logs/7_scan.log flow/eco/patch.tcl $(TOP_BACKEND_COMMON)
+	@$(STAMP) $@ $(ECO)/patch.tcl $(TOP)/final.odb $(TOP)/final.spef $(TOP)/logs/7_scan.log flow/eco/patch.tcl eco/reroute.txt $(TOP_BACKEND_COMMON)
 
 $(ECO)/eco_1_patch.odb: $(ECO)/eco_1_patch.hash
 	@mkdir -p $(ECO)/logs
-	IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef PATCH=$(ECO)/patch.tcl SCAN_LOG=$(TOP)/logs/7_scan.log \
+	IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef PATCH=$(ECO)/patch.tcl REROUTE=eco/reroute.txt SCAN_LOG=$(TOP)/logs/7_scan.log \
 	  SCAN_OUT=$(ECO)/logs/scan.log OUT=$@ $(OPENROAD) flow/eco/patch.tcl 2>&1 | tee $(ECO)/logs/eco_1_patch.log
 
 $(ECO)/eco_1_patch.nets $(ECO)/eco_1_patch.def $(ECO)/eco_1_patch.guide $(ECO)/logs/scan.log: $(ECO)/eco_1_patch.odb
@@ -138,7 +138,7 @@ picture-top-eco: $(ECO)/reports/final.png
 signoff-top-eco: eco-top $(ECO)/final.gds views-top-eco eco-src $(TOP)/final.gds
 	$(SIGNOFF) run signoff/tic_top_eco.toml --out $(BUILD)/signoff/tic_top_eco -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-SIGNOFF_STEPS += signoff-top-eco eco-route-check eco-faults
+ECO_SIGNOFF_STEPS := signoff-top-eco eco-route-check eco-faults
 
 # the register file's corner of the band, with the new cells highlighted
 $(ECO)/reports/eco_area.png: $(ECO)/final.odb flow/eco/picture.tcl

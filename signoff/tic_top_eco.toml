@@ -23,7 +23,10 @@ reason = "functional ECO of release 1.4: a new sink on the register file's clock
 # database (flow/eco/patch_cone.py and flow/eco/patch.tcl): the synthesized
 # cones give 17 gates and 1 flop, their new branches 12 repeaters, no cell of
 # the released top moves, 72 nets change pins and are routed again, and the 8
-# output nets of the removed cells go (80 nets).
+# output nets of the removed cells go (80 nets). One released net whose pins
+# do not change is routed again as well (eco/reroute.txt: its wire end blocked
+# a changed net's pin access), which the first route that held the other
+# nets' patches showed; the bound went from 80 to 81 for it.
 [[goal]]
 figure = "cells_added"
 max = 30
@@ -34,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 81
 
 [[mode]]
 name = "func"

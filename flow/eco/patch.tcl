@@ -606,6 +606,30 @@ dict for {name pins} $pins_after {
     }
   }
 }
+# Released nets whose pins stay but that the route must move too, each with
+# its reason (eco/reroute.txt)
+set reroute [open $::env(REROUTE)]
+foreach line [split [read $reroute] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set name [lindex $line 0]
+  if {[llength $line] < 2} {
+    error "$::env(REROUTE): $name has no reason"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "$::env(REROUTE): no routed net $name"
+  }
+  if {[lsearch -exact $rerouted $name] >= 0} {
+    error "$::env(REROUTE): $name changes pins and is routed again anyway"
+  }
+  lappend rerouted $name
+  dict set old_guides $name [wire_guides [$net getWire]]
+  odb::dbWire_destroy [$net getWire]
+}
+close $reroute
 global_route -end_incremental
 set tech [ord::get_db_tech]
 dict for {name guides} $old_guides {

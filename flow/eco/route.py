@@ -29,6 +29,43 @@ block = design.getBlock()
 routed = set(open(base + ".nets").read().split())
 
 
+# dbWirePathItr gives a wire's segments and vias but not its patches (the
+# router's RECT items: min-area and notch fills at wire ends and vias), so
+# they are read from the DEF. Without them the router could not see 81,395
+# patches and routed 19 wires within corner-spacing and end-of-line reach of
+# them (eco-route-check on the first ECO route).
+def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(base + ".def").read(4096), re.M).group(1))
+if def_units != block.getDefUnits():
+    raise SystemExit(f"DEF units {def_units} differ from the database's {block.getDefUnits()}")
+item = re.compile(r"(?:NEW|\+ ROUTED|\+ FIXED|\+ COVER)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+)*"
+                  r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+patches = {}
+in_nets = False
+name = None
+found = 0
+with open(base + ".def") as text:
+    for line in text:
+        if line.startswith("NETS "):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets:
+            continue
+        head = re.match(r"\s*- (\S+)", line)
+        if head:
+            name = head.group(1)
+        if "RECT" not in line:
+            continue
+        match = item.search(line)
+        if match is None or line.count("RECT") != 1:
+            raise SystemExit(f"patch not parsed: {line.strip()}")
+        layer, x, y, x1, y1, x2, y2 = match.groups()
+        x, y = int(x), int(y)
+        patches.setdefault(name, []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+        found += 1
+print(f"{found} patches read from the DEF")
+
 start = time.time()
 held = 0
 shapes = 0
@@ -54,12 +91,18 @@ for net in block.getNets():
                 odb.dbSBox_create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                   shape.xMax(), shape.yMax(), "NONE")
             shapes += 1
+    for layer, x1, y1, x2, y2 in patches.pop(net.getName(), []):
+        odb.dbSBox_create(special, block.getDataBase().getTech().findLayer(layer), x1, y1, x2, y2, "NONE")
+        shapes += 1
     odb.dbWire_destroy(wire)
     for guide in net.getGuides():
         odb.dbGuide_destroy(guide)
     net.setSpecial()
     held += 1
 print(f"{held} nets held as special wires ({shapes} shapes) in {time.time() - start:.0f} s")
+unknown = sorted(name for name in patches if name not in routed)
+if unknown:
+    raise SystemExit(f"patches of nets that the database lacks or that have no wire: {unknown[:10]}")
 
 missing = [name for name in routed if block.findNet(name) is None]
 if missing:
