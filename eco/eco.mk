@@ -65,7 +65,8 @@ $(ECO)/eco_1_patch.odb: $(ECO)/eco_1_patch.hash
 
 $(ECO)/eco_1_patch.nets $(ECO)/eco_1_patch.def $(ECO)/eco_1_patch.guide $(ECO)/logs/scan.log: $(ECO)/eco_1_patch.odb
 
-# those nets alone, with every other wire held
+# First pass: those nets alone, with every other wire held (flow/eco/route.py).
+# The held nets that its markers name go to eco_2_route.def.held.
 $(ECO)/eco_2_route.hash: FORCE $(ECO)/eco_1_patch.odb
 	@$(STAMP) $@ $(ECO)/eco_1_patch.def $(ECO)/eco_1_patch.guide $(ECO)/eco_1_patch.nets flow/eco/route.py
 
@@ -77,31 +78,66 @@ $(ECO)/eco_3_splice.hash: FORCE $(ECO)/eco_2_route.def
 	@$(STAMP) $@ $(ECO)/eco_1_patch.odb $(ECO)/eco_2_route.def flow/eco/splice.tcl
 
 $(ECO)/eco_3_splice.odb: $(ECO)/eco_3_splice.hash
-	IN=$(ECO)/eco_1_patch.odb NETS=$(ECO)/eco_1_patch.nets ROUTES=$(ECO)/eco_2_route.def OUT=$@ \
+	IN=$(ECO)/eco_1_patch.odb NETS=$(ECO)/eco_1_patch.nets ROUTES=$(ECO)/eco_2_route.def OUT=$@ DEF_OUT=$(ECO)/eco_3_splice.def \
 	  $(OPENROAD) flow/eco/splice.tcl 2>&1 | tee $(ECO)/logs/eco_3_splice.log
 
-# drt::check_drc around the routed nets must find no marker that the released
-# top lacks there (flow/eco/check_routes.tcl). The router does not check
-# corner spacing and end-of-line keep-outs against the held special wires, and
-# this check finds such markers on this stage's route (runs/2026-12-26-functional-eco.rst).
+$(ECO)/eco_3_splice.def: $(ECO)/eco_3_splice.odb
+
+# The router checks no corner spacing against the held special wires, so
+# drt::check_drc runs round the first pass's wires (flow/eco/check_routes.tcl)
+# and its new markers are the first repair round's blockages. The held nets
+# that the first pass's own markers name may move in the repair rounds
+# (eco_3_movable.nets).
+ECO_FIRST_CHECK := $(ECO)/reports/check_first_pass
+
+$(ECO)/eco_3_check.hash: FORCE $(ECO)/eco_3_splice.odb
+	@$(STAMP) $@ $(ECO)/eco_3_splice.odb $(ECO)/eco_2_route.def.held $(TOP)/final.odb flow/eco/check_routes.tcl
+
+$(ECO)/eco_3_movable.nets: $(ECO)/eco_3_check.hash
+	@mkdir -p $(ECO_FIRST_CHECK)
+	IN=$(ECO)/eco_3_splice.odb NETS=$(ECO)/eco_1_patch.nets OUT=$(ECO_FIRST_CHECK)/eco \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(ECO)/logs/eco_3_check_eco.log 2>&1 || { tail -n 5 $(ECO)/logs/eco_3_check_eco.log; exit 1; }
+	IN=$(TOP)/final.odb NETS=$(ECO)/eco_1_patch.nets WINDOWS=$(ECO_FIRST_CHECK)/eco.windows \
+	  COMPARE=$(ECO_FIRST_CHECK)/eco.markers OUT=$(ECO_FIRST_CHECK)/new_markers.txt NEIGHBOURS_OUT=$(ECO_FIRST_CHECK)/neighbours.nets \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(ECO)/logs/eco_3_check_released.log 2>&1 || { tail -n 5 $(ECO)/logs/eco_3_check_released.log; exit 1; }
+	sort -u $(ECO)/eco_2_route.def.held > $@.partial
+	mv $@.partial $@
+
+# Repair rounds (flow/eco/repair.sh): the ECO's nets and the movable ones keep
+# their wires as ordinary wires, every marker found so far is a blockage, and
+# the router changes the wires only where it finds a short or a marker
+$(ECO)/eco_4_repair.hash: FORCE $(ECO)/eco_3_movable.nets
+	@$(STAMP) $@ $(ECO)/eco_3_splice.odb $(ECO)/eco_3_splice.def $(ECO)/eco_3_movable.nets $(ECO_FIRST_CHECK)/new_markers.txt \
+	  $(ECO)/eco_1_patch.guide $(ECO)/eco_1_patch.nets $(ECO)/eco_2_route.def $(TOP)/final.odb \
+	  flow/eco/repair.sh flow/eco/route.py flow/eco/splice.tcl flow/eco/check_routes.tcl
+
+$(ECO)/eco_4_splice.odb: $(ECO)/eco_4_repair.hash
+	flow/eco/repair.sh $(ECO) $(TOP)/final.odb $(NUM_CORES) 2>&1 | tee $(ECO)/logs/eco_4_repair.log
+
+$(ECO)/eco_4_repair.def $(ECO)/eco_4_repair.nets: $(ECO)/eco_4_splice.odb
+
+# drt::check_drc around every net that the ECO routed must find no marker
+# that the released top lacks there (flow/eco/check_routes.tcl). Before the
+# repair rounds this check found 14 corner-spacing markers beside the patch
+# (runs/2026-12-26-functional-eco.rst).
 ECO_ROUTE_CHECK := $(ECO)/reports/check_routes
 
 .PHONY: eco-route-check
-eco-route-check: $(ECO)/eco_3_splice.odb $(TOP)/final.odb
+eco-route-check: $(ECO)/eco_4_splice.odb $(TOP)/final.odb
 	@mkdir -p $(ECO_ROUTE_CHECK)
-	IN=$(ECO)/eco_3_splice.odb NETS=$(ECO)/eco_1_patch.nets OUT=$(ECO_ROUTE_CHECK)/eco \
+	IN=$(ECO)/eco_4_splice.odb NETS=$(ECO)/eco_4_repair.nets OUT=$(ECO_ROUTE_CHECK)/eco \
 	  $(OPENROAD) flow/eco/check_routes.tcl > $(ECO)/logs/check_routes_eco.log 2>&1 || { tail -n 5 $(ECO)/logs/check_routes_eco.log; exit 1; }
-	IN=$(TOP)/final.odb NETS=$(ECO)/eco_1_patch.nets WINDOWS=$(ECO_ROUTE_CHECK)/eco.windows \
+	IN=$(TOP)/final.odb NETS=$(ECO)/eco_4_repair.nets WINDOWS=$(ECO_ROUTE_CHECK)/eco.windows \
 	  COMPARE=$(ECO_ROUTE_CHECK)/eco.markers OUT=$(ECO_ROUTE_CHECK)/new_markers.txt \
 	  $(OPENROAD) flow/eco/check_routes.tcl > $(ECO)/logs/check_routes_released.log 2>&1 \
 	  || { tail -n 3 $(ECO)/logs/check_routes_released.log; cat $(ECO_ROUTE_CHECK)/new_markers.txt; exit 1; }
 
 # fill, netlist and extraction as the released top has them
-$(ECO)/final.hash: FORCE $(ECO)/eco_3_splice.odb
-	@$(STAMP) $@ $(ECO)/eco_3_splice.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON)
+$(ECO)/final.hash: FORCE $(ECO)/eco_4_splice.odb
+	@$(STAMP) $@ $(ECO)/eco_4_splice.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON)
 
 $(ECO)/final.odb: $(ECO)/final.hash
-	IN=$(ECO)/eco_3_splice.odb OUT=$@ $(OPENROAD) flow/top/finish.tcl 2>&1 | tee $(ECO)/logs/final.log
+	IN=$(ECO)/eco_4_splice.odb OUT=$@ $(OPENROAD) flow/top/finish.tcl 2>&1 | tee $(ECO)/logs/final.log
 
 $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb
 

@@ -76,7 +76,30 @@ The router had ended with no violation, because it checks corner spacing and end
    the held net of each marker routed again along            19, 13 and 12 new markers in three passes, each
      the gcells of its own wire                              pass naming new neighbours; not converging
 
-The ECO therefore keeps its single route, and the markers are listed in signoff/pending (``tic_top_eco:routing``, ``tic_top_eco:drc``). A route that does not hold the nearby nets as special wires, or a router that checks these rules against them, is what is left to try.
+The ECO therefore kept its single route at that commit, and the markers were listed in signoff/pending (``tic_top_eco:routing``, ``tic_top_eco:drc``).
+
+Causes, and the repair rounds
+-----------------------------
+
+Two causes were found afterwards, at 7edaa80 and the commit after it.
+
+- Patches. ``route.py`` built the held nets' special wires from ``dbWirePathItr``, which gives a wire's segments and vias but not its patches (the router's ``RECT`` items at wire ends and vias: 81,395 on the patched database, on 27,568 nets). The router could not see them. ``route.py`` now reads them from the DEF, and stops on a ``RECT`` line that it cannot parse or on a patch of a net that it does not know. With them, the first pass found 1,929 violations in its first iteration and ended after 10 with 3, all an end-of-line keep-out between ``net5441`` (a released net with a new load) and the M2 end of ``_07083_`` beside the pin next to its own on ``_13675_``; 30 iterations did not remove them. Routed again as well (eco/reroute.txt), ``_07083_`` gave a clean first pass (1,929, 116, 64, 9, 2, 2, 0).
+- Corner spacing against held wires. With the patches held, ``drt::check_drc`` on the spliced database still found 14 corner-spacing markers between routed and held nets (for example ``eco_repeated_7875`` and ``net5286`` on M3: the corners of two via enclosures 18 nm apart in x and 14 nm in y, against 20 nm). The router had ended with no violation, so it does not check this rule against special wires.
+
+Three ways to remove those 14 were tried on this build, each judged by the same check round the routed nets:
+
+.. code-block:: text
+
+   attempt                                                        result
+   the marked held nets (13) as ordinary wires with the ECO's     the router saw 5 violations, moved one net (net6039),
+     nets, every other net held                                   and 11 markers stayed: it does not report them between
+                                                                  ordinary wires either
+   the same, with each marker a routing blockage                  24 nets moved, two clock nets among them, and 5 new
+                                                                  markers on other neighbours
+   only the ECO's nets movable, each marker a blockage            12 of the ECO's nets moved, no held net; 1 new marker
+                                                                  (net3729 beside net4795, now on M2)
+
+The last became the repair rounds (``flow/eco/repair.sh``, stage ``eco_4_splice.odb`` in eco/eco.mk). Each round routes again from the first pass's spliced database. The ECO's nets keep their wires as ordinary wires, every marker found so far by the check is a routing blockage on its layer 10 nm wider on each side, and every other net is held. The router repairs the shorts with the blockages and leaves the rest of each wire as it was. The check then runs round the round's wires, and its new markers join the blockages of the next round. When the router cannot finish a round, the held nets that its markers name may move from the next round on. The first round whose check finds nothing is taken; after four rounds the last finished one is taken, and ``make eco-route-check`` reports what is left. The blockages are not written out.
 
 Sign-off and checks of the ECO'd top
 ------------------------------------

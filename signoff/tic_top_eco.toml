@@ -26,7 +26,11 @@ reason = "functional ECO of release 1.4: a new sink on the register file's clock
 # output nets of the removed cells go (80 nets). One released net whose pins
 # do not change is routed again as well (eco/reroute.txt: its wire end blocked
 # a changed net's pin access), which the first route that held the other
-# nets' patches showed; the bound went from 80 to 81 for it.
+# nets' patches showed (81). The repair pass may then move held nets beside
+# the new wires where drt::check_drc finds a corner too close (flow/eco/route.py);
+# on the released build of 92b1050 it moved one of 13. The bound allows 9, as
+# the released route moves between clean runs: 90. The bound was 72 before the
+# first sign-off run, 80 after it, and 81 and 90 with the two route changes.
 [[goal]]
 figure = "cells_added"
 max = 30
@@ -37,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 81
+max = 90
 
 [[mode]]
 name = "func"

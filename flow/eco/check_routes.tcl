@@ -121,6 +121,25 @@ set out [open $::env(OUT) w]
 puts $out [join $new \n]
 close $out
 puts "[llength $new] markers on routed nets that the released top does not have"
+# NEIGHBOURS_OUT (the ECO's check between its two route passes): the other
+# nets that the new markers name go to that file for the repair pass, and the
+# markers do not fail the run
+if {[info exists ::env(NEIGHBOURS_OUT)]} {
+  set neighbours {}
+  foreach marker $new {
+    foreach source [lindex $marker 1] {
+      if {[string match "net:*" $source] && ![dict exists $routed $source]} {
+        lappend neighbours [string range $source 4 end]
+      }
+    }
+  }
+  set neighbours [lsort -unique $neighbours]
+  set out [open $::env(NEIGHBOURS_OUT) w]
+  puts -nonewline $out [join [lmap name $neighbours {string cat $name \n}] ""]
+  close $out
+  puts "[llength $neighbours] other nets named: $neighbours"
+  exit
+}
 if {[llength $new]} {
   error "new markers around the routed nets, first: [lindex $new 0]"
 }

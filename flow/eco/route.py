@@ -1,11 +1,26 @@
-# Routes the ECO's nets alone, from the DEF and guides of the patch stage
-# (IN names them without a suffix). Every other net's wires become special wires
+# Routes the ECO's nets alone. Every other net's wires become special wires
 # of the same shapes, which the detailed router keeps as they are and routes
 # around, and the routed nets are written to a DEF of their own for
 # splice.tcl. On the routed top, drt::check_drc finds 397 markers in wires
 # that the KLayout deck and sign-off pass (a 36 nm M2 segment between two
 # vias, read as two pads 8 nm apart), and a detailed route that keeps those
 # nets as ordinary wires starts its repair from them.
+#
+# The router does not check corner spacing against the held special wires,
+# so the ECO routes in two passes.
+# - First pass (IN = the patch stage's DEF, guides and net list, without a
+#   suffix): the changed nets, from their guides. Markers may remain; the
+#   held nets they name go to OUT.held.
+# - Repair pass (IN = the spliced database's DEF; GUIDES and NETS as in the
+#   first pass; MOVABLE = the held nets named by the first pass's markers and
+#   by drt::check_drc beside the routed nets, flow/eco/check_routes.tcl):
+#   the changed nets and the movable ones keep their wires as ordinary wires,
+#   which the router checks against each other in full and changes only
+#   where it finds a marker. A movable net is guided by the gcells of its own
+#   wire and one gcell round them. This pass must end with no marker.
+# Each pass writes the nets that it changed to OUT.nets (the ECO's nets, and
+# in the repair pass the movable nets whose wires moved), and their wires to
+# OUT.
 import os
 import re
 import time
@@ -17,16 +32,24 @@ tech = Tech()
 design = Design(tech)
 root = os.environ["TIC_ROOT"]
 base = os.environ["IN"]
+def_file = os.environ.get("DEF", base + ".def")
+guide_file = os.environ.get("GUIDES", base + ".guide")
+repair = "MOVABLE" in os.environ
 design.evalTclString(f"""
 source {root}/flow/common/libraries.tcl
 source {root}/flow/top/macros.tcl
 read_cell_lef
 read_macro_lef
-read_def {base}.def
-read_guides {base}.guide
+read_def {def_file}
+read_guides {guide_file}
 """)
 block = design.getBlock()
-routed = set(open(base + ".nets").read().split())
+if block is None:
+    raise SystemExit(f"no design read from {def_file}")
+routed = set(open(os.environ.get("NETS", base + ".nets")).read().split())
+movable = set(open(os.environ["MOVABLE"]).read().split()) if repair else set()
+if routed & movable:
+    raise SystemExit(f"nets both routed and movable: {sorted(routed & movable)}")
 
 
 # dbWirePathItr gives a wire's segments and vias but not its patches (the
@@ -34,7 +57,7 @@ routed = set(open(base + ".nets").read().split())
 # they are read from the DEF. Without them the router could not see 81,395
 # patches and routed 19 wires within corner-spacing and end-of-line reach of
 # them (eco-route-check on the first ECO route).
-def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(base + ".def").read(4096), re.M).group(1))
+def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(def_file).read(4096), re.M).group(1))
 if def_units != block.getDefUnits():
     raise SystemExit(f"DEF units {def_units} differ from the database's {block.getDefUnits()}")
 item = re.compile(r"(?:NEW|\+ ROUTED|\+ FIXED|\+ COVER)\s+(\S+)(?:\s+TAPER|\s+TAPERRULE\s+\S+|\s+STYLE\s+\d+)*"
@@ -43,7 +66,7 @@ patches = {}
 in_nets = False
 name = None
 found = 0
-with open(base + ".def") as text:
+with open(def_file) as text:
     for line in text:
         if line.startswith("NETS "):
             in_nets = True
@@ -65,6 +88,76 @@ with open(base + ".def") as text:
         patches.setdefault(name, []).append((layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
         found += 1
 print(f"{found} patches read from the DEF")
+
+
+def wire_shapes(net):
+    """Layer name (or "via" and the via's layers) and box of each shape of a net's wire."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        step = odb.dbWirePathShape()
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+            else:
+                layers = (shape.getTechLayer().getName(),)
+            shapes.append((layers, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return sorted(shapes)
+
+
+gcell = 570
+layers = block.getDataBase().getTech()
+before = {}
+for name in sorted(routed | movable):
+    net = block.findNet(name)
+    if net is None:
+        raise SystemExit(f"net {name} is not in {def_file}")
+    if net.getWire() is not None:
+        before[name] = wire_shapes(net)
+for name in sorted(movable):
+    net = block.findNet(name)
+    if name not in before:
+        raise SystemExit(f"movable net {name} has no wire")
+    for guide in net.getGuides():
+        odb.dbGuide_destroy(guide)
+    boxes = set()
+    for names, x0, y0, x1, y1 in before[name]:
+        for layer in names:
+            if layer != "M1":
+                boxes.add((layer, x0 // gcell * gcell, y0 // gcell * gcell, x1 // gcell * gcell, y1 // gcell * gcell))
+    for layer, x0, y0, x1, y1 in sorted(boxes):
+        odb.dbGuide_create(net, layers.findLayer(layer), layers.findLayer(layer),
+                           odb.Rect(max(0, x0 - gcell), max(0, y0 - gcell), x1 + 2 * gcell, y1 + 2 * gcell), False)
+# BLOCKS (repair pass): the markers that drt::check_drc found beside the first
+# pass's wires. The router does not report most of them, so each becomes a
+# routing blockage on its layer, 10 nm wider on every side, which overlaps
+# the routed wire at the marker and leaves the router a short to repair; the
+# blockages are not written out.
+if "BLOCKS" in os.environ:
+    dbu = block.getDbUnitsPerMicron()
+    blocked = 0
+    for line in open(os.environ["BLOCKS"]):
+        if not line.strip():
+            continue
+        match = re.match(r"^\{?([^{}]+?)\}? \{([^{}]*)\} (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$", line.strip())
+        if match is None:
+            raise SystemExit(f"marker not parsed: {line.strip()}")
+        layer = layers.findLayer(match.group(7))
+        if layer is None:
+            raise SystemExit(f"marker on an unknown layer: {line.strip()}")
+        x0, y0, x1, y1 = (round(float(value) * dbu) for value in match.group(3, 4, 5, 6))
+        odb.dbObstruction_create(block, layer, min(x0, x1) - 10, min(y0, y1) - 10, max(x0, x1) + 10, max(y0, y1) + 10)
+        blocked += 1
+    print(f"{blocked} markers of the check between the passes blocked")
+
+changing = set(routed)
+if repair:
+    print(f"repair pass: {len(routed)} routed nets and {len(movable)} movable ones keep their wires: {sorted(movable)}")
+    routed |= movable
 
 start = time.time()
 held = 0
@@ -109,15 +202,33 @@ if missing:
     raise SystemExit(f"nets to route that the database lacks: {missing[:10]}")
 
 
-reports = os.path.dirname(os.environ["OUT"]) + "/reports"
-os.makedirs(reports, exist_ok=True)
+report = os.environ["OUT"] + ".drc.rpt"
 design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
 design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-design.evalTclString(f"detailed_route -output_drc {reports}/eco_2_route_drc.rpt -droute_end_iter 10 -verbose 1")
+design.evalTclString(f"detailed_route -output_drc {report} -droute_end_iter 10 -verbose 1")
 
-markers = open(f"{reports}/eco_2_route_drc.rpt").read().count("violation type")
+markers = 0
+named = set()
+for line in open(report):
+    if line.startswith("violation type"):
+        markers += 1
+    match = re.match(r"\s*srcs: (.*)$", line)
+    if match:
+        named |= {source[4:] for source in match.group(1).split() if source.startswith("net:")}
+changed = sorted(name for name in before if wire_shapes(block.findNet(name)) != before[name])
+print(f"{markers} markers; wires changed on {len(changed)} nets that had one: {changed}")
+held_named = sorted(named - routed)
+with open(os.environ["OUT"] + ".held", "w") as out:
+    out.write("".join(name + "\n" for name in held_named))
+if repair and markers:
+    raise SystemExit(f"the repair pass left {markers} markers ({report}); held nets named: {held_named}")
 if markers:
-    raise SystemExit(f"the detailed router left {markers} markers ({reports}/eco_2_route_drc.rpt)")
+    print(f"the first pass left {markers} markers ({report}); held nets named: {held_named}")
+
+# the nets that this pass changed: the ECO's, and the movable ones whose wires moved
+written = changing | (movable & set(changed))
+with open(os.environ["OUT"] + ".nets", "w") as out:
+    out.write("".join(name + "\n" for name in sorted(written)))
 
 unrouted = [name for name in sorted(routed) if block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
@@ -132,10 +243,10 @@ header = text[:text.index("\nDIEAREA")]
 nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S).group(1)
 kept = []
 for entry in re.finditer(r"^\s*- (\S+) .*?;\s*$", nets, re.M | re.S):
-    if entry.group(1) in routed:
+    if entry.group(1) in written:
         kept.append(entry.group(0))
-if len(kept) != len(routed):
-    raise SystemExit(f"{len(kept)} of {len(routed)} routed nets found in the DEF")
+if len(kept) != len(written):
+    raise SystemExit(f"{len(kept)} of {len(written)} routed nets found in the DEF")
 with open(os.environ["OUT"], "w") as out:
     out.write(header + "\n")
     out.write(f"NETS {len(kept)} ;\n" + "\n".join(kept) + "\nEND NETS\nEND DESIGN\n")

@@ -1,18 +1,25 @@
 # The ECO's routed nets go into the patched database, whose other wires are
-# those of the released top
+# those of the released top (first pass), or replace their own wires and
+# those of the movable nets in the spliced database (repair pass)
 source $::env(TIC_ROOT)/flow/top/corners.tcl
 
 read_db $::env(IN)
 set block [ord::get_db_block]
 set names [split [string trim [read [open $::env(NETS)]]] \n]
 
+# REPLACE (the repair pass): the listed nets' wires give way to the routed
+# ones; otherwise none of them may have a wire yet.
+set replace [expr {[info exists ::env(REPLACE)] && $::env(REPLACE)}]
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "no net $name in $::env(IN)"
   }
   if {[$net getWire] ne "NULL"} {
-    error "net $name already has a wire"
+    if {!$replace} {
+      error "net $name already has a wire"
+    }
+    odb::dbWire_destroy [$net getWire]
   }
 }
 
@@ -33,3 +40,7 @@ if {![design_is_routed]} {
 }
 puts "[llength $names] nets spliced"
 write_db $::env(OUT)
+# the DEF that the repair pass reads
+if {[info exists ::env(DEF_OUT)]} {
+  write_def $::env(DEF_OUT)
+}

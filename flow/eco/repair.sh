@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Repair rounds after the ECO's first route pass (eco/eco.mk). The detailed
+# router does not report corner spacing between its wires and the held ones,
+# so drt::check_drc round the routed nets (check_routes.tcl, against the
+# released database in the same windows) finds the markers, and each round
+# routes again from the first pass's spliced database with every marker found
+# so far as a routing blockage (route.py, BLOCKS). Only the ECO's nets and the
+# held nets named by the first pass's own markers (eco_3_movable.nets) may
+# move; when the router cannot finish a round, the held nets that its markers
+# name may move too from the next round on. A round whose check finds no new
+# marker is taken; otherwise, after ROUNDS rounds, the last finished round is
+# taken and make eco-route-check reports what is left.
+# Usage: repair.sh ECO_FOLDER RELEASED_ODB THREADS
+set -euo pipefail
+eco=$1
+released=$2
+threads=$3
+rounds=${ROUNDS:-4}
+work=$eco/repair
+rm -rf "$work"
+mkdir -p "$work"
+cp "$eco/reports/check_first_pass/new_markers.txt" "$work/blocks.txt"
+cp "$eco/eco_3_movable.nets" "$work/movable.nets"
+taken=""
+for round in $(seq 1 "$rounds"); do
+  r=$work/round$round
+  if ! IN=$eco/eco_3_splice DEF=$eco/eco_3_splice.def GUIDES=$eco/eco_1_patch.guide NETS=$eco/eco_1_patch.nets \
+      MOVABLE=$work/movable.nets BLOCKS=$work/blocks.txt OUT=$r.def THREADS=$threads \
+      openroad -python -no_init -threads "$threads" flow/eco/route.py > "$r.route.log" 2>&1; then
+    echo "round $round: the router did not finish ($r.route.log):"
+    tail -n 1 "$r.route.log"
+    if [[ ! -s $r.def.held ]]; then
+      break
+    fi
+    sort -u "$work/movable.nets" "$r.def.held" > "$work/movable.next"
+    mv "$work/movable.next" "$work/movable.nets"
+    echo "round $round: the held nets that its markers name may move from the next round: $(tr '\n' ' ' < "$r.def.held")"
+    continue
+  fi
+  IN=$eco/eco_3_splice.odb NETS=$r.def.nets ROUTES=$r.def REPLACE=1 OUT=$r.odb \
+    openroad -no_init -threads "$threads" -exit flow/eco/splice.tcl > "$r.splice.log" 2>&1
+  IN=$r.odb NETS=$r.def.nets OUT=$r.check \
+    openroad -no_init -threads "$threads" -exit flow/eco/check_routes.tcl > "$r.check_eco.log" 2>&1
+  IN=$released NETS=$r.def.nets WINDOWS=$r.check.windows COMPARE=$r.check.markers OUT=$r.new NEIGHBOURS_OUT=$r.neighbours \
+    openroad -no_init -threads "$threads" -exit flow/eco/check_routes.tcl > "$r.check_released.log" 2>&1
+  found=$(grep -c . "$r.new" || true)
+  echo "round $round: $(grep -c . "$work/blocks.txt") markers blocked, $(grep -c . "$r.def.nets") nets changed" \
+    "($(grep -o 'wires changed on [0-9]* nets' "$r.route.log")), $found new markers"
+  taken=$r
+  if [[ $found -eq 0 ]]; then
+    break
+  fi
+  cat "$r.new" >> "$work/blocks.txt"
+done
+if [[ -z $taken ]]; then
+  echo "no repair round finished: the first pass is taken"
+  cp "$eco/eco_2_route.def" "$eco/eco_4_repair.def"
+  cp "$eco/eco_1_patch.nets" "$eco/eco_4_repair.nets"
+  cp "$eco/eco_3_splice.odb" "$eco/eco_4_splice.odb"
+  exit 0
+fi
+echo "taken: $taken"
+cp "$taken.def" "$eco/eco_4_repair.def"
+cp "$taken.def.nets" "$eco/eco_4_repair.nets"
+cp "$taken.odb" "$eco/eco_4_splice.odb"

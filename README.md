@@ -130,9 +130,9 @@ The release is not signed off: every miss is listed under "Open" above and in si
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage) and on the patched design of release 1.4 (lock, design and bench), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: the ECO's closing check on output nets with its fault case (on the routed database before the ECO), the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. It then builds release 1.4 from the released top (`make eco-top`, flow/eco), signs it off (`make signoff-top-eco`), runs the ECO's own fault cases (`make eco-faults`) and repeats every project check on the ECO'd top (the targets ending in `-eco`, eco/checks.mk). Each stage keeps its database and is redone only when the content of its inputs changes.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage) and on the patched design of release 1.4 (lock, design and bench), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: the ECO's closing check on output nets with its fault case (on the routed database before the ECO), the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. It also builds release 1.4 from the released top (`make eco-top`, flow/eco), signs it off (`make signoff-top-eco`), checks the ECO's wires with `drt::check_drc` against the released ones (`make eco-route-check`), runs the ECO's own fault cases (`make eco-faults`) and repeats every project check on the ECO'd top (the targets ending in `-eco`, eco/checks.mk). After the tile and the released top's GDS, three chains run side by side: the released top's sign-off and checks, the ECO's sign-off with the checks that read it, and the ECO's other checks; the two sign-off runs of the top take turns on a lock (`flock`), for memory. The console shows each step and its result, and each chain's output is in build/logs/signoff_<chain>.log. Each stage keeps its database and is redone only when the content of its inputs changes.
 
-The project needs these tools, installed on the machine: the `signoff` command (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, and Python 3 with NumPy.
+The project needs these tools, installed on the machine: the `signoff` command (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3 with NumPy, and `flock` (util-linux) for `make signoff`.
 
 | folder | contents |
 |---|---|
