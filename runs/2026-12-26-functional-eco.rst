@@ -99,7 +99,18 @@ Three ways to remove those 14 were tried on this build, each judged by the same 
    only the ECO's nets movable, each marker a blockage            12 of the ECO's nets moved, no held net; 1 new marker
                                                                   (net3729 beside net4795, now on M2)
 
-The last became the repair rounds (``flow/eco/repair.sh``, stage ``eco_4_splice.odb`` in eco/eco.mk). Each round routes again from the first pass's spliced database. The ECO's nets keep their wires as ordinary wires, every marker found so far by the check is a routing blockage on its layer 10 nm wider on each side, and every other net is held. The router repairs the shorts with the blockages and leaves the rest of each wire as it was. The check then runs round the round's wires, and its new markers join the blockages of the next round. When the router cannot finish a round, the held nets that its markers name may move from the next round on. The first round whose check finds nothing is taken; after four rounds the last finished one is taken, and ``make eco-route-check`` reports what is left. The blockages are not written out.
+The last became the repair rounds (``flow/eco/repair.sh``, stage ``eco_4_splice.odb`` in eco/eco.mk). Each round routes again from the first pass's spliced database. The ECO's nets keep their wires as ordinary wires, every marker found so far by the check is a routing blockage on its layer 10 nm wider on each side, and every other net is held. The router repairs the shorts with the blockages and leaves the rest of each wire as it was. The check then runs round the round's wires, and its new markers join the blockages of the next round. When the router cannot finish a round, the held nets that its markers name may move from the next round on. The first round whose check finds nothing is taken; after four rounds the last finished one is taken, and ``make eco-route-check`` reports what is left. The blockages are not written out. On the build of 92b1050:
+
+.. code-block:: text
+
+   round   blockages   router                                          nets changed         check round the wires
+   1       14          0 violations after 5 passes (42, 42, 9, 9, 0)   73 (12 wires moved)  1 new marker: net3729, net4795 on M2
+   2       15          4 end-of-line markers between net3729 and the   -                    -
+                       held _06886_ after 10 passes; _06886_ movable
+   3       15          0 violations                                    74 (13 wires moved,  none
+                                                                       _06886_ among them)
+
+Round 3 is taken: 74 nets routed, the 73 of the patch and ``_06886_``.
 
 Sign-off and checks of the ECO'd top
 ------------------------------------
