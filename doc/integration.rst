@@ -474,6 +474,6 @@ Status
 - The ECO routes the whole top again.
 - The ECO's setup margin of 10 ps was taken from two builds.
 
-Release 1.4 (above) passes every check of the sign-off command but routing and drc, which find 19 and 8 markers beside the patch (Functional ECO of release 1.4 on the released top). Its equivalence, slack, electrical, LVS and IR checks pass, and so do the project's checks on the ECO'd top.
+Release 1.4 (above) passes the sign-off command (SIGNOFF PASS, 31 checks, routing and drc included): setup +14.4 ps at SS and hold +6.5 ps at FF, from one ``make signoff`` from an empty build folder that rebuilt the tile and the released top first (Release 1.4: both levels and the ECO from an empty build folder, in one run). Every project check passes on the ECO'd top with its fault cases, the model check of its Liberty included (worst port ``jtx_data``, +9.3 ps setup and -6.7 ps hold against 30 ps). The ECO routes 74 nets again and removes 8; every other wire is the released top's.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 92b1050 in its run record).

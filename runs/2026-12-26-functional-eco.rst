@@ -1,7 +1,7 @@
 Functional ECO of release 1.4 on the released top
 =================================================
 
-Release 1.4 adds ``STATUS.PGOOD_LOST`` and ``CONFIG.REVISION`` (doc/interface.rst) as an ECO on the released top's final database, without building the block again. This record holds the first runs of the ECO stages on the final database that ``make signoff`` built at 92b1050, whose flow scripts are those of 9e3e004 (the commits between them changed documents, a test case and a make target only). Figures are the sign-off command's unless the flow or a script is named.
+Release 1.4 adds ``STATUS.PGOOD_LOST`` and ``CONFIG.REVISION`` (doc/interface.rst) as an ECO on the released top's final database, without building the block again. The run of ``make signoff`` that signs release 1.4 off is runs/2026-12-26-release-1.4-signoff.rst; this record holds the first runs of the ECO stages on the final database that ``make signoff`` built at 92b1050, whose flow scripts are those of 9e3e004 (the commits between them changed documents, a test case and a make target only). Figures are the sign-off command's unless the flow or a script is named.
 
 The released route and drt::check_drc
 -------------------------------------

@@ -307,5 +307,35 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 19 sign-off routing markers and 8 deck markers beside the patch (pending); equivalence, slack, electrical and lvs pass
      - 36,693 placed cells
      - 2026-12-26-functional-eco.rst
+   * - tile
+     - 7edaa80
+     - ``make signoff`` from an empty build folder at 14 threads, in one run with the ECO; sign-off
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 27,415 placed cells
+     - 2026-12-26-release-1.4-signoff.rst
+   * - top
+     - 7edaa80
+     - same run: the released top again (release 1.3's flow); sign-off, every project check
+     - +13.8 ps (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - 0
+     - 0 router markers; drc, lvs and electrical pass; SIGNOFF PASS
+     - 36,671 placed cells
+     - 2026-12-26-release-1.4-signoff.rst
+   * - top, ECO
+     - 8be19d1 (ECO files), same run
+     - release 1.4: functional ECO on that run's released top, first route pass with the patches held, three repair rounds (74 nets routed); sign-off, every project check on the ECO'd top
+     - +14.4 ps (sign-off)
+     - 0
+     - +6.5 ps (sign-off)
+     - 0
+     - 0 new drt::check_drc markers round the routed nets; routing, drc, lvs and electrical pass; SIGNOFF PASS
+     - 36,693 placed cells
+     - 2026-12-26-release-1.4-signoff.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

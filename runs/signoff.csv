@@ -35,11 +35,11 @@ tic_top_eco,core_area_um2,96607.8
 tic_top_eco,die_area_um2,96994.8
 tic_top_eco,excepted_endpoints,6
 tic_top_eco,exceptions,6
-tic_top_eco,hold_slack_ns,0.006481
+tic_top_eco,hold_slack_ns,0.006497
 tic_top_eco,max_delays_ns,1
 tic_top_eco,period_ns,1
 tic_top_eco,power_mw,145.095
-tic_top_eco,setup_slack_ns,0.014517
+tic_top_eco,setup_slack_ns,0.014372
 tic_top_eco,synth_cells,32709
 tic_top_eco,timed_endpoints,51215
-tic_top_eco,wire_length_um,313813
+tic_top_eco,wire_length_um,313815

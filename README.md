@@ -2,7 +2,7 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. One `make signoff` from an empty build folder at 92b1050, in this checkout with the locked limits beside it, gave SIGNOFF PASS on both levels (the tile with 28 checks, the top with 30, the lock check included) and ended with every project check passing, each with its fault cases (21 of 21 steps; runs/2026-12-25-one-run-signoff.rst). Release runs of the sign-off command on that build pass on both levels. By the project's own definition below the design is signed off at that commit; what stays open is listed under "Open". Release 1.4, a functional ECO on that top that adds `STATUS.PGOOD_LOST` and `CONFIG.REVISION`, is built, proved equal to its patched RTL and checked, but not signed off: 19 routing markers beside the patch stay open (section "Release 1.4").
+The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. Release 1.4 is the released top with a functional ECO that adds `STATUS.PGOOD_LOST` and `CONFIG.REVISION` (section "Release 1.4"). One `make signoff` from an empty build folder, in this checkout with the locked limits beside it, started at 7edaa80 and ran the ECO's steps on the files of 8be19d1 (runs/2026-12-26-release-1.4-signoff.rst). It gave SIGNOFF PASS on the tile (28 checks), on the released top (30) and on the ECO'd top (31), the lock check included, and ended with every project check passing on both tops, each with its fault cases (43 of 43 steps). By the project's own definition below, release 1.4 is signed off; what stays open is listed under "Open". Release 1.3 (92b1050, runs/2026-12-25-one-run-signoff.rst) is the released top that the ECO starts from, and the run rebuilt it with the same figures.
 
 ![routed top level: signal routing by layer, the M7 to M9 grid, the VDD_CAL region outlined in yellow](runs/img/tic_top_routed.png)
 
@@ -30,7 +30,7 @@ The picture is of the routed top built by `make signoff` at 92b1050 (runs/2026-1
 | hand-off model | the project's model check, 30 ps on every port | - | pass on every port, worst `jtx_data` (+9.4 ps setup, -6.8 ps hold); both fault cases rejected | `make views-model`, 92b1050 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks), and in a release run | SIGNOFF PASS (30 checks), and in a release run | `make signoff` at 92b1050 |
 
-The tile's figures repeat exactly between clean runs of `make signoff NUM_CORES=14`, but the top's do not. A clean run at 9e3e004 from a fresh checkout, also at 14 threads, read +13.1 ps of setup and +7.1 ps of hold in sign-off against +13.8 and +6.6 ps here, and +2.5 ps of hold at FF in flat timing against +6.5 ps, with the same placement, power and wire length. The cause is in the clock repair stage (8_cts): `reorder_scan_chains` removes the old scan links' 68 buffers in the order of `lsort -unique` over Tcl object handles, whose text holds memory addresses, so the 67 cells and nets that repair adds next take different database IDs from run to run. Every other stage from scan stitching to the ECO gave an identical database when it was rerun from its own input, but the detailed router takes nets in ID order. A rerun of 9_2_route with the IDs permuted routed 5,982 of 37,395 nets differently and read -5.8 ps of setup before the ECO, against -6.6 ps here and -7.6 ps in that run. A top figure within a few picoseconds of its limit is therefore one sample of this spread. The fix, sorting by ID or name, changes the frozen flow of release 1.3 and is left for a later release.
+The tile's figures repeat exactly between clean runs of `make signoff NUM_CORES=14`, but the top's do not. A clean run at 9e3e004 from a fresh checkout, also at 14 threads, read +13.1 ps of setup and +7.1 ps of hold in sign-off against +13.8 and +6.6 ps here, and +2.5 ps of hold at FF in flat timing against +6.5 ps, with the same placement, power and wire length. The cause is in the clock repair stage (8_cts): `reorder_scan_chains` removes the old scan links' 68 buffers in the order of `lsort -unique` over Tcl object handles, whose text holds memory addresses, so the 67 cells and nets that repair adds next take different database IDs from run to run. Every other stage from scan stitching to the ECO gave an identical database when it was rerun from its own input, but the detailed router takes nets in ID order. A rerun of 9_2_route with the IDs permuted routed 5,982 of 37,395 nets differently and read -5.8 ps of setup before the ECO, against -6.6 ps here and -7.6 ps in that run. A top figure within a few picoseconds of its limit is therefore one sample of this spread. The run of release 1.4 (7edaa80, runs/2026-12-26-release-1.4-signoff.rst) gave the figures of 92b1050 again on both levels, to the last digit of sign-off's report. The fix, sorting by ID or name, changes the frozen flow of release 1.3 and is left for a later release.
 
 The thinnest hold paths at FF cross into the tiles on the coefficient bus, from the last delay register of a coefficient row to the tile's bus register (`u_tile7`, `cb_slice[0]`: +6.5 ps flat on the build of 92b1050). The capture clock arrives 65.6 ps after the launch clock, through about 120 ps of the tile's own tree, and the data takes 85.4 ps, 47.6 ps of it in the tile's input buffer and hold buffers. The top's flow reads these paths about 7 ps better than flat timing, because the tile's Liberty view gives each input a fixed hold check written at derates of 1.0, so the 5% allowance on the tile's internal clock and data paths is lost. The missing early companion plays no part on these inputs; on the tile outputs it hides 6.7 ps. With the top's hold repair aiming at 5 ps in the flow's view, such a path can end about 2 ps short in flat timing. A hold uncertainty of 16 ps on the tiles' clock pins in the flow's hold repairs (8 ps plus 5% of the roughly 165 ps inside the tile), and the early companion of the tile's views read with `read_liberty -min`, would hold the margin; both change the frozen flow and are not made.
 
@@ -45,15 +45,15 @@ Closed:
 - Setup at the top after the ECO: its repair aims 10 ps above zero, and the route read +14.7 ps (5e0c9ea) and +13.8 ps (92b1050).
 - drc and lvs of the top on a GDS made in the same run; the top's routing, the tile-edge pin, the ECO's extraction, the reset and isolation paths, the wire estimate, the port buffers, the north-edge test pins and the instance count, as in the earlier runs (runs/runs.rst).
 
-- Release 1.4's functional ECO (runs/2026-12-26-functional-eco.rst): the patch is copied from the patched RTL's synthesized cones, placed with every released cell locked, and only the changed nets are routed, in about 15 minutes from the released database to the ECO'd final database. The equivalence check proves the result against the patched RTL's synthesis.
+- Release 1.4's functional ECO (runs/2026-12-26-functional-eco.rst): the patch is copied from the patched RTL's synthesized cones, placed with every released cell locked, and only the changed nets are routed, in 39 minutes from the released database to the ECO'd final database at 14 threads. The equivalence check proves the result against the patched RTL's synthesis, and its sign-off passes (SIGNOFF PASS, 31 checks, routing and drc included).
 - The cause of the incremental route's failures: drt::check_drc flags 397 spots of the released route (406 on the ECO database of 2026-12-24) that sign-off and the deck pass, such as two via pads 8 nm apart that an M2 segment joins, and an incremental route that keeps the other nets as ordinary wires starts its repair from them. The functional ECO holds every other net as special wires of the same shapes.
+- The 19 routing and 8 deck markers of the ECO's first sign-off run. Two causes: the held nets' special wires lacked their patches, since `dbWirePathItr` does not return a wire's `RECT` items (now read from the DEF), and the detailed router reports no corner spacing between its wires and held ones. Repair rounds (flow/eco/repair.sh) route the ECO's nets again with each marker that `drt::check_drc` finds round them as a blockage; the third round left none.
 
 Open:
-- Release 1.4's ECO'd top has 19 routing markers and 8 deck markers beside the patch (signoff/pending, `make eco-route-check`), so its sign-off is SIGNOFF OPEN. The route holds every other net as special wires, against which the detailed router checks no corner spacing or end-of-line keep-out; a spacing rule on the routed nets, blockages over the gaps, and routing the marked neighbours again all failed (runs/2026-12-26-functional-eco.rst).
+- The ECO's repair rounds rest on `drt::check_drc` round the routed nets to find corner-spacing markers that the router does not report. On this build the check, sign-off's routing check and the deck agree that none is left, but the check's result depends on the window it is given: a marker between two unchanged nets appeared in one window and not in another (runs/2026-12-26-functional-eco.rst). Two released nets whose pins do not change are routed again (`_07083_` from eco/reroute.txt, `_06886_` from the second round), so `nets_rerouted` is 82 against the 80 of the patch; its bound is 90.
 - The bench of release 1.4 does not test a fall of `cal_pgood` while a host power-down still waits for an LMS burst to end, where the specification sets `PGOOD_LOST`. A hand-made mutant that leaves the bit clear there survives, because the bench cannot place a fall in that window at a known time. The sign-off's own mutant runs on the patched design catch 30 of 30 and 20 of 20, none of them in the new logic.
-- Release 1.4 has not yet come from one `make signoff` from an empty build folder; its figures are from the ECO stages on the final database that `make signoff` built at 92b1050, with the flow scripts of this commit. The commit "Release 1.4" waits for that run.
-- The step `eco-output-nets-faults` (the fault case of the ECO's closing check on output nets) joined `make signoff` after the run at 92b1050. It ran on that run's routed database by the recipe's commands and passed, but no `make signoff` has run with it in its list.
-- The base flow's ECO stage (release 1.3, frozen) still routes the whole top again (37 minutes at 14 threads). The functional ECO's way of routing changed nets alone (flow/eco/route.py) would serve it too, and is not applied to the frozen flow.
+- The run of release 1.4 started at 7edaa80, and its ECO steps ran on the files of 8be19d1, two commits later, which changed only the ECO's files (runs/2026-12-26-release-1.4-signoff.rst). No run has started at the commit that it reports.
+- The base flow's ECO stage (release 1.3, frozen) still routes the whole top again (46 minutes at 14 threads in the run of release 1.4). The functional ECO's way of routing changed nets alone (flow/eco/route.py, flow/eco/repair.sh) would serve it too, and is not applied to the frozen flow.
 - The top's figures move between clean runs by a few picoseconds (above, "Targets and results"), because 8_cts deletes buffers in an order that depends on memory addresses. The fix changes the frozen flow.
 - The ECO's setup margin of 10 ps was taken from two builds; the two builds since landed at +14.7 and +13.8 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
@@ -65,24 +65,23 @@ Only a SIGNOFF PASS of the `signoff` command signs a level off. The design is si
 
 ## Release 1.4
 
-Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/interface.rst) as a functional ECO on the final database of release 1.3. The sources of release 1.3 stay as they are, so `make signoff` still builds release 1.3, and the RTL and bench changes are patches in eco/ that `make eco-src` applies to a copy under build/. After the released top, `make signoff` runs the ECO (flow/eco): it synthesizes the patched RTL, copies the cones that change into the released database, routes the changed nets alone with every other wire kept, and signs the result off with signoff/tic_top_eco.toml, whose `[frozen]` table starts from the released final database and includes the locked limits unchanged. It then runs the project's checks on the ECO'd top, each with its fault cases. The run record is runs/2026-12-26-functional-eco.rst.
+Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/interface.rst) as a functional ECO on the final database of release 1.3. The sources of release 1.3 stay as they are, so `make signoff` still builds release 1.3, and the RTL and bench changes are patches in eco/ that `make eco-src` applies to a copy under build/. After the released top, `make signoff` runs the ECO (flow/eco): it synthesizes the patched RTL, copies the cones that change into the released database, routes the changed nets alone with every other wire kept, repairs the corner-spacing markers that `drt::check_drc` finds round them, and signs the result off with signoff/tic_top_eco.toml, whose `[frozen]` table starts from the released final database and includes the locked limits unchanged. It then runs the project's checks on the ECO'd top, each with its fault cases. The ECO's design and its first runs are in runs/2026-12-26-functional-eco.rst, and the run of `make signoff` that this section reports is runs/2026-12-26-release-1.4-signoff.rst.
 
 | item | release 1.4 (ECO'd top) | release 1.3 (released top) |
 |---|---|---|
-| sign-off verdict | SIGNOFF OPEN (28 checks passed; routing and drc open) | SIGNOFF PASS (30 checks) |
-| setup at SS / hold at FF (sign-off) | +14.5 ps / +6.5 ps | +13.8 ps / +6.6 ps |
+| sign-off verdict | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) |
+| setup at SS / hold at FF (sign-off) | +14.4 ps / +6.5 ps | +13.8 ps / +6.6 ps |
 | equivalence with the synthesized RTL | pass (the patched RTL's synthesis) | pass |
 | frozen against the released database | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8: no change but the listed ones | - |
 | cells added, removed, resized, moved | 30, 8, 0, 0 | - |
-| nets routed again | 80 (72 that change pins, 8 that go), with every other wire the released one | - |
-| routing, drc | 19 routing markers and 8 deck markers beside the patch, pending | clean |
-| lvs, electrical, IR, power | pass; 145.09 mW | pass; 145.09 mW |
-| project checks | every check on the ECO'd top passes with its fault cases; `eco-route-check` fails on the 19 markers | 21 of 21 |
+| nets routed again | 82 (72 that change pins, 8 that go, and 2 released neighbours), with every other wire the released one | - |
+| routing, drc, lvs | clean | clean |
+| electrical, IR, power | pass; 145.10 mW | pass; 145.09 mW |
+| project checks | all pass with their fault cases, `eco-route-check` and `eco-faults` included (21 steps with the sign-off) | all pass (20 steps with the sign-off) |
 | scan chain 17 | 2,352 flops, not inverted at `scan_out[17]` | 2,351, inverted |
+| time from the released database | 39 minutes at 14 threads (first route pass 5, check and three repair rounds 25) | - |
 
-runs/img/tic_top_eco_area.png shows the 12 um around the new flop at the register file, M1 to M7, from this build (`make picture-top-eco`); the new cells are not marked in it.
-
-The ECO is not signed off: its sign-off run lists routing and drc as open (signoff/pending). The detailed router checks corner spacing and end-of-line keep-outs against ordinary wires but not against the special wires that hold the released nets, and three attempts to remove the 19 markers failed (the run record gives them). Every other check of the sign-off command passes on the ECO'd top, the lock included.
+Both tops come from the same run, so their figures compare directly; the released top's figures equal those of the run at 92b1050. runs/img/tic_top_eco_area.png shows the 12 um around the new flop at the register file, M1 to M7, from this run (`make picture-top-eco`); the new cells are not marked in it.
 
 ## Release 1.3
 
