@@ -108,11 +108,10 @@ Project checks
 Release and recorded runs
 -------------------------
 
-After the run, on its build: ``signoff run signoff/tic_top_eco.toml --record`` (4 jobs) gave SIGNOFF PASS with 30 checks and wrote the ECO'd top's figures to runs/signoff.csv (setup +14.372 ps, hold +6.497 ps). A release run (``--release``, 4 jobs) followed on the same build; when this record was written it had passed every check but drc, which was still running (11:14 UTC), so its verdict is not given here.
+After the run, on its build: ``signoff run signoff/tic_top_eco.toml --record`` (4 jobs) gave SIGNOFF PASS with 30 checks and wrote the ECO'd top's figures to runs/signoff.csv (setup +14.372 ps, hold +6.497 ps). A release run (``--release``, 4 jobs) followed on the same build and gave SIGNOFF PASS with 31 checks, the record's comparison among them.
 
 Not run
 -------
 
 - No run started at the commit that this record reports; the two commits during the run are named above.
 - The release runs of release 1.3 on this build; its figures equal those of the run at 92b1050, whose release runs passed.
-- The end of the ECO'd top's release run (drc was still running).

@@ -69,7 +69,7 @@ Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/in
 
 | item | release 1.4 (ECO'd top) | release 1.3 (released top) |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS (31 checks) | SIGNOFF PASS (30 checks) |
+| sign-off verdict | SIGNOFF PASS (31 checks), and in a release run | SIGNOFF PASS (30 checks) |
 | setup at SS / hold at FF (sign-off) | +14.4 ps / +6.5 ps | +13.8 ps / +6.6 ps |
 | equivalence with the synthesized RTL | pass (the patched RTL's synthesis) | pass |
 | frozen against the released database | ports, pins, pin order, outline, placement, clock tree, M8, M9, V7, V8: no change but the listed ones | - |
