@@ -30,7 +30,8 @@ TILE_SDC := $(wildcard constraints/tic_tile/*.sdc)
 TILE_PLACED_VIEWS := $(TILE)/views_placed
 TILE_VIEW_FILES := $(TILE_PLACED_VIEWS)/tic_tile.lef $(foreach corner,SS TT FF,$(TILE_PLACED_VIEWS)/tic_tile_$(corner).lib)
 TILE_VIEWS := $(TILE)/views
-TILE_ROUTED_VIEW_FILES := $(TILE_VIEWS)/tic_tile.lef $(foreach corner,SS TT FF,$(TILE_VIEWS)/tic_tile_$(corner).lib)
+TILE_ROUTED_VIEW_FILES := $(TILE_VIEWS)/tic_tile.lef \
+  $(foreach corner,SS TT FF,$(TILE_VIEWS)/tic_tile_$(corner).lib $(TILE_VIEWS)/tic_tile_$(corner)_early.lib)
 
 .PHONY: all FORCE
 all: place-tile views-tile

@@ -29,7 +29,7 @@ $(TILE)/final.gds: $(TILE)/final.odb $(TILE)/final.def
 # routed views, one corner a session, since a session with several gives
 # every view the slow clock-to-output
 $(TILE_VIEWS)/tic_tile.hash: FORCE $(TILE)/final.odb
-	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/backend/views.tcl $(TILE_COMMON)
+	@$(STAMP) $@ $(TILE)/final.odb $(TILE)/final.spef flow/backend/views.tcl flow/handoff/early_model.tcl $(TILE_COMMON)
 
 $(TILE_ROUTED_VIEW_FILES) &: $(TILE_VIEWS)/tic_tile.hash
 	for corner in SS TT FF; do \

@@ -25,6 +25,9 @@ read_sdc $::env(TIC_ROOT)/constraints/tic_tile/func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef
+# The extractor writes the time of day into the header, which is set to the
+# estimator's fixed date so that a rebuild gives the same file.
+exec sed -i {1,10s/^\*DATE ".*"$/*DATE "11:11:11 Fri 11 11, 1111"/} $final.spef
 read_spef -corner SS $final.spef
 read_spef -corner FF $final.spef
 report_stage "routed, extracted"

@@ -16,6 +16,13 @@ set_clock_uncertainty 0 [get_clocks clk]
 
 file mkdir $::env(VIEWS)
 write_timing_model -library_name tic_tile_$corner -cell_name tic_tile $::env(VIEWS)/tic_tile_$corner.lib
+
+# The early companion, for the top's read_liberty -min. Its hold checks carry
+# the top's derates on the tile's own paths (0.95 and 1.05, the top's
+# environment constraints), since the top derates no check.
+source $::env(TIC_ROOT)/flow/handoff/early_model.tcl
+write_early_model $::env(VIEWS)/tic_tile_$corner.lib $::env(VIEWS)/tic_tile_${corner}_early.lib \
+  tic_tile_${corner}_early {0.95 1.05}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/tic_tile.lef
 }

@@ -120,7 +120,10 @@ proc free_tied_ports {ports} {
       $port disconnect
     }
   }
-  foreach net [lsort -unique $old_nets] {
+  # by name, since a handle's text holds its address and the removal order
+  # sets the IDs that later cells and nets take
+  foreach name [lsort -unique [lmap net $old_nets {$net getName}]] {
+    set net [$block findNet $name]
     if {[llength [$net getBTerms]]} {
       continue
     }

@@ -10,21 +10,35 @@
 # name may move too from the next round on. A round whose check finds no new
 # marker is taken; otherwise, after ROUNDS rounds, the last finished round is
 # taken and make eco-route-check reports what is left.
-# Usage: repair.sh ECO_FOLDER RELEASED_ODB THREADS
+# The files default to the functional ECO's (eco/eco.mk); the top's
+# post-route stage names its own (flow/top/top.mk).
+# Usage: repair.sh FOLDER RELEASED_ODB THREADS
 set -euo pipefail
 eco=$1
 released=$2
 threads=$3
 rounds=${ROUNDS:-4}
-work=$eco/repair
+patch=${PATCH:-$eco/eco_1_patch}
+first_route=${FIRST_ROUTE:-$eco/eco_2_route.def}
+splice=${SPLICE:-$eco/eco_3_splice}
+first_markers=${FIRST_MARKERS:-$eco/reports/check_first_pass/new_markers.txt}
+first_movable=${FIRST_MOVABLE:-$eco/eco_3_movable.nets}
+out_def=${OUT_DEF:-$eco/eco_4_repair.def}
+out_nets=${OUT_NETS:-$eco/eco_4_repair.nets}
+out_odb=${OUT_ODB:-$eco/eco_4_splice.odb}
+work=${WORK:-$eco/repair}
 rm -rf "$work"
 mkdir -p "$work"
-cp "$eco/reports/check_first_pass/new_markers.txt" "$work/blocks.txt"
-cp "$eco/eco_3_movable.nets" "$work/movable.nets"
+cp "$first_markers" "$work/blocks.txt"
+cp "$first_movable" "$work/movable.nets"
 taken=""
+if [[ ! -s $work/blocks.txt && ! -s $work/movable.nets ]]; then
+  rounds=0
+  echo "the first pass left no marker and named no held net"
+fi
 for round in $(seq 1 "$rounds"); do
   r=$work/round$round
-  if ! IN=$eco/eco_3_splice DEF=$eco/eco_3_splice.def GUIDES=$eco/eco_1_patch.guide NETS=$eco/eco_1_patch.nets \
+  if ! IN=$splice DEF=$splice.def GUIDES=$patch.guide NETS=$patch.nets \
       MOVABLE=$work/movable.nets BLOCKS=$work/blocks.txt OUT=$r.def THREADS=$threads \
       openroad -python -no_init -threads "$threads" flow/eco/route.py > "$r.route.log" 2>&1; then
     echo "round $round: the router did not finish ($r.route.log):"
@@ -37,7 +51,7 @@ for round in $(seq 1 "$rounds"); do
     echo "round $round: the held nets that its markers name may move from the next round: $(tr '\n' ' ' < "$r.def.held")"
     continue
   fi
-  IN=$eco/eco_3_splice.odb NETS=$r.def.nets ROUTES=$r.def REPLACE=1 OUT=$r.odb \
+  IN=$splice.odb NETS=$r.def.nets ROUTES=$r.def REPLACE=1 OUT=$r.odb \
     openroad -no_init -threads "$threads" -exit flow/eco/splice.tcl > "$r.splice.log" 2>&1
   IN=$r.odb NETS=$r.def.nets OUT=$r.check \
     openroad -no_init -threads "$threads" -exit flow/eco/check_routes.tcl > "$r.check_eco.log" 2>&1
@@ -53,13 +67,13 @@ for round in $(seq 1 "$rounds"); do
   cat "$r.new" >> "$work/blocks.txt"
 done
 if [[ -z $taken ]]; then
-  echo "no repair round finished: the first pass is taken"
-  cp "$eco/eco_2_route.def" "$eco/eco_4_repair.def"
-  cp "$eco/eco_1_patch.nets" "$eco/eco_4_repair.nets"
-  cp "$eco/eco_3_splice.odb" "$eco/eco_4_splice.odb"
+  echo "no repair round taken: the first pass is kept"
+  cp "$first_route" "$out_def"
+  cp "$patch.nets" "$out_nets"
+  cp "$splice.odb" "$out_odb"
   exit 0
 fi
 echo "taken: $taken"
-cp "$taken.def" "$eco/eco_4_repair.def"
-cp "$taken.def.nets" "$eco/eco_4_repair.nets"
-cp "$taken.odb" "$eco/eco_4_splice.odb"
+cp "$taken.def" "$out_def"
+cp "$taken.def.nets" "$out_nets"
+cp "$taken.odb" "$out_odb"

@@ -23,10 +23,65 @@ proc port_arrival {clock port edge min_max} {
   return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
 }
 
+# the worst hold slack from each input port, by the data's edge, as a dict
+# keyed by port and edge
+proc input_hold_slacks {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set slacks [dict create]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+      continue
+    }
+    foreach edge {rise fall} {
+      set paths [find_timing_paths -${edge}_from $port -path_delay min]
+      if {[llength $paths]} {
+        dict set slacks [list $name $edge] [get_property [lindex $paths 0] slack]
+      }
+    }
+  }
+  return $slacks
+}
+
 # $model: the Liberty file that write_timing_model wrote in this session
 # $early: the file to write
 # $library: the early library's name
-proc write_early_model {model early library} {
+# $hold_derate: empty, or the early and late derates of the level above. The
+# model's hold checks hold the block's own clock and data paths undivided, and
+# the level above derates no check, so its hold at an input would come out
+# kinder than flat timing by the derate on those paths (about 7 ps at the
+# tile's inputs at FF). With the derates given, each input's hold tables move
+# by the hold slack that they take from the worst path out of that input.
+proc write_early_model {model early library {hold_derate {}}} {
+  set hold_shift [dict create]
+  if {[llength $hold_derate]} {
+    lassign $hold_derate early_factor late_factor
+    set nominal [input_hold_slacks]
+    set_timing_derate -early $early_factor
+    set_timing_derate -late $late_factor
+    set derated [input_hold_slacks]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    dict for {key slack} $nominal {
+      if {![dict exists $derated $key]} {
+        error "$key: a hold path without derates and none with them"
+      }
+      set shift [expr {$slack - [dict get $derated $key]}]
+      if {$shift < -0.05} {
+        error "$key: the derates raise the hold slack by [format %.2f [expr {-$shift}]] ps"
+      }
+      dict set hold_shift $key [expr {max($shift, 0.0)}]
+    }
+  }
+  set hold_tables 0
+  set hold_largest 0.0
+  set hold_largest_at ""
+
   # the clock port of each clock, as the model names its related pin
   set clock_of_port [dict create]
   foreach clock [all_clocks] {
@@ -68,6 +123,24 @@ proc write_early_model {model early library} {
         error "$model: $pin has an output arc of type $type, which has no early value here"
       }
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+    } elseif {[dict size $hold_shift] && $table in {rise_constraint fall_constraint} &&
+              $type in {hold_rising hold_falling} && [regexp {^\s*values\s*\(} $line]} {
+      set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+      if {![dict exists $hold_shift [list $pin $edge]]} {
+        error "$model: $pin has a hold table for a $edge, and no hold path was timed from it"
+      }
+      if {![regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
+        error "$model: $pin has a hold table over several lines, which this does not read"
+      }
+      set shift [dict get $hold_shift [list $pin $edge]]
+      if {$shift > $hold_largest} {
+        set hold_largest $shift
+        set hold_largest_at "$pin $edge"
+      }
+      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      lappend out "$head[join $values ,]$tail"
+      incr hold_tables
+      continue
     } elseif {$table in {cell_rise cell_fall} && $type in {rising_edge falling_edge} &&
               [regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
       set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
@@ -102,4 +175,11 @@ proc write_early_model {model early library} {
   close $file
   puts [format "early model %s: %d clock-to-output arcs, %d tables moved, the most by %.1f ps (%s)" \
     $early $arcs $moved $largest $largest_at]
+  if {[dict size $hold_shift]} {
+    if {$hold_tables == 0} {
+      error "$model: no hold table found to move"
+    }
+    puts [format "early model %s: %d hold tables moved for the derates %s, the most by %.1f ps (%s)" \
+      $early $hold_tables $hold_derate $hold_largest $hold_largest_at]
+  }
 }

@@ -20,6 +20,13 @@ repair_design
 adopt_region_buffers
 detailed_placement
 
+# boundary buffers and their repeaters, ahead of the repairs and the route
+# (boundary_buffers.tcl gives the reason)
+source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
+buffer_far_ports 20 BUFx4_ASAP7_75t_R 60 BUFx6f_ASAP7_75t_R
+adopt_region_buffers
+detailed_placement
+
 estimate_parasitics -placement
 report_stage "after the tree"
 

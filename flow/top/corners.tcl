@@ -20,7 +20,10 @@ proc read_top_corners {corners} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$library
       }
     }
-    read_liberty -corner $corner $tile_views/tic_tile_$corner.lib
+    # the early companion gives the tile's earliest outputs and hold checks
+    # with the derates on its own paths (flow/backend/views.tcl)
+    read_liberty -corner $corner -max $tile_views/tic_tile_$corner.lib
+    read_liberty -corner $corner -min $tile_views/tic_tile_${corner}_early.lib
     read_liberty -corner $corner $platform/lib/NLDM/fakeram7_128x64.lib
   }
 }

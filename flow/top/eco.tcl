@@ -70,12 +70,14 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 global_route -start_incremental
 
-# a buffer beside each pin whose boundary cell is far from it, ahead of the
-# repairs so that they time it (boundary_buffers.tcl gives the reason)
+# The boundary buffers went in after the clock tree (clock_repair.tcl). This
+# adds one only where a repair since then left a pin's boundary cell far
+# away, and stops if an output's net still leads to another output.
 source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
 buffer_far_ports 20 BUFx4_ASAP7_75t_R 60 BUFx6f_ASAP7_75t_R
 
 # repair
+repair_design
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
@@ -142,25 +144,8 @@ global_route -end_incremental
 global_connect
 connect_region_supply
 
-# Routing only those nets, with every other wire kept, did not converge: 1,129
-# violations after the first pass, 1,101 after the second and 886 two fifths
-# into the third for 33 nets, and
-# the database before that route already gave 406 markers in drt::check_drc
-# (end-of-line keep-outs and spacing on M2, spread over the die) where the
-# route before the ECO gave 14. So every wire is removed, and the whole top
-# is routed again on the guides, the old ones for the nets that repair left
-# alone.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
 set unguided {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
+foreach net $rerouted {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
     lappend unguided [$net getName]
   }
@@ -168,15 +153,13 @@ foreach net [$block getNets] {
 if {[llength $unguided]} {
   error "nets without guides: [lrange $unguided 0 9]"
 }
-puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets with new guides"
+puts "ECO: [dict size $touched] cells added, resized or moved; [llength $rerouted] nets to route again"
 
-# The first route's guides took tile_out_valid[7] up to M7 in the gcell column
-# that holds the east edge of u_tile7, 93% of it over the tile, and the
-# detailed router then dropped to M6 inside the tile's obstruction in every
-# pass, with the M6 and V6 block over the tile's outer 0.6 um as well. The
-# incremental router keeps a net's guides unless repair changed it, so the
-# guides of the nets in the markers are moved here: M5 to M7 in such a column
-# (in the channels too) go one gcell outward, and the lower layers and longer
+# Until M7 was kept off the gcells at the tiles' edges (global_route.tcl),
+# the first route left 14 markers on tile_out_valid[7], whose guides went up
+# to M7 in the gcell that holds u_tile7's east edge, 93% of it over the tile.
+# Should a net in the markers still have guides beside a tile's edge, M5 to
+# M7 in such a column go one gcell outward, and the lower layers and longer
 # guides reach that gcell too, so that every layer change can be made off the
 # tile.
 set tiles [lmap tile [instances_of tic_tile] {$tile getBBox}]
@@ -223,3 +206,21 @@ puts "$moved guides moved off the tiles' sides"
 
 report_design_area
 write_db $::env(OUT)
+
+# Only the nets above are routed again, each alone with every other wire held
+# (flow/eco/route.py), which starts from a DEF and these guides.
+set base [file rootname $::env(OUT)]
+write_def $base.def
+set out [open $base.nets w]
+puts $out [join [lsort [lmap net $rerouted {$net getName}]] \n]
+close $out
+set out [open $base.guide w]
+foreach net $rerouted {
+  puts $out "[$net getName]\n("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $out ")"
+}
+close $out

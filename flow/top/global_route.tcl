@@ -22,20 +22,20 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 
 # tile edges
-# The first M7 track inside a tile's west edge lies 16 nm from it, and a via
-# down to M6 there puts its M6 pad across the edge into the tile's M6 straps.
-# M7 and V6 are therefore blocked in a strip 60 nm either side of each tile's
-# west and east edges, which costs two M7 tracks at each edge. The gcell that
-# holds an edge can still lie almost wholly over the tile, and the global
-# router then put an M7 to M6 change there (tile_out_valid[7] at the east edge
-# of u_tile7, shorted to both supplies), so M6 and V6 are also blocked over
-# the outer 0.6 um of the tile, a gcell and a little more. That band did not
-# move the net: CUGR places guides over these obstructions at a tile edge, and
-# the ECO (eco.tcl) moves the marked nets' guides off the tile instead. Each
-# routing pass runs this script, and only the first adds them.
+# M6 and V6 are blocked over the outer 0.6 um of each tile and 60 nm beyond
+# its west and east edges, since a via down from M7 there puts its M6 pad
+# into the tile's M6 straps. The global router still took a net up to M7 in a
+# gcell that lay mostly over a tile (tile_out_valid[7] in the one that holds
+# u_tile7's east edge, 93% of it over the tile), and the detailed router then
+# made the layer change inside the band and left 14 markers in every route.
+# M7 is therefore blocked one gcell (0.57 um) either side of each west and
+# east edge, so that the gcell that holds an edge has no M7 and every change
+# to M7 is made off the tile. Each routing pass runs this script, and only
+# the first adds them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set edge_strip [expr {round(0.06 * $dbu)}]
+set edge_gcell [expr {round(0.57 * $dbu)}]
 set edge_band [expr {round(0.6 * $dbu)}]
 set tech [ord::get_db_tech]
 set blocked [lmap obstruction [$block getObstructions] {[[$obstruction getBBox] getTechLayer] getName}]
@@ -44,8 +44,8 @@ if {[lsearch -exact $blocked V6] < 0} {
   foreach tile [instances_of tic_tile] {
     set box [$tile getBBox]
     foreach x [list [$box xMin] [$box xMax]] {
-      odb::dbObstruction_create $block [$tech findLayer M7] [expr {$x - $edge_strip}] [$box yMin] \
-        [expr {$x + $edge_strip}] [$box yMax]
+      odb::dbObstruction_create $block [$tech findLayer M7] [expr {$x - $edge_gcell}] [$box yMin] \
+        [expr {$x + $edge_gcell}] [$box yMax]
     }
     lappend bands [list [expr {[$box xMin] - $edge_strip}] [$box yMin] [expr {[$box xMin] + $edge_band}] [$box yMax]]
     lappend bands [list [expr {[$box xMax] - $edge_band}] [$box yMin] [expr {[$box xMax] + $edge_strip}] [$box yMax]]

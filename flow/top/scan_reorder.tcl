@@ -248,5 +248,8 @@ proc reorder_scan_chains {chains} {
       [expr {double([link_length $new]) / $dbu}] [expr {double($old_length) / $dbu}] \
       [$first getName] [$last getName]]
   }
-  puts "scan reorder: [remove_dead_buffers [lsort -unique $left]] buffers of the old links removed"
+  # by name, since a handle's text holds its address and the removal order
+  # sets the IDs that later cells take
+  set left [lmap name [lsort -unique [lmap net $left {$net getName}]] {$block findNet $name}]
+  puts "scan reorder: [remove_dead_buffers $left] buffers of the old links removed"
 }

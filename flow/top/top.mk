@@ -58,8 +58,9 @@ place-top: $(TOP)/reports/6_dpl_func.rpt
 ir-top: $(TOP)/reports/ir.rpt
 
 # after placement: chains, tree, routing and views
-TOP_BACKEND_COMMON := $(TOP_COMMON) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl flow/top/layer_rc.tcl \
-  flow/top/scan_reorder.tcl flow/common/scan_stitch.tcl
+TOP_EARLY_VIEW_FILES := $(foreach corner,SS FF,$(TOP_ABSTRACT)/tic_tile_$(corner)_early.lib)
+TOP_BACKEND_COMMON := $(TOP_COMMON) $(TOP_EARLY_VIEW_FILES) flow/top/corners.tcl flow/top/clock_zones.tcl flow/backend/reports.tcl flow/top/layer_rc.tcl \
+  flow/top/scan_reorder.tcl flow/common/scan_stitch.tcl flow/top/boundary_buffers.tcl
 
 # $(1) stage, $(2) script, $(3) input
 define top_backend_stage
@@ -94,18 +95,68 @@ $(TOP)/9_3_eco.hash: FORCE $(TOP)/9_2_route.odb $(TOP)/9_2_route.spef
 $(TOP)/9_3_eco.odb: $(TOP)/9_3_eco.hash
 	@mkdir -p $(TOP)/logs
 	IN=$(TOP)/9_2_route.odb SPEF=$(TOP)/9_2_route.spef OUT=$@ $(OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP)/logs/9_3_eco.log
-$(eval $(call top_backend_stage,9_4_eco_route,flow/top/detail_route.tcl,$(TOP)/9_3_eco.odb))
 
-# The ECO's closing check on output nets, on the routed top before the ECO,
-# with the buffer that gives s_axi_awready a net of its own left out: it must
-# stop and name that port (tests/cases/boundary_shared_output.tcl).
+$(TOP)/9_3_eco.def $(TOP)/9_3_eco.guide $(TOP)/9_3_eco.nets: $(TOP)/9_3_eco.odb
+
+# The nets that the post-route stage changed are routed alone, with every
+# other wire held, as the functional ECO routes its own (flow/eco): a first
+# pass, drt::check_drc round its wires against the route before, and repair
+# rounds with the new markers as blockages (flow/eco/repair.sh).
+$(TOP)/9_4_route.hash: FORCE $(TOP)/9_3_eco.odb
+	@$(STAMP) $@ $(TOP)/9_3_eco.def $(TOP)/9_3_eco.guide $(TOP)/9_3_eco.nets flow/eco/route.py
+
+$(TOP)/9_4_route.def: $(TOP)/9_4_route.hash
+	IN=$(TOP)/9_3_eco OUT=$@ THREADS=$(NUM_CORES) \
+	  openroad -python -no_init -threads $(NUM_CORES) flow/eco/route.py 2>&1 | tee $(TOP)/logs/9_4_route.log
+
+$(TOP)/9_4_splice.hash: FORCE $(TOP)/9_4_route.def
+	@$(STAMP) $@ $(TOP)/9_3_eco.odb $(TOP)/9_4_route.def flow/eco/splice.tcl
+
+$(TOP)/9_4_splice.odb: $(TOP)/9_4_splice.hash
+	IN=$(TOP)/9_3_eco.odb NETS=$(TOP)/9_3_eco.nets ROUTES=$(TOP)/9_4_route.def OUT=$@ DEF_OUT=$(TOP)/9_4_splice.def \
+	  $(OPENROAD) flow/eco/splice.tcl 2>&1 | tee $(TOP)/logs/9_4_splice.log
+
+$(TOP)/9_4_splice.def: $(TOP)/9_4_splice.odb
+
+TOP_FIRST_CHECK := $(TOP)/reports/9_4_check_first_pass
+
+$(TOP)/9_4_check.hash: FORCE $(TOP)/9_4_splice.odb
+	@$(STAMP) $@ $(TOP)/9_4_splice.odb $(TOP)/9_4_route.def.held $(TOP)/9_2_route.odb flow/eco/check_routes.tcl
+
+$(TOP)/9_4_movable.nets: $(TOP)/9_4_check.hash
+	@mkdir -p $(TOP_FIRST_CHECK)
+	IN=$(TOP)/9_4_splice.odb NETS=$(TOP)/9_3_eco.nets OUT=$(TOP_FIRST_CHECK)/eco \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(TOP)/logs/9_4_check_eco.log 2>&1 || { tail -n 5 $(TOP)/logs/9_4_check_eco.log; exit 1; }
+	IN=$(TOP)/9_2_route.odb NETS=$(TOP)/9_3_eco.nets WINDOWS=$(TOP_FIRST_CHECK)/eco.windows \
+	  COMPARE=$(TOP_FIRST_CHECK)/eco.markers OUT=$(TOP_FIRST_CHECK)/new_markers.txt NEIGHBOURS_OUT=$(TOP_FIRST_CHECK)/neighbours.nets \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(TOP)/logs/9_4_check_before.log 2>&1 || { tail -n 5 $(TOP)/logs/9_4_check_before.log; exit 1; }
+	sort -u $(TOP)/9_4_route.def.held > $@.partial
+	mv $@.partial $@
+
+$(TOP)/9_4_repair.hash: FORCE $(TOP)/9_4_movable.nets
+	@$(STAMP) $@ $(TOP)/9_4_splice.odb $(TOP)/9_4_splice.def $(TOP)/9_4_movable.nets $(TOP_FIRST_CHECK)/new_markers.txt \
+	  $(TOP)/9_3_eco.guide $(TOP)/9_3_eco.nets $(TOP)/9_4_route.def $(TOP)/9_2_route.odb \
+	  flow/eco/repair.sh flow/eco/route.py flow/eco/splice.tcl flow/eco/check_routes.tcl
+
+$(TOP)/9_4_eco_route.odb: $(TOP)/9_4_repair.hash
+	PATCH=$(TOP)/9_3_eco FIRST_ROUTE=$(TOP)/9_4_route.def SPLICE=$(TOP)/9_4_splice \
+	  FIRST_MARKERS=$(TOP_FIRST_CHECK)/new_markers.txt FIRST_MOVABLE=$(TOP)/9_4_movable.nets \
+	  OUT_DEF=$(TOP)/9_4_eco_route.def OUT_NETS=$(TOP)/9_4_eco_route.nets OUT_ODB=$@ WORK=$(TOP)/9_4_repair \
+	  flow/eco/repair.sh $(TOP) $(TOP)/9_2_route.odb $(NUM_CORES) 2>&1 | tee $(TOP)/logs/9_4_repair.log
+
+$(TOP)/9_4_eco_route.def $(TOP)/9_4_eco_route.nets: $(TOP)/9_4_eco_route.odb
+
+# The boundary buffers' closing check on output nets, on the database before
+# the stage that puts them in, with the buffer that gives s_axi_awready a net
+# of its own left out: it must stop and name that port
+# (tests/cases/boundary_shared_output.tcl).
 .PHONY: eco-output-nets-faults
-eco-output-nets-faults: $(TOP)/9_2_route.odb
+eco-output-nets-faults: $(TOP)/8_2_balance.odb
 	@mkdir -p $(TOP)/tests
-	! IN=$(TOP)/9_2_route.odb $(OPENROAD) tests/cases/boundary_shared_output.tcl > $(TOP)/tests/boundary_shared_output.log 2>&1
+	! IN=$(TOP)/8_2_balance.odb $(OPENROAD) tests/cases/boundary_shared_output.tcl > $(TOP)/tests/boundary_shared_output.log 2>&1
 	grep -q "^planted: no buffer before s_axi_awready" $(TOP)/tests/boundary_shared_output.log
 	grep "s_axi_awready: its net still leads to another output after the boundary buffers" $(TOP)/tests/boundary_shared_output.log
-	@echo "the ECO stops on an output net that leads to another output"
+	@echo "the boundary buffers stop on an output net that leads to another output"
 $(eval $(call top_backend_stage,final,flow/top/finish.tcl,$(TOP)/9_4_eco_route.odb))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

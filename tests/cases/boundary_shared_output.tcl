@@ -1,9 +1,10 @@
-# Fault case for the ECO's closing check on output nets
-# (flow/top/boundary_buffers.tcl): the boundary buffers of the routed top,
-# with the buffer that would give s_axi_awready a net of its own left out.
-# s_axi_awready and s_axi_wready share one net before the ECO, so
-# s_axi_awready's net then still leads to s_axi_wready's repeaters, and
-# buffer_far_ports must stop with an error that names s_axi_awready.
+# Fault case for the closing check on output nets
+# (flow/top/boundary_buffers.tcl): the boundary buffers of the top before the
+# clock tree's repair stage, with the buffer that would give s_axi_awready a
+# net of its own left out. s_axi_awready and s_axi_wready share one net
+# there, so s_axi_awready's net then still leads to s_axi_wready's
+# repeaters, and buffer_far_ports must stop with an error that names
+# s_axi_awready.
 source $::env(TIC_ROOT)/flow/top/corners.tcl
 
 read_db $::env(IN)
