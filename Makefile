@@ -207,7 +207,7 @@ ci:
 # and its result.
 SIGNOFF_FIRST := signoff-tile scan-test-tile
 SIGNOFF_STEPS := signoff-top eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
-  targets targets-faults flat-timing flat-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
+  targets targets-faults flat-timing flat-timing-faults edge-timing edge-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 SIGNOFF_TURNS := signoff-top signoff-top-eco
 SIGNOFF_RELEASE_PREP := gds-top views-top

@@ -374,6 +374,21 @@ section "boundary hold paths" {
 
 step boundary
 
+# the worst hold slack through each tile pin, for the comparison with the
+# top's own view of the tiles (scripts/edge_timing.tcl)
+if {[info exists ::env(EDGE_SLACKS)] && $::env(EDGE_SLACKS) ne ""} {
+  set file [open $::env(EDGE_SLACKS) w]
+  foreach pin [get_pins [lmap tile $tiles {string cat $tile /*}]] {
+    set paths [find_timing_paths -path_delay min -through $pin]
+    if {[llength $paths]} {
+      puts $file [format "%s %s %.2f" [get_full_name $pin] [get_property $pin direction] \
+        [get_property [lindex $paths 0] slack]]
+    }
+  }
+  close $file
+  step edges
+}
+
 section session {
   foreach line $steps {
     sta::report_line $line

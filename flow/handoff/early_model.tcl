@@ -23,8 +23,8 @@ proc port_arrival {clock port edge min_max} {
   return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
 }
 
-# the worst hold slack from each input port, by the data's edge, as a dict
-# keyed by port and edge
+# the worst hold slack from each input port, by the data's edge, and the
+# arrival at the port on that path, as a dict keyed by port and edge
 proc input_hold_slacks {} {
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -41,7 +41,9 @@ proc input_hold_slacks {} {
     foreach edge {rise fall} {
       set paths [find_timing_paths -${edge}_from $port -path_delay min]
       if {[llength $paths]} {
-        dict set slacks [list $name $edge] [get_property [lindex $paths 0] slack]
+        set path [lindex $paths 0]
+        dict set slacks [list $name $edge] \
+          [list [get_property $path slack] [get_property [lindex [get_property $path points] 0] arrival]]
       }
     }
   }
@@ -67,11 +69,15 @@ proc write_early_model {model early library {hold_derate {}}} {
     set derated [input_hold_slacks]
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
-    dict for {key slack} $nominal {
+    # The input delays count from a flop's clock arrival inside the block,
+    # which the derates move too, so the arrival at the port is taken out.
+    dict for {key figures} $nominal {
       if {![dict exists $derated $key]} {
         error "$key: a hold path without derates and none with them"
       }
-      set shift [expr {$slack - [dict get $derated $key]}]
+      lassign $figures slack arrival
+      lassign [dict get $derated $key] derated_slack derated_arrival
+      set shift [expr {$slack - $derated_slack - ($arrival - $derated_arrival)}]
       if {$shift < -0.05} {
         error "$key: the derates raise the hold slack by [format %.2f [expr {-$shift}]] ps"
       }
