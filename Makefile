@@ -196,18 +196,20 @@ ci:
 # one fails, so that the run shows all of its misses.
 #
 # The tile comes first (its sign-off runs its scan test), then the released
-# top's final database, GDS and views. From there three chains run side by
+# top's final database, GDS and views. From there four chains run side by
 # side, since none of them builds a file that another reads: the released
-# top's sign-off and checks (SIGNOFF_STEPS), the ECO's sign-off and the
-# checks that read that sign-off run (ECO_SIGNOFF_STEPS, eco/eco.mk and
+# top's sign-off and the checks that read that sign-off run (SIGNOFF_STEPS),
+# the released top's other checks (RELEASE_CHECK_STEPS), the ECO's sign-off
+# and the checks that read it (ECO_SIGNOFF_STEPS, eco/eco.mk and
 # eco/checks.mk), and the ECO's checks on its final database
 # (ECO_CHECK_STEPS), which start once the ECO's stages have built it. The two
 # sign-off runs of the top take turns on a lock, for memory. Each chain's
 # output is in build/logs/signoff_<chain>.log; the console shows each step
 # and its result.
 SIGNOFF_FIRST := signoff-tile scan-test-tile
-SIGNOFF_STEPS := signoff-top eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
-  targets targets-faults flat-timing flat-timing-faults edge-timing edge-timing-faults fourstate fourstate-faults power-cycle power-cycle-faults \
+SIGNOFF_STEPS := signoff-top targets targets-faults flat-timing flat-timing-faults edge-timing edge-timing-faults
+RELEASE_CHECK_STEPS := eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
+  fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 SIGNOFF_TURNS := signoff-top signoff-top-eco
 SIGNOFF_RELEASE_PREP := gds-top views-top
@@ -236,11 +238,12 @@ signoff:
 	chain tile $(SIGNOFF_FIRST); \
 	prepare release $(SIGNOFF_RELEASE_PREP); \
 	chain release $(SIGNOFF_STEPS) & \
+	chain release-checks $(RELEASE_CHECK_STEPS) & \
 	{ prepare eco $(SIGNOFF_ECO_PREP); \
 	  chain eco-checks $(ECO_CHECK_STEPS) & chain eco $(ECO_SIGNOFF_STEPS); wait; } & \
 	wait; \
 	passed=0; failed=0; \
-	for name in tile release eco eco-checks; do \
+	for name in tile release release-checks eco eco-checks; do \
 	  if [[ -f $(SIGNOFF_LOGS)/signoff_$$name.count ]]; then read p f < $(SIGNOFF_LOGS)/signoff_$$name.count; \
 	  else p=0; f=1; echo "== the $$name chain left no count"; fi; \
 	  passed=$$((passed + p)); failed=$$((failed + f)); \

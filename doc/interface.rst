@@ -301,6 +301,8 @@ Requests that meet on one resource
      - ``PGOOD_LOST`` stays set, since a write of 1 clears only a loss that a read of ``STATUS`` accepted at the same edge would return
    * - host power-down request during an LMS burst
      - isolation is raised when the burst ends; the epoch in progress is discarded
+   * - fall of synchronized ``cal_pgood`` during an LMS burst, also while a host power-down request waits for that burst
+     - the burst stops where it is, because isolation is forced at once. The slices that it has written keep their new values and the others their old ones, no refresh follows, and ``PGOOD_LOST`` is set
    * - end of an epoch while the LMS engine is still busy with the previous update (possible only at E = 0, when a refresh holds off its write bursts)
      - the epoch is counted in ``EPOCH_COUNT`` and not used for an update
 

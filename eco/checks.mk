@@ -94,6 +94,6 @@ views-model-eco-faults:
 # In `make signoff`, the checks that read the ECO's sign-off run follow it in
 # its chain; the others start as soon as the ECO's final database is built.
 ECO_SIGNOFF_STEPS += targets-eco targets-eco-faults flat-timing-eco flat-timing-eco-faults
-ECO_CHECK_STEPS := scan-test-top-eco check-floorplan-eco check-floorplan-eco-faults \
+ECO_CHECK_STEPS := function-top-eco-faults scan-test-top-eco check-floorplan-eco check-floorplan-eco-faults \
   fourstate-eco fourstate-eco-faults power-cycle-eco power-cycle-eco-faults \
   check-clamps-eco check-clamps-eco-faults check-upf-eco check-upf-eco-faults views-eco views-model-eco views-model-eco-faults

@@ -16,7 +16,7 @@ flat_timing_inputs = $(FLAT_TILE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/fina
 flat_timing_session = MODE=$(1) CORNER=$(2) SDC=constraints/tic_top/$(1).sdc \
   TILE_NETLIST=$(FLAT_TILE_RUN)/layout/final.v TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
   TILE_SPEF=$(FLAT_TILE_RUN)/parasitics/$(2).spef TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
-  REPORT=$(3).rpt WORK=$(3).work EDGE_SLACKS=$(3).edges FLAT_TIMING_DEVELOPMENT= $(4) \
+  REPORT=$(3).rpt WORK=$(3).work EDGE_PATHS=$(3).edges FLAT_TIMING_DEVELOPMENT= $(4) \
   $(FLAT_STA) scripts/flat_timing.tcl > $(3).log 2>&1
 
 # $(1) mode, $(2) corner
@@ -99,22 +99,22 @@ flat-timing-faults: $(FLAT_SCRIPTS) $(FLAT_TIGHT_CASE) $(call flat_timing_inputs
 	grep -q "drivers without parasitics" $(FLAT_TIMING_FAULTS)/one_net_less.check
 	@echo "flat timing rejects the tightened clock, the missing SPEF and the SPEF without a net"
 
-# Hold at the tile pins at FF as the top's flow reads it, against flat
-# timing: the flow may read no pin more than 2 ps kinder. In the fault case
-# the tiles' early companions are their late views, as the flow read them
-# before release 1.5, and the comparison must fail.
+# The 20 boundary hold paths with the least slack in flat timing at FF, as
+# the top's flow reads them: the flow may read none more than 2 ps kinder.
+# In the fault case the tiles' early companions are their late views, as the
+# flow read them before release 1.5, and the comparison must fail.
 EDGE_TIMING := $(BUILD)/reports/edge_timing
 EDGE_TIMING_FAULTS := $(BUILD)/tests/edge_timing
 EDGE_TOLERANCE_PS ?= 2
-edge_session = IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef CORNER=FF SDC=constraints/tic_top/func.sdc EDGE_SLACKS=$(1) \
+edge_session = IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef CORNER=FF SDC=constraints/tic_top/func.sdc \
+  EDGE_PATHS=$(FLAT_TIMING)/func_FF.edges EDGE_SLACKS=$(1) \
   $(OPENROAD) scripts/edge_timing.tcl > $(basename $(1)).log 2>&1 || { tail -n 20 $(basename $(1)).log; exit 1; }
 
 .PHONY: edge-timing edge-timing-faults
 edge-timing: $(FLAT_TIMING)/func_FF.rpt $(TOP)/final.odb scripts/edge_timing.tcl scripts/compare_edges.py
 	@mkdir -p $(EDGE_TIMING)
 	$(call edge_session,$(EDGE_TIMING)/flow_FF.txt)
-	python3 scripts/compare_edges.py --flow $(EDGE_TIMING)/flow_FF.txt --flat $(FLAT_TIMING)/func_FF.edges \
-	  --tolerance $(EDGE_TOLERANCE_PS) | tee $(EDGE_TIMING)/summary.txt
+	python3 scripts/compare_edges.py $(EDGE_TIMING)/flow_FF.txt --tolerance $(EDGE_TOLERANCE_PS) | tee $(EDGE_TIMING)/summary.txt
 
 edge-timing-faults: $(FLAT_TIMING)/func_FF.rpt $(TOP)/final.odb scripts/edge_timing.tcl scripts/compare_edges.py
 	rm -rf $(EDGE_TIMING_FAULTS)
@@ -122,7 +122,7 @@ edge-timing-faults: $(FLAT_TIMING)/func_FF.rpt $(TOP)/final.odb scripts/edge_tim
 	cp $(TIC_TILE_VIEWS)/tic_tile.lef $(TIC_TILE_VIEWS)/tic_tile_FF.lib $(EDGE_TIMING_FAULTS)/views/
 	sed 's/^library (tic_tile_FF)/library (tic_tile_FF_early)/' $(TIC_TILE_VIEWS)/tic_tile_FF.lib > $(EDGE_TIMING_FAULTS)/views/tic_tile_FF_early.lib
 	TIC_TILE_VIEWS=$(abspath $(EDGE_TIMING_FAULTS)/views) $(call edge_session,$(EDGE_TIMING_FAULTS)/late_only.txt)
-	! python3 scripts/compare_edges.py --flow $(EDGE_TIMING_FAULTS)/late_only.txt --flat $(FLAT_TIMING)/func_FF.edges \
-	  --tolerance $(EDGE_TOLERANCE_PS) > $(EDGE_TIMING_FAULTS)/late_only.summary
+	! python3 scripts/compare_edges.py $(EDGE_TIMING_FAULTS)/late_only.txt --tolerance $(EDGE_TOLERANCE_PS) \
+	  > $(EDGE_TIMING_FAULTS)/late_only.summary
 	grep "^FAIL .*more than flat timing" $(EDGE_TIMING_FAULTS)/late_only.summary | head -n 3
 	@echo "the edge comparison rejects the tiles' late views read as their early ones"

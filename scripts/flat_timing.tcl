@@ -313,6 +313,37 @@ proc crossing {path_end} {
   return [expr {$to ne "" ? "into $to" : "through a tile"}]
 }
 
+# The tile pins that each path crosses, from the top's nets on either side of
+# the tile's part, with its slack and ends, for the comparison with the top's
+# own view of the tiles (scripts/edge_timing.tcl)
+proc edge_paths {paths file_name} {
+  set file [open $file_name w]
+  foreach path $paths {
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    set crossed {}
+    set previous ""
+    foreach pin $pins {
+      set inside [tile_of $pin]
+      if {$previous ne "" && [tile_of $previous] ne $inside} {
+        set outside [expr {$inside eq "" ? $pin : $previous}]
+        set tile [expr {$inside eq "" ? [tile_of $previous] : $inside}]
+        set found [lsearch -all -inline -glob [lmap other [get_pins -of_objects [get_nets -of_objects $outside]] {get_full_name $other}] $tile/*]
+        if {[llength $found] != 1} {
+          error "[get_full_name $previous] to [get_full_name $pin]: [llength $found] pins of $tile on the net"
+        }
+        lappend crossed [lindex $found 0]
+      }
+      set previous $pin
+    }
+    if {![llength $crossed]} {
+      error "a boundary path crosses no tile pin"
+    }
+    puts $file [format "%.2f %s %s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [join $crossed ,] [get_full_name [get_property $path endpoint]]]
+  }
+  close $file
+}
+
 # One search through every tile pin gives the worst boundary path to each
 # endpoint. A copy's worst path out is taken from those, so it is missed
 # where an endpoint outside has a worse path from another copy.
@@ -354,6 +385,10 @@ proc boundary {side} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 
+  if {$side eq "min" && [info exists ::env(EDGE_PATHS)] && $::env(EDGE_PATHS) ne ""} {
+    edge_paths [lrange $paths 0 19] $::env(EDGE_PATHS)
+  }
+
   # the next search frees the path ends
   set path [lindex $paths 0]
   set worst [format %.1f [get_property $path slack]]
@@ -374,20 +409,6 @@ section "boundary hold paths" {
 
 step boundary
 
-# the worst hold slack through each tile pin, for the comparison with the
-# top's own view of the tiles (scripts/edge_timing.tcl)
-if {[info exists ::env(EDGE_SLACKS)] && $::env(EDGE_SLACKS) ne ""} {
-  set file [open $::env(EDGE_SLACKS) w]
-  foreach pin [get_pins [lmap tile $tiles {string cat $tile /*}]] {
-    set paths [find_timing_paths -path_delay min -through $pin]
-    if {[llength $paths]} {
-      puts $file [format "%s %s %.2f" [get_full_name $pin] [get_property $pin direction] \
-        [get_property [lindex $paths 0] slack]]
-    }
-  }
-  close $file
-  step edges
-}
 
 section session {
   foreach line $steps {
