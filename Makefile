@@ -208,7 +208,7 @@ ci:
 # and its result.
 SIGNOFF_FIRST := signoff-tile scan-test-tile
 SIGNOFF_STEPS := signoff-top targets targets-faults flat-timing flat-timing-faults edge-timing edge-timing-faults
-RELEASE_CHECK_STEPS := eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
+RELEASE_CHECK_STEPS := top-route-check eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
   fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 SIGNOFF_TURNS := signoff-top signoff-top-eco

@@ -41,6 +41,11 @@ for round in $(seq 1 "$rounds"); do
   if ! IN=$splice DEF=$splice.def GUIDES=$patch.guide NETS=$patch.nets \
       MOVABLE=$work/movable.nets BLOCKS=$work/blocks.txt OUT=$r.def THREADS=$threads \
       openroad -python -no_init -threads "$threads" flow/eco/route.py > "$r.route.log" 2>&1; then
+    if [[ ! -f $r.def.held ]]; then
+      echo "round $round: route.py stopped before the route ended ($r.route.log):"
+      tail -n 3 "$r.route.log"
+      exit 1
+    fi
     echo "round $round: the router did not finish ($r.route.log):"
     tail -n 1 "$r.route.log"
     if [[ ! -s $r.def.held ]]; then

@@ -143,13 +143,15 @@ if "BLOCKS" in os.environ:
     for line in open(os.environ["BLOCKS"]):
         if not line.strip():
             continue
-        match = re.match(r"^\{?([^{}]+?)\}? \{([^{}]*)\} (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$", line.strip())
+        # a Tcl list whose sources may hold braces of their own, so it is
+        # read from the right
+        match = re.match(r"^(\S.*\S) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (-?[0-9.]+) (\S+)$", line.strip())
         if match is None:
             raise SystemExit(f"marker not parsed: {line.strip()}")
-        layer = layers.findLayer(match.group(7))
+        layer = layers.findLayer(match.group(6))
         if layer is None:
             raise SystemExit(f"marker on an unknown layer: {line.strip()}")
-        x0, y0, x1, y1 = (round(float(value) * dbu) for value in match.group(3, 4, 5, 6))
+        x0, y0, x1, y1 = (round(float(value) * dbu) for value in match.group(2, 3, 4, 5))
         odb.dbObstruction_create(block, layer, min(x0, x1) - 10, min(y0, y1) - 10, max(x0, x1) + 10, max(y0, y1) + 10)
         blocked += 1
     print(f"{blocked} markers of the check between the passes blocked")

@@ -146,6 +146,20 @@ $(TOP)/9_4_eco_route.odb: $(TOP)/9_4_repair.hash
 
 $(TOP)/9_4_eco_route.def $(TOP)/9_4_eco_route.nets: $(TOP)/9_4_eco_route.odb
 
+# drt::check_drc round every net that the post-route stage routed must find
+# no marker that the route before it lacks there
+TOP_ROUTE_CHECK := $(TOP)/reports/check_routes
+
+.PHONY: top-route-check
+top-route-check: $(TOP)/9_4_eco_route.odb $(TOP)/9_2_route.odb
+	@mkdir -p $(TOP_ROUTE_CHECK)
+	IN=$(TOP)/9_4_eco_route.odb NETS=$(TOP)/9_4_eco_route.nets OUT=$(TOP_ROUTE_CHECK)/eco \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(TOP)/logs/check_routes_eco.log 2>&1 || { tail -n 5 $(TOP)/logs/check_routes_eco.log; exit 1; }
+	IN=$(TOP)/9_2_route.odb NETS=$(TOP)/9_4_eco_route.nets WINDOWS=$(TOP_ROUTE_CHECK)/eco.windows \
+	  COMPARE=$(TOP_ROUTE_CHECK)/eco.markers OUT=$(TOP_ROUTE_CHECK)/new_markers.txt \
+	  $(OPENROAD) flow/eco/check_routes.tcl > $(TOP)/logs/check_routes_before.log 2>&1 \
+	  || { tail -n 3 $(TOP)/logs/check_routes_before.log; cat $(TOP_ROUTE_CHECK)/new_markers.txt; exit 1; }
+
 # The boundary buffers' closing check on output nets, on the database before
 # the stage that puts them in, with the buffer that gives s_axi_awready a net
 # of its own left out: it must stop and name that port
