@@ -40,7 +40,7 @@ FORCE:
 # synthesis with ORFS
 # $(1) design, $(2) folder, $(3) ORFS configuration, $(4) further inputs
 define orfs_synthesis
-$(2)/1_synth.hash: FORCE $(4)
+$(2)/1_synth.hash: FORCE
 	@$$(STAMP) $$@ $(3) flow/common/synth.mk $(4) -- POLY_ORDER=$$(POLY_ORDER) $$(DONT_USE)
 
 $(2)/1_synth.v: $(2)/1_synth.hash

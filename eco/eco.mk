@@ -20,7 +20,7 @@ eco-src: $(ECO_SRC)/applied
 
 # The patched RTL, synthesized as the top is. Its stamp holds the patched RTL
 # alone, so that a change to a bench patch does not synthesize again.
-$(ECO)/1_synth.hash: $(ECO_SRC)/applied
+$(ECO)/1_synth.hash: $(ECO_SRC)/applied $(TOP_ABSTRACT_FILES)
 $(eval $(call orfs_synthesis,tic_top,$(ECO),flow/eco/config.mk,$(addprefix $(ECO_SRC)/,$(TOP_RTL)) $(TOP_ABSTRACT_FILES) flow/top/config.mk))
 
 .PHONY: synth-top-eco

@@ -10,6 +10,8 @@ TOP_ABSTRACT_FILES := $(TOP_ABSTRACT)/tic_tile.lef $(foreach corner,SS TT FF,$(T
 TOP_COMMON := flow/common/libraries.tcl flow/common/scan.tcl flow/top/settings.tcl flow/top/macros.tcl \
   flow/top/region.tcl $(TOP_SDC) $(TOP_ABSTRACT_FILES)
 
+# ORFS reads the tile's views, which make builds first
+$(TOP)/1_synth.hash: $(TOP_ABSTRACT_FILES)
 $(eval $(call orfs_synthesis,tic_top,$(TOP),flow/top/config.mk,$(TOP_RTL) $(TOP_ABSTRACT_FILES)))
 $(eval $(call openroad_stage,$(TOP),2_floorplan,flow/top/floorplan.tcl,$(TOP)/1_synth.v,$(TOP_COMMON)))
 $(eval $(call openroad_stage,$(TOP),3_scan,flow/tile/scan_swap.tcl,$(TOP)/2_floorplan.odb,$(TOP_COMMON)))
