@@ -21,19 +21,22 @@ reason = "functional ECO of release 1.4: a new sink on the register file's clock
 
 # Bounds set before the sign-off run from the patch stage on the released
 # database (flow/eco/patch_cone.py and flow/eco/patch.tcl): the synthesized
-# cones give 17 gates and 1 flop, their new branches 12 repeaters, no cell of
-# the released top moves, 72 nets change pins and are routed again, and the 8
-# output nets of the removed cells go (80 nets). One released net whose pins
+# cones give 17 gates and 1 flop, their new branches 15 repeaters, no cell of
+# the released top moves, 75 nets change pins and are routed again, and the 8
+# output nets of the removed cells go (83 nets). One released net whose pins
 # do not change is routed again as well (eco/reroute.txt: its wire end blocked
-# a changed net's pin access), which the first route that held the other
-# nets' patches showed (81). The repair pass may then move held nets beside
-# the new wires where drt::check_drc finds a corner too close (flow/eco/route.py);
-# on the released build of 92b1050 it moved one of 13. The bound allows 9, as
-# the released route moves between clean runs: 90. The bound was 72 before the
-# first sign-off run, 80 after it, and 81 and 90 with the two route changes.
+# a changed net's pin access). The repair pass may then move held nets beside
+# the new wires where drt::check_drc finds a corner too close
+# (flow/eco/route.py); on the released build of 92b1050 it moved one of 13,
+# and on the base of release 1.5 none. The bound allows 6 such nets: 90.
+# History: cells_added was 30 with 12 repeaters until the base of release 1.5,
+# where a branch of 58 um across a tile broke the slew limit by 0.5 ps and new
+# branches were given from 40 um instead of 60 (3 more repeaters, 3 more
+# nets); nets_rerouted was 72 before the first sign-off run, 80 after it, and
+# 81 and 90 with the two route changes of release 1.4.
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 33
 
 [[goal]]
 figure = "cells_moved"

@@ -429,10 +429,14 @@ puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
 
-# A new load far from every pin that its net had before gets a branch of its
-# own: a buffer beside the nearest old pin, and repeaters toward the load at
-# most $repeat_um apart. The old pins keep their wires' load. A new net's
-# far loads are treated alike from its driver.
+# A new load more than $branch_um from every pin that its net had before
+# gets a branch of its own: a buffer beside the nearest old pin, and
+# repeaters toward the load at most $repeat_um apart. The old pins keep their
+# wires' load. A new net's far loads are treated alike from its driver. On
+# the base of release 1.5, a load 58 um from its net's nearest pin, across
+# u_tile4 on M7, took the slew of a BUFx4's net from 151 ps to 320.5 ps at
+# SS, over the limit of 320 ps, so the branch starts at 40 um.
+set branch_um 40
 set repeat_um 60
 set repeater_master BUFx6f_ASAP7_75t_R
 set buffers {}
@@ -485,7 +489,7 @@ foreach net [$block getNets] {
       }
     }
     lassign $nearest distance x0 y0
-    if {$distance <= $repeat_um * $dbu} {
+    if {$distance <= $branch_um * $dbu} {
       continue
     }
     set count [expr {int(ceil(double($distance) / ($repeat_um * $dbu)))}]
