@@ -388,7 +388,7 @@ Hand-off views
      - top only
      - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
 
-No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's ECO therefore puts a buffer beside each pin whose boundary cell stood more than 20 um from it (150 ports on the build of beca553, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge). Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the ECO stops if any output's net still leads to another output.
+No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's clock-tree repair stage (8_cts) therefore puts a buffer beside each pin whose boundary cell stands more than 20 um from it (150 ports on the build of beca553 and 151 from release 1.5 on, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge), ahead of the timing repairs and the route. Until release 1.4 the post-route stage put them in and then routed the whole top again. Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the stage stops if any output's net still leads to another output. The post-route stage runs the same step again, which adds a buffer only where a repair since then left a boundary cell far from its pin, and repeats that check.
 
 ``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 92b1050 (Both levels from an empty build folder at 92b1050, in one run).
 
@@ -430,7 +430,7 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
 
 Every port is within the tolerance on that build; ``s_axi_wready`` reads +5.1 ps setup and -3.5 ps hold. On the build of 5e0c9ea, before its own buffer, ``s_axi_wready`` failed (+38.1 ps setup, -35.2 ps hold): it was fed from ``s_axi_awready``'s net, and the model's arc was its arrival with ``s_axi_awready`` unloaded (Both levels from an empty build folder at 92b1050, in one run). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
 
-The tile's views that the top's flow reads (``build/tic_tile/views``) have no early companion, so the top's flow times a tile output's early paths on its late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
+The tile's views that the top's flow reads (``build/tic_tile/views``) are written the same way, and from release 1.5 on each has an early companion that the flow reads with ``read_liberty -min``. Without it the flow timed a tile output's early paths on the late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). The companion's hold checks also carry the top's derates on the tile's own paths. A hold check in a model is the tile's clock insertion plus the flop's hold time less the data path from the pin, all at a derate of 1.0, and the top derates no check, so flat timing, which derates the capture clock inside the tile by 1.05 and the data path by 0.95, asks about 5% of the tile's clock and data paths more. For each input and data edge the companion's hold tables therefore move by the hold slack that those derates take from the worst hold path out of that input in the tile's own session. The tile's input delays count from a flop's clock arrival inside the tile, which the derates move as well, so the arrival at the pin is taken out. At FF the tables move by up to 8.8 ps (``in_data[38]``, falling) and by 7.8 ps at ``cb_slice[0]``, at SS by up to 15.8 ps (the tile of releases 1.4 and 1.5). The hand-off's own early companions keep the model's hold checks, since a chip may derate its checks by its own rules. ``make edge-timing`` times the 20 boundary hold paths with the least flat slack at FF in the top's flow and fails where the flow reads one more than 2 ps better than flat timing; with the late views alone, as the flow read them before, it reads them 5.9 to 7.9 ps better, and the fault case shows that it fails then. Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
 
 SRAM model
 ----------
@@ -464,16 +464,13 @@ Release 1.4 is a functional ECO on the final database of release 1.3. It adds ``
 
 The new flop joins scan chain 17 between ``local_slice[1]`` and ``u_register_file.limit``. Chain 17 then has 2,352 flip-flops, and its data reaches ``scan_out[17]`` not inverted, where release 1.3 inverted it. The other chains are unchanged. The ECO's own stitching log (``build/tic_top_eco/logs/scan.log``) gives the lengths that the scan test reads.
 
-The patch's 17 gates and 12 repeaters stand beside the registers that they feed and the nets that they tap. The cells of ``PGOOD_LOST`` and of ``STATUS`` bit 5 lie in the always-on band at the register file. The cells of ``REVISION`` lie in the channels between the tiles, between the read decode at y = 470 um and ``s_axi_rdata[12]`` at y = 239 um, because that is where their inputs and their register stand. No port arc changes, since every port is registered. The ECO'd top's views are written as the released top's are, from its own final database (``make views-eco`` into ``build/handoff_eco/tic_top``), and ``make views-model-eco`` checks its model.
+The patch's 17 gates and 15 repeaters (12 on the base of release 1.3) stand beside the registers that they feed and the nets that they tap. The cells of ``PGOOD_LOST`` and of ``STATUS`` bit 5 lie in the always-on band at the register file. The cells of ``REVISION`` lie in the channels between the tiles, between the read decode at y = 470 um and ``s_axi_rdata[12]`` at y = 239 um, because that is where their inputs and their register stand. No port arc changes, since every port is registered. The ECO'd top's views are written as the released top's are, from its own final database (``make views-eco`` into ``build/handoff_eco/tic_top``), and ``make views-model-eco`` checks its model.
 
 Status
 ------
 
-``make signoff`` ran from an empty build folder at 92b1050, in one run (Both levels from an empty build folder at 92b1050, in one run). The tile passes the sign-off command (SIGNOFF PASS, 28 checks) and so does the top (SIGNOFF PASS, 30 checks): setup +13.8 ps at SS, hold +6.6 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. Every project check of that run passed, the model check of the top's Liberty included. The following are open:
+``make signoff`` ran from an empty build folder at 6234dda, in one run (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does). The tile passes the sign-off command (SIGNOFF PASS, 28 checks) and so does the top (SIGNOFF PASS, 30 checks): setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. Every project check of that run on the top passed, the model check of its Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps). A second build of the top from another empty folder at the same commit and thread count gave the same final DEF, database, netlist and SPEF.
 
-- The ECO routes the whole top again.
-- The ECO's setup margin of 10 ps was taken from two builds.
-
-Release 1.4 (above) passes the sign-off command (SIGNOFF PASS, 31 checks, routing and drc included): setup +14.4 ps at SS and hold +6.5 ps at FF, from one ``make signoff`` from an empty build folder that rebuilt the tile and the released top first (Release 1.4: both levels and the ECO from an empty build folder, in one run). Every project check passes on the ECO'd top with its fault cases, the model check of its Liberty included (worst port ``jtx_data``, +9.3 ps setup and -6.7 ps hold against 30 ps). The ECO routes 74 nets again and removes 8; every other wire is the released top's.
+Release 1.4 (above) on that base failed the sign-off command on one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), and every project check on the ECO'd top passed. With the ECO's branch rule of 7f29e6b, which gives a new load more than 40 um from its net's nearest old pin a branch of its own, the ECO redone on the same base passed every sign-off check but ``levels`` and ``record``, which need the tile's own sign-off run in the same build folder (setup +12.7 ps, hold +4.6 ps); no run from an empty build folder has yet been made with it. Release 1.4 as built at 7edaa80 on the base of release 1.3 passed the sign-off command (SIGNOFF PASS, 31 checks).
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 92b1050 in its run record).

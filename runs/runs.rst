@@ -337,5 +337,55 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 0 new drt::check_drc markers round the routed nets; routing, drc, lvs and electrical pass; SIGNOFF PASS
      - 36,693 placed cells
      - 2026-12-26-release-1.4-signoff.rst
+   * - tile
+     - 6234dda
+     - ``make signoff`` from an empty build folder at 14 threads, release 1.5; sign-off (final DEF that of release 1.4)
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0
+     - 27,415 placed cells
+     - 2026-12-26-release-1.5-signoff.rst
+   * - top
+     - 6234dda
+     - same run: release 1.5's base flow (boundary buffers in 8_cts, M7 off the tile edges' gcells, tiles' early views, post-route stage routing 19 nets alone); sign-off, every project check
+     - +12.3 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - 0
+     - 0 markers after the first detailed route; drc, lvs and electrical pass; SIGNOFF PASS
+     - 36,738 placed cells
+     - 2026-12-26-release-1.5-signoff.rst
+   * - top
+     - 6234dda
+     - second build from an empty folder at 14 threads (``make signoff-top``)
+     - +12.3 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - 0
+     - every database, netlist and DEF the same file as in the run above
+     - 36,738 placed cells
+     - 2026-12-26-release-1.5-signoff.rst
+   * - top, ECO
+     - 6234dda, same run
+     - release 1.4's functional ECO on release 1.5's base (17 gates, 1 flop, 12 repeaters); sign-off, every project check
+     - +12.7 ps (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - electrical fails on one pin (eco13566/A1, 320.5 ps against 320); every project check passes
+     - 36,760 placed cells
+     - 2026-12-26-release-1.5-signoff.rst
+   * - top, ECO
+     - 7f29e6b, on the build of 6234dda
+     - the ECO again with branches from 40 um (15 repeaters), three repair rounds
+     - +12.7 ps (sign-off)
+     - 0
+     - +4.6 ps (sign-off)
+     - 0
+     - electrical, goals (33 added, 84 nets), routing, drc and lvs pass; levels and record fail for want of the tile's own sign-off run in that folder
+     - 36,763 placed cells
+     - 2026-12-26-release-1.5-signoff.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

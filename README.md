@@ -2,11 +2,11 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. Release 1.4 is the released top with a functional ECO that adds `STATUS.PGOOD_LOST` and `CONFIG.REVISION` (section "Release 1.4"). One `make signoff` from an empty build folder, in this checkout with the locked limits beside it, started at 7edaa80 and ran the ECO's steps on the files of 8be19d1 (runs/2026-12-26-release-1.4-signoff.rst). It gave SIGNOFF PASS on the tile (28 checks), on the released top (30) and on the ECO'd top (31), the lock check included, and ended with every project check passing on both tops, each with its fault cases (43 of 43 steps). By the project's own definition below, release 1.4 is signed off; what stays open is listed under "Open". Release 1.3 (92b1050, runs/2026-12-25-one-run-signoff.rst) is the released top that the ECO starts from, and the run rebuilt it with the same figures.
+The specification is in doc/ (plan.rst, interface.rst, design_review.rst, integration.rst). Both levels are built at full size to GDS. Release 1.5 rebuilds the top with a base flow that repeats exactly at a fixed thread count, puts the boundary buffers in before the route, routes only the nets that its post-route stage changes, and reads the tiles' hold checks as flat timing does (section "Release 1.5"), and applies release 1.4's functional ECO, which adds `STATUS.PGOOD_LOST` and `CONFIG.REVISION`, on that base. One `make signoff` from an empty build folder at 6234dda, with no commit made while it ran, gave SIGNOFF PASS on the tile (28 checks) and on the top (30), and 46 of its 47 steps passed with their fault cases (runs/2026-12-26-release-1.5-signoff.rst). The ECO'd top failed one check there, electrical, on one pin 0.5 ps over the slew limit. The ECO's branch rule was fixed at 7f29e6b and the ECO redone on that run's base, where the ECO'd top passed every sign-off check, electrical and goals included, except `levels` and `record`, which ask for the tile's own sign-off run in the same build folder; that run was not made there for time. No single run has yet given SIGNOFF PASS on all three at one commit, so release 1.5 is not signed off in full; what stays open is listed under "Open". Release 1.4 (7edaa80, runs/2026-12-26-release-1.4-signoff.rst) remains the last release signed off on all three.
 
 ![routed top level: signal routing by layer, the M7 to M9 grid, the VDD_CAL region outlined in yellow](runs/img/tic_top_routed.png)
 
-The picture is of the routed top built by `make signoff` at 92b1050 (runs/2026-12-25-one-run-signoff.rst). Tiles are grey and SRAMs violet; signal wires are blue (M2), green (M3), orange (M4), red (M5), cyan (M6) and pink (M7); the grid's straps are thin red (VDD), blue (VSS) and orange (VDD_CAL) lines. A close view of `u_tile7`'s east edge, from the same build, is in runs/img/tic_top_edge_east.png.
+The picture is of the routed top built by `make signoff` at 6234dda (runs/2026-12-26-release-1.5-signoff.rst). Tiles are grey and SRAMs violet; signal wires are blue (M2), green (M3), orange (M4), red (M5), cyan (M6) and pink (M7); the grid's straps are thin red (VDD), blue (VSS) and orange (VDD_CAL) lines. A close view of `u_tile7`'s east edge, from the same build, is in runs/img/tic_top_edge_east.png.
 
 ## Targets and results
 
@@ -14,25 +14,25 @@ The picture is of the routed top built by `make signoff` at 92b1050 (runs/2026-1
 
 | target | specification | tile (`tic_tile`) | top (`tic_top`) | commit, run |
 |---|---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps (sign-off) | +13.8 ps (sign-off; flat timing over both levels +13.8 ps) | `make signoff` at 92b1050 from an empty build folder, runs/2026-12-25-one-run-signoff.rst |
-| hold at FF, 8 ps uncertainty | not negative | +9.5 ps (sign-off) | +6.6 ps (sign-off, worst over corners and modes; flat +6.5 ps, +6.5 ps across tile edges) | as above |
+| clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack not negative | +32.1 ps (sign-off) | +12.3 ps (sign-off; flat timing over both levels +12.3 ps) | `make signoff` at 6234dda from an empty build folder, runs/2026-12-26-release-1.5-signoff.rst |
+| hold at FF, 8 ps uncertainty | not negative | +9.5 ps (sign-off) | +5.1 ps (sign-off, worst over corners and modes; flat +5.1 ps, +8.6 ps across tile edges) | as above |
 | modes `func`, `caloff`, `shift` | all close | all three pass in sign-off | all three pass in sign-off and in flat timing at SS and FF | as above |
 | routing, DRC, LVS | clean | clean (sign-off) | clean (sign-off: no routing marker, nothing beyond stock in the deck, LVS clean) | as above |
 | electrical | slew, capacitance, port buffers | pass | pass (sign-off, 19 items) | as above |
 | throughput | 1.0 word per cycle | - | 1.0 (bench `workload`) | sign-off bench |
 | latency | tile at most 15, pins at most 19, equal for all positions | 11 at order 2 | 15 pins to pins, all 32 positions | bench `latency`, tests/tile_latency |
-| tile utilization | 58% | 58.45% of the core on the final database | - | `make targets`, 92b1050 |
+| tile utilization | 58% | 58.45% of the core on the final database | - | `make targets`, 6234dda |
 | outline | die-area goals 6,700 and 98,000 um2, about 3:1 | 6,669 um2 (134.2 x 49.7 um) | 96,995 um2 (179.2 x 541.4 um), 3.02:1 | sign-off goals; `make targets` |
-| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets`, 92b1050 |
-| SLVT share | at most 28% of instances | 0% | 0% | `make targets`, 92b1050 |
-| static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies (VSS 1.78%); together at 1.25x: VDD 1.41%, VDD_CAL 1.34% | `make targets`, 92b1050 |
-| size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 36,671 placed | 255,993 placed instances, taps and fill apart (`make targets`, 92b1050) |
-| hand-off model | the project's model check, 30 ps on every port | - | pass on every port, worst `jtx_data` (+9.4 ps setup, -6.8 ps hold); both fault cases rejected | `make views-model`, 92b1050 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks), and in a release run | SIGNOFF PASS (30 checks), and in a release run | `make signoff` at 92b1050 |
+| channels between tiles | at most 10 um | - | 8.06 to 8.11 um | `make targets`, 6234dda |
+| SLVT share | at most 28% of instances | 0% | 0% | `make targets`, 6234dda |
+| static IR drop | tile 0.3%, top 2.1%, together 3% at 1.25x | 0.29% (sign-off) | sign-off passes all three supplies (VSS 1.78%); together at 1.25x: VDD 1.41%, VDD_CAL 1.34% | `make targets`, 6234dda |
+| size | about 233,000 placed instances (209,700 to 256,300) | 27,136 synthesized, 27,415 placed | 32,606 own cells synthesized, 36,738 placed | 256,060 placed instances, taps and fill apart (`make targets`, 6234dda) |
+| hand-off model | the project's model check, 30 ps on every port | - | pass on every port, worst `jtx_data` (+10.0 ps setup, -7.3 ps hold); both fault cases rejected | `make views-model`, 6234dda |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks) | `make signoff` at 6234dda |
 
-The tile's figures repeat exactly between clean runs of `make signoff NUM_CORES=14`, but the top's do not. A clean run at 9e3e004 from a fresh checkout, also at 14 threads, read +13.1 ps of setup and +7.1 ps of hold in sign-off against +13.8 and +6.6 ps here, and +2.5 ps of hold at FF in flat timing against +6.5 ps, with the same placement, power and wire length. The cause is in the clock repair stage (8_cts): `reorder_scan_chains` removes the old scan links' 68 buffers in the order of `lsort -unique` over Tcl object handles, whose text holds memory addresses, so the 67 cells and nets that repair adds next take different database IDs from run to run. Every other stage from scan stitching to the ECO gave an identical database when it was rerun from its own input, but the detailed router takes nets in ID order. A rerun of 9_2_route with the IDs permuted routed 5,982 of 37,395 nets differently and read -5.8 ps of setup before the ECO, against -6.6 ps here and -7.6 ps in that run. A top figure within a few picoseconds of its limit is therefore one sample of this spread. The run of release 1.4 (7edaa80, runs/2026-12-26-release-1.4-signoff.rst) gave the figures of 92b1050 again on both levels, to the last digit of sign-off's report. The fix, sorting by ID or name, changes the frozen flow of release 1.3 and is left for a later release.
+From release 1.5 on, the top's base flow removes and adds cells in an order taken from names, never from object handles. Until then 8_cts removed the old scan links' buffers in the order of `lsort -unique` over Tcl handles, whose text holds memory addresses, so the cells that repair added next took different database IDs from run to run and the detailed router, which takes nets in ID order, routed the top differently (a clean run at 9e3e004 read +2.5 ps of hold at FF in flat timing where 92b1050 read +6.5 ps). The same fault stood in the removal of tied ports' tie cells at scan stitching (both levels); it left the tile unchanged. Whether the top now repeats exactly at a fixed thread count is shown by two builds from empty build folders at 14 threads (section "Release 1.5").
 
-The thinnest hold paths at FF cross into the tiles on the coefficient bus, from the last delay register of a coefficient row to the tile's bus register (`u_tile7`, `cb_slice[0]`: +6.5 ps flat on the build of 92b1050). The capture clock arrives 65.6 ps after the launch clock, through about 120 ps of the tile's own tree, and the data takes 85.4 ps, 47.6 ps of it in the tile's input buffer and hold buffers. The top's flow reads these paths about 7 ps better than flat timing, because the tile's Liberty view gives each input a fixed hold check written at derates of 1.0, so the 5% allowance on the tile's internal clock and data paths is lost. The missing early companion plays no part on these inputs; on the tile outputs it hides 6.7 ps. With the top's hold repair aiming at 5 ps in the flow's view, such a path can end about 2 ps short in flat timing. A hold uncertainty of 16 ps on the tiles' clock pins in the flow's hold repairs (8 ps plus 5% of the roughly 165 ps inside the tile), and the early companion of the tile's views read with `read_liberty -min`, would hold the margin; both change the frozen flow and are not made.
+The thinnest hold paths across the tile edges at FF enter the tiles on the coefficient bus, from the last delay register of a coefficient row to the tile's bus register (`u_tile7`, `cb_data[4]`: +8.6 ps flat at 6234dda). The tile's Liberty view gives each input a hold check written at derates of 1.0, and the top derates no check, so the 5% allowance on the tile's own clock and data paths was lost in the top's flow, which read these paths about 7 ps better than flat timing. The tile's views that the top's flow reads now have an early companion (`read_liberty -min`) whose hold tables carry that allowance, derived in the tile's own session (doc/integration.rst, "Hand-off views"). On the 20 boundary hold paths with the least flat slack, the flow now reads 0.5 to 1.4 ps less than flat timing (`make edge-timing`).
 
 ## Closed and open
 
@@ -40,32 +40,63 @@ Closed:
 - The specification, the review table with its fifteen cases, the integration notes and the hand-off views of both levels (`make views`: GDS, LEF, Liberty at SS, TT and FF each from a session of its own with an early companion for `read_liberty -min`, netlists with and without supplies, SPEF, SDC per mode, UPF).
 - The bit-accurate reference model, the RTL of both levels and the self-checking bench: function, mutants (30 of 30 and 20 of 20 on each level) and coverage (99.78% lines, 99.76% branches on the top) pass in sign-off. The coherent-tone case of review item R3 converges to 0.28 LSB at E = 4, after the snapshot's residue blocks; review item R5's busy-estimator assertion is bound into the estimator.
 - One `make signoff` from an empty build folder at 92b1050: SIGNOFF PASS on both levels and every project check passing (runs/2026-12-25-one-run-signoff.rst). The earlier clean runs had passed only in a second pass from the ECO on (5e0c9ea) or had failed the top (e8a58bb).
-- The model check of the top's hand-off Liberty. write_timing_model times each output with the other outputs unloaded, and `s_axi_wready` was fed from `s_axi_awready`'s net, so its arc missed that pin's 10 fF (+38.1 ps at 5e0c9ea). An output whose net leads to another output now gets its own buffer beside its pin, and the ECO stops if one is left; `s_axi_wready` then read +5.1 ps.
-- Electrical at the top: the ECO's long new nets get evenly spaced BUFx6f repeaters and one beside a weak driver, with no driver resized (runs/2026-12-25-clean-signoff-repeaters.rst gives the four attempts).
-- Setup at the top after the ECO: its repair aims 10 ps above zero, and the route read +14.7 ps (5e0c9ea) and +13.8 ps (92b1050).
-- drc and lvs of the top on a GDS made in the same run; the top's routing, the tile-edge pin, the ECO's extraction, the reset and isolation paths, the wire estimate, the port buffers, the north-edge test pins and the instance count, as in the earlier runs (runs/runs.rst).
+- The model check of the top's hand-off Liberty. write_timing_model times each output with the other outputs unloaded, and `s_axi_wready` was fed from `s_axi_awready`'s net, so its arc missed that pin's 10 fF (+38.1 ps at 5e0c9ea). An output whose net leads to another output now gets its own buffer beside its pin, and the flow stops if one is left; `s_axi_wready` then read +5.1 ps.
+- Electrical at the top: the boundary buffers' long new nets get evenly spaced BUFx6f repeaters and one beside a weak driver, with no driver resized (runs/2026-12-25-clean-signoff-repeaters.rst gives the four attempts).
+- Setup at the top after the post-route stage: its repair aims 10 ps above zero, and sign-off read +14.7 ps (5e0c9ea), +13.8 ps (92b1050) and +12.3 ps (6234dda).
+- drc and lvs of the top on a GDS made in the same run; the top's routing, the tile-edge pin, the post-route stage's extraction, the reset and isolation paths, the wire estimate, the port buffers, the north-edge test pins and the instance count, as in the earlier runs (runs/runs.rst).
 
 - Release 1.4's functional ECO (runs/2026-12-26-functional-eco.rst): the patch is copied from the patched RTL's synthesized cones, placed with every released cell locked, and only the changed nets are routed, in 39 minutes from the released database to the ECO'd final database at 14 threads. The equivalence check proves the result against the patched RTL's synthesis, and its sign-off passes (SIGNOFF PASS, 31 checks, routing and drc included).
 - The cause of the incremental route's failures: drt::check_drc flags 397 spots of the released route (406 on the ECO database of 2026-12-24) that sign-off and the deck pass, such as two via pads 8 nm apart that an M2 segment joins, and an incremental route that keeps the other nets as ordinary wires starts its repair from them. The functional ECO holds every other net as special wires of the same shapes.
 - The 19 routing and 8 deck markers of the ECO's first sign-off run. Two causes: the held nets' special wires lacked their patches, since `dbWirePathItr` does not return a wire's `RECT` items (now read from the DEF), and the detailed router reports no corner spacing between its wires and held ones. Repair rounds (flow/eco/repair.sh) route the ECO's nets again with each marker that `drt::check_drc` finds round them as a blockage; the third round left none.
 
+- Release 1.5's base flow (runs/2026-12-26-release-1.5-signoff.rst). The top repeats exactly at 14 threads: two builds from empty build folders at 6234dda gave the same final DEF (SHA-256 3d497c77...), database, netlist and SPEF. The boundary buffers and their repeaters go in after the clock tree, and the post-route stage routed only the 19 nets that it changed, in 7 minutes, where it routed the whole die in 48. M7 is kept off the gcells at the tiles' edges, and the first detailed route ends with no marker, where it left 14 on `tile_out_valid[7]` in every run before. The top's flow reads the tiles' hold checks within 1.4 ps of flat timing (`make edge-timing`), and flat hold across the tile edges at FF is +8.6 ps.
+- The survivor of release 1.4's bench: a fall of `cal_pgood` while a host power-down waits for an LMS burst to end. The bench test `pgood_lost_in_burst` finds the window from a half-written coefficient column, and the hand-made mutant that left `PGOOD_LOST` clear there is a fault case that the bench now fails (`make function-top-eco-faults`, in CI).
+- The ECO picture (runs/img/tic_top_eco_area.png) marks the new cells.
+
 Open:
-- The ECO's repair rounds rest on `drt::check_drc` round the routed nets to find corner-spacing markers that the router does not report. On this build the check, sign-off's routing check and the deck agree that none is left, but the check's result depends on the window it is given: a marker between two unchanged nets appeared in one window and not in another (runs/2026-12-26-functional-eco.rst). Two released nets whose pins do not change are routed again (`_07083_` from eco/reroute.txt, `_06886_` from the second round), so `nets_rerouted` is 82 against the 80 of the patch; its bound is 90.
-- The bench of release 1.4 does not test a fall of `cal_pgood` while a host power-down still waits for an LMS burst to end, where the specification sets `PGOOD_LOST`. A hand-made mutant that leaves the bit clear there survives, because the bench cannot place a fall in that window at a known time. The sign-off's own mutant runs on the patched design catch 30 of 30 and 20 of 20, none of them in the new logic.
-- The run of release 1.4 started at 7edaa80, and its ECO steps ran on the files of 8be19d1, two commits later, which changed only the ECO's files (runs/2026-12-26-release-1.4-signoff.rst). No run has started at the commit that it reports.
-- The base flow's ECO stage (release 1.3, frozen) still routes the whole top again (46 minutes at 14 threads in the run of release 1.4). The functional ECO's way of routing changed nets alone (flow/eco/route.py, flow/eco/repair.sh) would serve it too, and is not applied to the frozen flow.
-- The top's figures move between clean runs by a few picoseconds (above, "Targets and results"), because 8_cts deletes buffers in an order that depends on memory addresses. The fix changes the frozen flow.
-- The ECO's setup margin of 10 ps was taken from two builds; the two builds since landed at +14.7 and +13.8 ps.
+- The ECO'd top of the run at 6234dda failed sign-off's electrical check on one pin: `eco13566/A1`, 320.5 ps of slew at SS against 320 ps. The load stood 58 um from its net's nearest old pin across `u_tile4`, under the 60 um from which a new load got a branch of its own, and its BUFx4's net went from 151 ps to 297 ps at the old pins. From 7f29e6b a branch starts at 40 um (3 more repeaters, `cells_added` bound 33 with its reason in signoff/tic_top_eco.toml). The ECO redone at 7f29e6b on the run's base passed electrical (19 of 19), goals (33 cells added, 84 nets routed again, bound 90) and every other sign-off check but `levels` and `record` (the tile's own sign-off run was not in that folder, so the top's power lacked the tiles'). No `make signoff` from an empty build folder has run at 7f29e6b, so no run has yet given SIGNOFF PASS on the tile, the top and the ECO'd top at one commit. The ECO's project checks on that ECO'd top ran only in part (scan, floorplan with its faults, fourstate, `function-top-eco-faults`, `eco-faults`); the rest ran on the run's ECO'd top, which lacks the 3 repeaters.
+- The ECO'd top's hold in sign-off is +4.8 ps on the base of release 1.5 (+4.6 ps from 7f29e6b, +6.5 ps in release 1.4), under the flow's own hold margin of 5 ps and above the specification's 0.
+- The ECO's repair rounds rest on `drt::check_drc` round the routed nets to find corner-spacing markers that the router does not report, and so do the post-route stage's (`make top-route-check`). The check's result depends on the window it is given: a marker between two unchanged nets appeared in one window and not in another (runs/2026-12-26-functional-eco.rst).
+- The post-route stage's setup margin of 10 ps was taken from two builds; the builds since landed at +14.7, +13.8 and +12.3 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
-- The top's flow reads the tile's views without an early companion, so it times a tile output's early paths on late arcs (up to 15.0 ps at SS). Sign-off and flat timing read the tile's netlist and parasitics and are not affected.
+- The top's repeatability was shown at 14 threads only; no build at another thread count was compared.
+- No release run (`signoff run --release`) and no recorded run (runs/signoff.csv) were made on the build of release 1.5; a release run of the top was started and stopped for time.
+- The hand-off's own early companions keep the model's hold checks, without the derates that the views for the top's flow carry (doc/integration.rst, "Hand-off views").
 
 The RTL was frozen at commit 3456fce. Three changes followed, each named with its reason in the Corrector plan ("RTL freeze"): the reset pin's register in the AXI slave and the master copy's write register (62c7404, asked for by the setup report of the routed top) and the snapshot's residue blocks (1ee12be, review item R3).
 
 Only a SIGNOFF PASS of the `signoff` command signs a level off. The design is signed off only when both levels have one and the project's own scripts pass.
 
+## Release 1.5
+
+Release 1.5 changes the top's base flow and leaves the RTL as it is. The flow now removes and adds cells in an order taken from names, puts the boundary buffers and their repeaters in after the clock tree (8_cts) so that the detailed route sees them, keeps M7 off the gcell that holds each tile edge, and reads the tile's views with an early companion whose hold checks carry the top's derates on the tile's own paths. The post-route stage (9_3_eco) repairs only what the extracted route shows and routes only the nets that it changes, with every other wire held, by the functional ECO's route and repair rounds (flow/eco/route.py, flow/eco/repair.sh). Release 1.4's functional ECO is then applied to the new base by its own scripts. The run that this section reports is runs/2026-12-26-release-1.5-signoff.rst.
+
+| item | release 1.5 (6234dda) | release 1.4 (7edaa80, 8be19d1) |
+|---|---|---|
+| top, setup at SS / hold at FF (sign-off) | +12.26 ps / +5.075 ps | +13.77 ps / +6.598 ps |
+| top, flat timing, worst over modes | +12.3 ps / +5.1 ps | +13.8 ps / +6.5 ps |
+| flat hold across the tile edges at FF | +8.6 ps | +6.5 ps |
+| flow against flat timing, 20 thinnest edge hold paths | 0.5 to 1.4 ps less than flat | about 7 ps more than flat |
+| markers after the first detailed route | 0 | 14, all on `tile_out_valid[7]` |
+| post-route stage: cells added or resized | 6 hold buffers, 3 threshold swaps | 151 boundary buffers, 71 repeaters, 2 hold buffers, 4 threshold swaps |
+| post-route stage: nets routed again | 19, every other wire held | the whole die (37,395 nets) |
+| post-route stage: time at 14 threads | 7 minutes | 48 minutes |
+| top instances (`make targets`) | 256,060 | 255,993 |
+| ECO: cells added, removed, moved | 30, 8, 0 in the run (33, 8, 0 from 7f29e6b) | 30, 8, 0 |
+| ECO: nets routed again | 80 in the run (84 from 7f29e6b) | 82 |
+| ECO'd top: sign-off | SIGNOFF FAIL in the run: electrical, one pin 0.5 ps over (from 7f29e6b: every check passes but `levels` and `record`, for want of the tile's own sign-off run in that folder) | SIGNOFF PASS (31 checks) |
+| ECO'd top: setup at SS / hold at FF (sign-off) | +12.69 ps / +4.788 ps in the run (+12.69 ps / +4.613 ps from 7f29e6b) | +14.37 ps / +6.497 ps |
+| whole run of `make signoff`, 14 threads | 4 h 4 min, 46 of 47 steps passed | 4 h 29 min, 43 of 43 steps passed |
+
+The base repeats exactly at 14 threads. A second build of the top from another empty build folder at 6234dda and 14 threads wrote the same file at every stage of both levels as the run did: final DEF SHA-256 3d497c7717cc94c34996c6cca49d85253230a4d5c908a8dcaffc91afe513f30d, and the same database, netlist and SPEF (without its date line); its GDS differs only in the structures' time stamps. After the tile's own sign-off in the same folder, its sign-off of the top gave SIGNOFF PASS (30 checks) and every figure of the run's to the last digit (setup 0.01226 ns, hold 0.005075 ns, power 145.1 mW, wire length 3.1163e+05 um, cell area 5,814.1 um2). No other thread count was tried.
+
+The markers of the first detailed route came from the global router: it took `tile_out_valid[7]` up to M7 in the gcell that holds `u_tile7`'s east edge, 93% of it over the tile, and the detailed router made the layer change in the tile's M6 band. M7 is now blocked one gcell either side of each tile's west and east edges, so that net leaves the tile on M4 and changes layer in the next gcell east; the gcell grid and the tile's pin stay as they were. The post-route stage found no boundary cell left far from its pin, added 6 hold buffers and swapped 3 cells to a faster threshold, and routed their 19 nets with every other wire held, in a first pass and two repair rounds.
+
+Release 1.4's ECO on the new base took the cones of release 1.4 again (17 gates, 1 flop, 8 cells removed, 73 nets to route), so its goals stood when its sign-off began. One new load, `eco13566/A1`, stood 58 um from its net's nearest old pin across `u_tile4`, under the 60 um from which the ECO gave a load a branch of its own, and read 320.5 ps of slew at SS against the limit of 320 ps. From 7f29e6b a branch starts at 40 um, which gives 3 more repeaters on this base; the goals' bounds and their history are in signoff/tic_top_eco.toml. The patches in eco/ are unchanged. The bench test `pgood_lost_in_burst` (eco/tb.patch) now covers a fall of `cal_pgood` while a host power-down waits for an LMS burst.
+
 ## Release 1.4
 
-Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/interface.rst) as a functional ECO on the final database of release 1.3. The sources of release 1.3 stay as they are, so `make signoff` still builds release 1.3, and the RTL and bench changes are patches in eco/ that `make eco-src` applies to a copy under build/. After the released top, `make signoff` runs the ECO (flow/eco): it synthesizes the patched RTL, copies the cones that change into the released database, routes the changed nets alone with every other wire kept, repairs the corner-spacing markers that `drt::check_drc` finds round them, and signs the result off with signoff/tic_top_eco.toml, whose `[frozen]` table starts from the released final database and includes the locked limits unchanged. It then runs the project's checks on the ECO'd top, each with its fault cases. The ECO's design and its first runs are in runs/2026-12-26-functional-eco.rst, and the run of `make signoff` that this section reports is runs/2026-12-26-release-1.4-signoff.rst.
+Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/interface.rst) as a functional ECO on the final database of release 1.3. The RTL and bench of release 1.3 stay as they are, and the changes are patches in eco/ that `make eco-src` applies to a copy under build/. From release 1.5 on, `make signoff` builds release 1.5's base from those sources and applies the ECO to it; release 1.4 itself is built from its commits. After the released top, `make signoff` runs the ECO (flow/eco): it synthesizes the patched RTL, copies the cones that change into the released database, routes the changed nets alone with every other wire kept, repairs the corner-spacing markers that `drt::check_drc` finds round them, and signs the result off with signoff/tic_top_eco.toml, whose `[frozen]` table starts from the released final database and includes the locked limits unchanged. It then runs the project's checks on the ECO'd top, each with its fault cases. The ECO's design and its first runs are in runs/2026-12-26-functional-eco.rst, and the run of `make signoff` that this section reports is runs/2026-12-26-release-1.4-signoff.rst.
 
 | item | release 1.4 (ECO'd top) | release 1.3 (released top) |
 |---|---|---|
@@ -81,7 +112,7 @@ Release 1.4 adds `STATUS[5]` `PGOOD_LOST` and `CONFIG[15:12]` `REVISION` (doc/in
 | scan chain 17 | 2,352 flops, not inverted at `scan_out[17]` | 2,351, inverted |
 | time from the released database | 39 minutes at 14 threads (first route pass 5, check and three repair rounds 25) | - |
 
-Both tops come from the same run, so their figures compare directly; the released top's figures equal those of the run at 92b1050. runs/img/tic_top_eco_area.png shows the 12 um around the new flop at the register file, M1 to M7, from this run (`make picture-top-eco`); the new cells are not marked in it.
+Both tops come from the same run, so their figures compare directly; the released top's figures equal those of the run at 92b1050. The picture of the patch area (runs/img/tic_top_eco_area.png) is now from release 1.5 (section "Release 1.5").
 
 ## Release 1.3
 
@@ -129,7 +160,7 @@ The release is not signed off: every miss is listed under "Open" above and in si
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage) and on the patched design of release 1.4 (lock, design and bench), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: the ECO's closing check on output nets with its fault case (on the routed database before the ECO), the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. It also builds release 1.4 from the released top (`make eco-top`, flow/eco), signs it off (`make signoff-top-eco`), checks the ECO's wires with `drt::check_drc` against the released ones (`make eco-route-check`), runs the ECO's own fault cases (`make eco-faults`) and repeats every project check on the ECO'd top (the targets ending in `-eco`, eco/checks.mk). After the tile and the released top's GDS, three chains run side by side: the released top's sign-off and checks, the ECO's sign-off with the checks that read it, and the ECO's other checks; the two sign-off runs of the top take turns on a lock (`flock`), for memory. The console shows each step and its result, and each chain's output is in build/logs/signoff_<chain>.log. Each stage keeps its database and is redone only when the content of its inputs changes.
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off tool's function checks on both levels (lock, design, bench, mutants and coverage) and on the patched design of release 1.4 (lock, design and bench, and the bench on its planted fault), the reference model's tests, the tile's flow through detailed placement, the tool's early checks on both levels (the top's on its synthesized netlist), and the project's floorplan check on the placed tile with its fault case. `make place-tile` and `make place-top` build each level through detailed placement under build/. `make signoff` rebuilds both levels to GDS, including the routed tile and the top's ECO, runs the sign-off command on each, and runs the project's own checks on the final databases and netlists: `drt::check_drc` round the nets that the post-route stage routed again (`make top-route-check`), the closing check of the boundary buffers on output nets with its fault case (on the database before the stage that puts them in), the floorplan check and the top's pin fault case, `make targets`, flat timing in every mode at SS and FF, the comparison of the boundary hold paths in the top's flow with flat timing at FF (`make edge-timing`), the four-state simulation, the scan shift simulation of every chain, the VDD_CAL power cycle, the clamp check, the UPF check, the hand-off views (`make views`) and the model check, each with its fault case. It also builds release 1.4 from the released top (`make eco-top`, flow/eco), signs it off (`make signoff-top-eco`), checks the ECO's wires with `drt::check_drc` against the released ones (`make eco-route-check`), runs the ECO's own fault cases (`make eco-faults`) and the bench on a planted fault in the patched RTL (`make function-top-eco-faults`), and repeats every project check on the ECO'd top (the targets ending in `-eco`, eco/checks.mk). After the tile and the released top's GDS, four chains run side by side: the released top's sign-off with the checks that read it, the released top's other checks, the ECO's sign-off with the checks that read it, and the ECO's other checks; the two sign-off runs of the top take turns on a lock (`flock`), for memory. The console shows each step and its result, and each chain's output is in build/logs/signoff_<chain>.log. Each stage keeps its database and is redone only when the content of its inputs changes.
 
 The project needs these tools, installed on the machine: the `signoff` command (the project's sign-off: only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Tcl with tcllib, Python 3 with NumPy, and `flock` (util-linux) for `make signoff`.
 
