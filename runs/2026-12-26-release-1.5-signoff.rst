@@ -141,7 +141,7 @@ With the branch rule of 7f29e6b (a branch from 40 um instead of 60) the ECO was 
    FAIL  record       16 of 17 items passed  fail power_mw: 29.499, recorded as 145.09
    SIGNOFF FAIL tic_top_eco (not signed off): 29 passed; failed: levels, record
 
-``levels`` and ``record`` fail because that folder held no sign-off run of the tile, whose power the top's adds, as in the second build's first sign-off above; the tile's sign-off there was not run for time. Setup is +12.69 ps and hold +4.613 ps. Of the ECO's project checks on this ECO'd top, ``function-top-eco-faults``, ``scan-test-top-eco``, ``check-floorplan-eco`` (and its faults), ``fourstate-eco``, ``eco-faults`` and ``targets-eco-faults`` passed; the others were stopped or failed for want of the sign-off run, and ran only on the run's ECO'd top.
+``eco-route-check``, run again alone after it, passed: no new ``drt::check_drc`` marker round the 77 routed nets. ``levels`` and ``record`` fail because that folder held no sign-off run of the tile, whose power the top's adds, as in the second build's first sign-off above; the tile's sign-off there was not run for time. Setup is +12.69 ps and hold +4.613 ps. Of the ECO's project checks on this ECO'd top, ``function-top-eco-faults``, ``scan-test-top-eco``, ``check-floorplan-eco`` (and its faults), ``fourstate-eco``, ``eco-faults`` and ``targets-eco-faults`` passed; the others were stopped or failed for want of the sign-off run, and ran only on the run's ECO'd top.
 
 Project checks
 --------------

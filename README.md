@@ -54,7 +54,7 @@ Closed:
 - The ECO picture (runs/img/tic_top_eco_area.png) marks the new cells.
 
 Open:
-- The ECO'd top of the run at 6234dda failed sign-off's electrical check on one pin: `eco13566/A1`, 320.5 ps of slew at SS against 320 ps. The load stood 58 um from its net's nearest old pin across `u_tile4`, under the 60 um from which a new load got a branch of its own, and its BUFx4's net went from 151 ps to 297 ps at the old pins. From 7f29e6b a branch starts at 40 um (3 more repeaters, `cells_added` bound 33 with its reason in signoff/tic_top_eco.toml). The ECO redone at 7f29e6b on the run's base passed electrical (19 of 19), goals (33 cells added, 84 nets routed again, bound 90) and every other sign-off check but `levels` and `record` (the tile's own sign-off run was not in that folder, so the top's power lacked the tiles'). No `make signoff` from an empty build folder has run at 7f29e6b, so no run has yet given SIGNOFF PASS on the tile, the top and the ECO'd top at one commit. The ECO's project checks on that ECO'd top ran only in part (scan, floorplan with its faults, fourstate, `function-top-eco-faults`, `eco-faults`); the rest ran on the run's ECO'd top, which lacks the 3 repeaters.
+- The ECO'd top of the run at 6234dda failed sign-off's electrical check on one pin: `eco13566/A1`, 320.5 ps of slew at SS against 320 ps. The load stood 58 um from its net's nearest old pin across `u_tile4`, under the 60 um from which a new load got a branch of its own, and its BUFx4's net went from 151 ps to 297 ps at the old pins. From 7f29e6b a branch starts at 40 um (3 more repeaters, `cells_added` bound 33 with its reason in signoff/tic_top_eco.toml). The ECO redone at 7f29e6b on the run's base passed electrical (19 of 19), goals (33 cells added, 84 nets routed again, bound 90) and every other sign-off check but `levels` and `record` (the tile's own sign-off run was not in that folder, so the top's power lacked the tiles'). No `make signoff` from an empty build folder has run at 7f29e6b, so no run has yet given SIGNOFF PASS on the tile, the top and the ECO'd top at one commit. The ECO's project checks on that ECO'd top ran only in part (`eco-route-check`, scan, floorplan with its faults, fourstate, `function-top-eco-faults`, `eco-faults`); the rest ran on the run's ECO'd top, which lacks the 3 repeaters.
 - The ECO'd top's hold in sign-off is +4.8 ps on the base of release 1.5 (+4.6 ps from 7f29e6b, +6.5 ps in release 1.4), under the flow's own hold margin of 5 ps and above the specification's 0.
 - The ECO's repair rounds rest on `drt::check_drc` round the routed nets to find corner-spacing markers that the router does not report, and so do the post-route stage's (`make top-route-check`). The check's result depends on the window it is given: a marker between two unchanged nets appeared in one window and not in another (runs/2026-12-26-functional-eco.rst).
 - The post-route stage's setup margin of 10 ps was taken from two builds; the builds since landed at +14.7, +13.8 and +12.3 ps.
