@@ -469,8 +469,6 @@ The patch's 17 gates and 15 repeaters (12 on the base of release 1.3) stand besi
 Status
 ------
 
-``make signoff`` ran from an empty build folder at 6234dda, in one run (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does). The tile passes the sign-off command (SIGNOFF PASS, 28 checks) and so does the top (SIGNOFF PASS, 30 checks): setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power. Every project check of that run on the top passed, the model check of its Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps). A second build of the top from another empty folder at the same commit and thread count gave the same final DEF, database, netlist and SPEF.
+``make signoff`` ran from an empty build folder at 67188ef, in one run (Release 1.5: one run that signs off the tile, the top and the ECO'd top). The tile passes the sign-off command (SIGNOFF PASS, 28 checks), and so do the top (SIGNOFF PASS, 30 checks: setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power) and the ECO'd top of release 1.4's functional ECO on it (SIGNOFF PASS, 31 checks: setup +12.7 ps, hold +4.6 ps, 33 cells added, 84 nets routed again). Release runs of the sign-off command passed on all three. All 47 steps of that run passed, each project check with its fault cases, the model check of both tops' Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps). The top's final DEF is the one that the base flow's first run at 6234dda and its second build wrote (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does); that run's ECO'd top failed one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), which the ECO's branch rule of 7f29e6b fixed: a new load more than 40 um from its net's nearest old pin gets a branch of its own.
 
-Release 1.4 (above) on that base failed the sign-off command on one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), and every project check on the ECO'd top passed. With the ECO's branch rule of 7f29e6b, which gives a new load more than 40 um from its net's nearest old pin a branch of its own, the ECO redone on the same base passed every sign-off check but ``levels`` and ``record``, which need the tile's own sign-off run in the same build folder (setup +12.7 ps, hold +4.6 ps); no run from an empty build folder has yet been made with it. Release 1.4 as built at 7edaa80 on the base of release 1.3 passed the sign-off command (SIGNOFF PASS, 31 checks).
-
-The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 92b1050 in its run record).
+The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 67188ef in its run record, Release 1.5: one run that signs off the tile, the top and the ECO'd top).

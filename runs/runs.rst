@@ -387,5 +387,35 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - electrical, goals (33 added, 84 nets), routing, drc and lvs pass; levels and record fail for want of the tile's own sign-off run in that folder
      - 36,763 placed cells
      - 2026-12-26-release-1.5-signoff.rst
+   * - tile
+     - 67188ef
+     - ``make signoff`` from an empty build folder at 14 threads, release 1.5; sign-off and release run (final DEF that of release 1.4)
+     - +32.1 ps (sign-off)
+     - 0
+     - +9.5 ps (sign-off)
+     - 0
+     - 0; SIGNOFF PASS, release run passes
+     - 27,415 placed cells
+     - 2026-12-26-release-1.5-one-run.rst
+   * - top
+     - 67188ef
+     - same run: release 1.5's base; sign-off, release run, every project check
+     - +12.3 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - 0
+     - 0 markers after the first detailed route; final DEF that of 6234dda; SIGNOFF PASS, release run passes
+     - 36,738 placed cells
+     - 2026-12-26-release-1.5-one-run.rst
+   * - top, ECO
+     - 67188ef, same run
+     - release 1.4's functional ECO on release 1.5's base (17 gates, 1 flop, 15 repeaters), three repair rounds; sign-off, release run, every project check
+     - +12.7 ps (sign-off)
+     - 0
+     - +4.6 ps (sign-off)
+     - 0
+     - 33 added, 84 nets; final DEF that of the ECO redone at 7f29e6b; SIGNOFF PASS, release run passes
+     - 36,763 placed cells
+     - 2026-12-26-release-1.5-one-run.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

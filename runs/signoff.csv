@@ -15,31 +15,31 @@ tic_tile,timed_endpoints,15129
 tic_tile,wire_length_um,90768.9
 tic_top,bench_cycles,23235
 tic_top,bench_words_per_cycle,1
-tic_top,cell_area_um2,5807.24
+tic_top,cell_area_um2,5814.08
 tic_top,core_area_um2,96607.8
 tic_top,die_area_um2,96994.8
 tic_top,excepted_endpoints,6
 tic_top,exceptions,6
-tic_top,hold_slack_ns,0.006598
+tic_top,hold_slack_ns,0.005075
 tic_top,max_delays_ns,1
 tic_top,period_ns,1
-tic_top,power_mw,145.09
-tic_top,setup_slack_ns,0.01377
+tic_top,power_mw,145.1
+tic_top,setup_slack_ns,0.01226
 tic_top,synth_cells,32606
 tic_top,timed_endpoints,51209
-tic_top,wire_length_um,312980
+tic_top,wire_length_um,311635
 tic_top_eco,bench_cycles,23235
 tic_top_eco,bench_words_per_cycle,1
-tic_top_eco,cell_area_um2,5810.12
+tic_top_eco,cell_area_um2,5817.39
 tic_top_eco,core_area_um2,96607.8
 tic_top_eco,die_area_um2,96994.8
 tic_top_eco,excepted_endpoints,6
 tic_top_eco,exceptions,6
-tic_top_eco,hold_slack_ns,0.006497
+tic_top_eco,hold_slack_ns,0.004613
 tic_top_eco,max_delays_ns,1
 tic_top_eco,period_ns,1
-tic_top_eco,power_mw,145.095
-tic_top_eco,setup_slack_ns,0.014372
+tic_top_eco,power_mw,145.101
+tic_top_eco,setup_slack_ns,0.01269
 tic_top_eco,synth_cells,32709
 tic_top_eco,timed_endpoints,51215
-tic_top_eco,wire_length_um,313815
+tic_top_eco,wire_length_um,312471
