@@ -174,5 +174,5 @@ Not run
 -------
 
 - One ``make signoff`` from an empty build folder with the ECO steps in its list. The figures above come from the ECO stages on the released build of 92b1050, run under make from this commit's flow, and the released stages were not built again.
-- The ECO on a released build other than this one. The list of removed cells in the ``[frozen]`` exceptions (``_13377_`` and so on) comes from synthesis, which repeats, but the repeaters, the cut nets and the nets routed again follow the released route, which moves between clean runs (README, "Targets and results").
+- The ECO on a released build other than this one. The list of removed cells in the ``[frozen]`` exceptions (``_13377_`` and so on) comes from synthesis, which repeats, but the repeaters, the cut nets and the nets routed again follow the released route, which moves between clean runs (README, "Closed and open").
 - The Yosys comparison of the two RTL versions (``equiv_make``, ``equiv_simple``, 16 minutes) ran once by hand and is not a make step; eco/targets.txt holds its result, and ``patch_cone.py`` stops if its own simulation finds a changed register that the list leaves out.
