@@ -7,6 +7,12 @@ synth = "build/tic_top/1_synth.v"
 odb = "build/tic_top/final.odb"
 gds = "build/tic_top/final.gds"
 
+# Release 1.6 recovers power at its causes: a tenth under release 1.5's
+# 145.10 mW on the bench's sustained workload, with every other target held
+[[goal]]
+figure = "power_mw"
+max = 130.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tic_top/func.sdc"]

@@ -33,6 +33,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
 # The builder gives each gated net a root buffer above two leaf buffers. Each
 # root buffer is moved ahead of its gate: the gated flops keep their latency,
 # and the gate's clock, and with it the gating check, arrives one buffer later.
+# There it drives one pin, so it becomes a BUFx4: as a BUFx12 it drew 7 uW on
+# the workload, 0.23 mW for the 32 gates (release 1.5).
+set gate_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set root ""
@@ -54,6 +57,7 @@ foreach gate $gates {
   [$root findITerm Y] connect $delayed
   [$gate findITerm CLK] connect $delayed
   [$gate findITerm GCLK] connect $tree
+  $root swapMaster $gate_clock_buffer
   $root setLocation {*}[$gate getLocation]
   $delayed setSigType CLOCK
   odb::dbNet_destroy $gated

@@ -123,16 +123,40 @@ proc registers_below {net} {
   return $found
 }
 
-# {name root_pin registers}
+# the clock pins of the SRAMs below a net, through buffers
+proc srams_below {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set master [[$pin getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} {
+      set output [[[$pin getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[srams_below $output]
+      }
+    } elseif {[$master getName] eq "fakeram7_128x64"} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# {name root_pin registers sram_pins}
+# An SRAM's clock gate has the SRAM alone below it, and its group's arrival is
+# that of the SRAM's clock pin, so that the SRAM keeps the registers' mean as
+# it did on a leaf of the register tree.
 proc clock_groups {} {
   global block
   set groups {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^(clk|axi_clk)_tap_registers_} $name]} {
-      lappend groups [list $name [$inst findITerm A] [registers_below [[$inst findITerm Y] getNet]]]
+      lappend groups [list $name [$inst findITerm A] [registers_below [[$inst findITerm Y] getNet]] {}]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend groups [list $name [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]]
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend groups [list $name [$inst findITerm CLK] [registers_below $gated] [srams_below $gated]]
     }
   }
   return $groups
@@ -149,7 +173,7 @@ proc group_means {groups} {
   }
   set means {}
   foreach group $groups {
-    lassign $group name root registers
+    lassign $group name root registers srams
     set sum 0.0
     set count 0
     foreach inst $registers {
@@ -157,6 +181,11 @@ proc group_means {groups} {
         set sum [expr {$sum + [dict get $arrivals $inst]}]
         incr count
       }
+    }
+    foreach pin $srams {
+      set vertex [lindex [[sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] vertices] 0]
+      set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] clk SS]}]
+      incr count
     }
     if {!$count} {
       error "no register of $name has a clock arrival"

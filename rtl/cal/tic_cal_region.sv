@@ -1,6 +1,11 @@
 module tic_cal_region (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+
+  // the free clock and the enable that gives clk, for the region's own clock gates
+  input  logic        clk_free,
+  input  logic        clock_enable,
 
   // snapshot drain
   input  logic        snap_valid,
@@ -48,6 +53,9 @@ module tic_cal_region (
   tic_estimator u_estimator (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clk_free       (clk_free),
+    .clock_enable   (clock_enable),
     .snap_valid     (snap_valid),
     .snap_first     (snap_first),
     .snap_data      (snap_data),
@@ -71,6 +79,9 @@ module tic_cal_region (
   tic_lms u_lms (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clk_free       (clk_free),
+    .clock_enable   (clock_enable),
     .epoch_done     (epoch_done),
     .epoch_log2     (epoch_log2),
     .cfg_freeze     (cfg_freeze),
@@ -98,14 +109,26 @@ module tic_cal_region (
   // ping-pong srams
   logic [63:0] read_data [2];
 
+  // An SRAM's clock pin draws its energy on every edge, enabled or not, so each
+  // SRAM is clocked only in the cycles that it is enabled.
   for (genvar i = 0; i < 2; i++) begin : g_sram
     logic estimator_side;
+    logic enable;
+    logic sram_clock;
 
     assign estimator_side = (active_sram == 1'(i));
+    assign enable = estimator_side ? estimator_enable : lms_enable;
+
+    tic_clock_gate u_clock_gate (
+      .clk      (clk_free),
+      .enable   (clock_enable & enable),
+      .scan_en  (scan_en),
+      .clk_gated(sram_clock)
+    );
 
     tic_sram_128x64 u_sram (
-      .clk       (clk),
-      .enable    (estimator_side ? estimator_enable : lms_enable),
+      .clk       (sram_clock),
+      .enable    (enable),
       .write     (estimator_side & estimator_write),
       .address   (estimator_side ? estimator_address : lms_address),
       .write_data(estimator_write_data),

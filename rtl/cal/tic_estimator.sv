@@ -1,6 +1,9 @@
 module tic_estimator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        clk_free,
+  input  logic        clock_enable,
 
   input  logic        snap_valid,
   input  logic        snap_first,
@@ -85,16 +88,38 @@ module tic_estimator (
 
   assign shift_samples = busy & (step[2:0] == 3'd4);
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (load_beat[i / 4]) begin
-        sample[i] <= drain_data[12 * (i % 4) +: 12];
-      end else if (shift_samples) begin
-        sample[i] <= sample[i + 1];
+  // each beat's four samples load and shift on a clock of their own, and the
+  // halo sample only loads
+  for (genvar group = 0; group < 9; group++) begin : g_samples
+    localparam int COUNT = group < 8 ? 4 : 1;
+
+    logic        enable;
+    logic        sample_clock;
+    logic [11:0] value [COUNT];
+
+    assign enable = load_beat[group] | (group < 8 & shift_samples);
+
+    tic_clock_gate u_clock_gate (
+      .clk      (clk_free),
+      .enable   (clock_enable & enable),
+      .scan_en  (scan_en),
+      .clk_gated(sample_clock)
+    );
+
+    if (group < 8) begin : g_beat
+      always_ff @(posedge sample_clock) begin
+        for (int i = 0; i < COUNT; i++) begin
+          value[i] <= load_beat[group] ? drain_data[12 * i +: 12] : sample[4 * group + i + 1];
+        end
+      end
+    end else begin : g_halo
+      always_ff @(posedge sample_clock) begin
+        value[0] <= drain_data[11:0];
       end
     end
-    if (load_beat[8]) begin
-      sample[32] <= drain_data[11:0];
+
+    for (genvar i = 0; i < COUNT; i++) begin : g_sample
+      assign sample[4 * group + i] = value[i];
     end
   end
 

@@ -1,6 +1,9 @@
 module tic_lms (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        clk_free,
+  input  logic        clock_enable,
 
   input  logic        epoch_done,
   input  logic [3:0]  epoch_log2,
@@ -487,15 +490,29 @@ module tic_lms (
   assign out_of_range = (new_value < lowest) | (new_value > highest);
   assign store_shift = stage12_valid & (stage12.kind != TOTAL);
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if ((store_shift & (stage12.coefficient == 2'(c))) | (write_issue & (write_coefficient[1:0] == 2'(c)))) begin
-        for (int n = 0; n < 15; n++) begin
-          store[c][n] <= store[c][n + 1];
-        end
-        store[c][15] <= new_value[15:0];
+  // each coefficient's store shifts on a clock of its own
+  for (genvar c = 0; c < 4; c++) begin : g_store
+    logic        shift;
+    logic        store_clock;
+    logic [15:0] value [16];
+
+    assign shift = (store_shift & (stage12.coefficient == 2'(c))) | (write_issue & (write_coefficient[1:0] == 2'(c)));
+
+    tic_clock_gate u_clock_gate (
+      .clk      (clk_free),
+      .enable   (clock_enable & shift),
+      .scan_en  (scan_en),
+      .clk_gated(store_clock)
+    );
+
+    always_ff @(posedge store_clock) begin
+      for (int n = 0; n < 15; n++) begin
+        value[n] <= value[n + 1];
       end
+      value[15] <= new_value[15:0];
     end
+
+    assign store[c] = value;
   end
 
   always_ff @(posedge clk) begin

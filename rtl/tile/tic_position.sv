@@ -62,25 +62,27 @@ module tic_position #(
   logic [29:0] skew_tree_sum;
   logic [29:0] skew_tree_carry;
 
+  // Each tree recodes the operand that holds still (a coefficient, or h1 near
+  // 2^15 in the last step), so that its zero digits give rows that don't toggle.
   tic_product_tree #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH  (17),
+    .MULTIPLICAND_WIDTH(17),
+    .MULTIPLIER_WIDTH  (16),
     .WIDTH             (32)
   ) u_gain_tree (
-    .multiplicand(gain),
-    .multiplier  (offset_error),
+    .multiplicand(offset_error),
+    .multiplier  (gain),
     .addend      (32'd16384),
     .sum         (gain_tree_sum),
     .carry       (gain_tree_carry)
   );
 
   tic_product_tree #(
-    .MULTIPLICAND_WIDTH(16),
-    .MULTIPLIER_WIDTH  (15),
+    .MULTIPLICAND_WIDTH(15),
+    .MULTIPLIER_WIDTH  (16),
     .WIDTH             (30)
   ) u_skew_tree (
-    .multiplicand(skew),
-    .multiplier  (derivative),
+    .multiplicand(derivative),
+    .multiplier  (skew),
     .addend      ('0),
     .sum         (skew_tree_sum),
     .carry       (skew_tree_carry)
@@ -128,11 +130,11 @@ module tic_position #(
   for (genvar step = 1; step <= POLY_ORDER; step++) begin : g_step
     localparam bit INNER = step <= POLY_ORDER - 2;
     localparam bit LAST = step == POLY_ORDER;
-    localparam int MULTIPLICAND_WIDTH = LAST ? 18 : 16;
+    localparam int RECODED_WIDTH = LAST ? 18 : 16;
     localparam int WIDTH = LAST ? 33 : 32;
     localparam int RESULT_WIDTH = INNER ? 16 : LAST ? 15 : 17;
 
-    logic [MULTIPLICAND_WIDTH-1:0] multiplicand;
+    logic [RECODED_WIDTH-1:0]      recoded;
     logic [WIDTH-1:0]              addend;
     logic [WIDTH-1:0]              tree_sum;
     logic [WIDTH-1:0]              tree_carry;
@@ -148,11 +150,11 @@ module tic_position #(
         leading <= bank[4] ? coefficient[1][POLY_ORDER+1] : coefficient[0][POLY_ORDER+1];
       end
 
-      assign multiplicand = leading;
+      assign recoded = leading;
     end else if (LAST) begin : g_unsigned
-      assign multiplicand = {1'b0, g_step[step-1].result};
+      assign recoded = {1'b0, g_step[step-1].result};
     end else begin : g_chained
-      assign multiplicand = g_step[step-1].result;
+      assign recoded = g_step[step-1].result;
     end
 
     // the coefficient enters at weight 2^15 and the rounding half at 2^14
@@ -171,12 +173,12 @@ module tic_position #(
     end
 
     tic_product_tree #(
-      .MULTIPLICAND_WIDTH(MULTIPLICAND_WIDTH),
-      .MULTIPLIER_WIDTH  (16),
+      .MULTIPLICAND_WIDTH(16),
+      .MULTIPLIER_WIDTH  (RECODED_WIDTH),
       .WIDTH             (WIDTH)
     ) u_tree (
-      .multiplicand(multiplicand),
-      .multiplier  (corrected[3+2*step]),
+      .multiplicand(corrected[3+2*step]),
+      .multiplier  (recoded),
       .addend      (addend),
       .sum         (tree_sum),
       .carry       (tree_carry)

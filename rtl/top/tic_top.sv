@@ -459,6 +459,9 @@ module tic_top (
   tic_cal_region u_cal (
     .clk            (region_clock),
     .rst_n          (region_reset_n),
+    .scan_en        (scan_en),
+    .clk_free       (clk),
+    .clock_enable   (region_clock_enable),
     .snap_valid     (snap_valid),
     .snap_first     (snap_first),
     .snap_data      (snap_data),
