@@ -174,8 +174,17 @@ mutants-top:
 model-tests:
 	python3 -m unittest discover -s model/tests -t .
 
+# the tile's product trees in each configuration, and one whose -0 digit is negated wrongly
+.PHONY: product-tree product-tree-faults
+product-tree:
+	tests/product_tree/run.sh $(BUILD)/tests/product_tree/good
+
+product-tree-faults:
+	! tests/product_tree/run.sh $(BUILD)/tests/product_tree/fault tests/cases/product_tree_negative_digit.sed
+	grep -q "^checked [0-9]*, errors [1-9]" $(BUILD)/tests/product_tree/fault/run.log
+
 # Every step runs even after one fails, so that a landing shows all of its faults.
-CI_STEPS := function-tile function-top mutants-tile mutants-top coverage-tile coverage-top model-tests place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
+CI_STEPS := function-tile function-top mutants-tile mutants-top coverage-tile coverage-top model-tests product-tree product-tree-faults place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults
 
 # CI places only the tile, the main partition, and holds the top's constraints to the
 # limits on its synthesized netlist, which keeps a landing near 20 minutes.
@@ -208,7 +217,7 @@ ci:
 # and its result.
 SIGNOFF_FIRST := signoff-tile scan-test-tile
 SIGNOFF_STEPS := signoff-top targets targets-faults flat-timing flat-timing-faults edge-timing edge-timing-faults
-RELEASE_CHECK_STEPS := top-route-check eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
+RELEASE_CHECK_STEPS := product-tree product-tree-faults top-route-check eco-output-nets-faults scan-test-top check-floorplan check-floorplan-faults-top \
   fourstate fourstate-faults power-cycle power-cycle-faults \
   check-clamps check-clamps-faults check-upf check-upf-faults views views-model views-model-faults
 SIGNOFF_TURNS := signoff-top signoff-top-eco

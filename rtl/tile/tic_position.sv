@@ -62,8 +62,9 @@ module tic_position #(
   logic [29:0] skew_tree_sum;
   logic [29:0] skew_tree_carry;
 
-  // Each tree recodes the operand that holds still (a coefficient, or h1 near
-  // 2^15 in the last step), so that its zero digits give rows that don't toggle.
+  // The gain, skew and first Horner trees recode the coefficient, which holds
+  // still, so that its zero digits give rows that don't toggle. The last step
+  // recodes the sample, since h1 crosses 2^15 with the sample's sign.
   tic_product_tree #(
     .MULTIPLICAND_WIDTH(17),
     .MULTIPLIER_WIDTH  (16),
@@ -130,11 +131,11 @@ module tic_position #(
   for (genvar step = 1; step <= POLY_ORDER; step++) begin : g_step
     localparam bit INNER = step <= POLY_ORDER - 2;
     localparam bit LAST = step == POLY_ORDER;
-    localparam int RECODED_WIDTH = LAST ? 18 : 16;
+    localparam int MULTIPLICAND_WIDTH = LAST ? 18 : 16;
     localparam int WIDTH = LAST ? 33 : 32;
     localparam int RESULT_WIDTH = INNER ? 16 : LAST ? 15 : 17;
 
-    logic [RECODED_WIDTH-1:0]      recoded;
+    logic [MULTIPLICAND_WIDTH-1:0] operand;
     logic [WIDTH-1:0]              addend;
     logic [WIDTH-1:0]              tree_sum;
     logic [WIDTH-1:0]              tree_carry;
@@ -150,11 +151,11 @@ module tic_position #(
         leading <= bank[4] ? coefficient[1][POLY_ORDER+1] : coefficient[0][POLY_ORDER+1];
       end
 
-      assign recoded = leading;
+      assign operand = leading;
     end else if (LAST) begin : g_unsigned
-      assign recoded = {1'b0, g_step[step-1].result};
+      assign operand = {1'b0, g_step[step-1].result};
     end else begin : g_chained
-      assign recoded = g_step[step-1].result;
+      assign operand = g_step[step-1].result;
     end
 
     // the coefficient enters at weight 2^15 and the rounding half at 2^14
@@ -172,17 +173,32 @@ module tic_position #(
       assign addend = 32'h4000_4000;
     end
 
-    tic_product_tree #(
-      .MULTIPLICAND_WIDTH(16),
-      .MULTIPLIER_WIDTH  (RECODED_WIDTH),
-      .WIDTH             (WIDTH)
-    ) u_tree (
-      .multiplicand(corrected[3+2*step]),
-      .multiplier  (recoded),
-      .addend      (addend),
-      .sum         (tree_sum),
-      .carry       (tree_carry)
-    );
+    // the leading coefficient is recoded, a chained result is not
+    if (step == 1) begin : g_recode_coefficient
+      tic_product_tree #(
+        .MULTIPLICAND_WIDTH(16),
+        .MULTIPLIER_WIDTH  (MULTIPLICAND_WIDTH),
+        .WIDTH             (WIDTH)
+      ) u_tree (
+        .multiplicand(corrected[3+2*step]),
+        .multiplier  (operand),
+        .addend      (addend),
+        .sum         (tree_sum),
+        .carry       (tree_carry)
+      );
+    end else begin : g_recode_sample
+      tic_product_tree #(
+        .MULTIPLICAND_WIDTH(MULTIPLICAND_WIDTH),
+        .MULTIPLIER_WIDTH  (16),
+        .WIDTH             (WIDTH)
+      ) u_tree (
+        .multiplicand(operand),
+        .multiplier  (corrected[3+2*step]),
+        .addend      (addend),
+        .sum         (tree_sum),
+        .carry       (tree_carry)
+      );
+    end
 
     always_ff @(posedge clk) begin
       partial_sum <= tree_sum;

@@ -63,7 +63,8 @@ module tic_product_tree #(
     assign bits = window[2*digit +: 3];
     assign one = bits[1] ^ bits[0];
     assign two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    assign negative[digit] = bits[2];
+    // a digit of -0 (111) counts as +0, so that its row stays quiet
+    assign negative[digit] = bits[2] & ~(bits[1] & bits[0]);
 
     assign magnitude = ({ROW_WIDTH{one}} & single) | ({ROW_WIDTH{two}} & double);
     assign row = magnitude ^ {ROW_WIDTH{negative[digit]}};

@@ -1,0 +1,1 @@
+s/bits\[2\] & ~(bits\[1\] & bits\[0\])/bits[2] \& ~bits[1]/
