@@ -374,7 +374,7 @@ Hand-off views
      - ``write_abstract_lef -bloat_occupied_layers`` in the SS session, with every signal pin on its edge and layer, the supply pins (VDD and VSS on M6 for the tile, and VDD, VDD_CAL and VSS for the top, chiefly on its M9 straps) and obstructions over the whole outline on every used layer (M1 to M6 and the threshold-implant layers for the tile, M1 to M9 for the top), so the pins overlap them as the stock abstract writer gives them
    * - Liberty
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
-     - ``write_timing_model`` from the functional constraints, with ``set_driving_cell`` removed from a copy of them, global derates at 1.0 and clock uncertainty at 0, so that every arc carries the block's own delay only. The top's models are written on the routed tile's models of the same corner. Each corner's model has an early companion, ``<level>_<corner>_early.lib``, to be read with ``read_liberty -min``: ``write_timing_model`` gives a clock-to-output arc the latest arrival only, so the companion moves each output's tables, clock by clock and transition by transition, by its earliest arrival less its latest one, timed in the same session at the constraints' port load. Its setup and hold arcs on inputs are the model's own.
+     - ``write_timing_model`` from the functional constraints, with ``set_driving_cell`` removed from a copy of them, global derates at 1.0 and clock uncertainty at 0, so that every arc carries the block's own delay only. The top's models are written on the routed tile's models of the same corner. Each corner's model has an early companion, ``<level>_<corner>_early.lib``, to be read with ``read_liberty -min``: ``write_timing_model`` gives a clock-to-output arc the latest arrival only, so the companion moves each output's tables, clock by clock and transition by transition, by its earliest arrival less its latest one, timed in the same session at the constraints' port load. The model's setup tables and the companion's hold tables then move, input by input and data edge by data edge, by the slack that the constraints' derates (0.95 early, 1.05 late) take from the worst path out of that input in the same session, leaving out what the derates move the arrival at the port, since the input delays count from a register's clock arrival inside the block. The clock-to-output tables of both stay at a derate of 1.0.
    * - netlist
      - one per level, with and without supply pins
      - ``write_verilog`` and ``write_verilog -include_pwr_gnd``, fill and tap cells removed, with scan chains and isolation clamps as kit cells
@@ -388,9 +388,28 @@ Hand-off views
      - top only
      - copy of the top's UPF, with domains ``PD_TOP`` (VDD) and ``PD_CAL`` (VDD_CAL, instance ``u_cal``), the clamps described as they stand in the netlist, and no power switch
 
-No model is written for ``caloff`` or ``shift``. The chip derates the models' arcs and adds its own uncertainty. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's clock-tree repair stage (8_cts) therefore puts a buffer beside each pin whose boundary cell stands more than 20 um from it (150 ports on the build of beca553 and 151 from release 1.5 on, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge), ahead of the timing repairs and the route. Until release 1.4 the post-route stage put them in and then routed the whole top again. Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the stage stops if any output's net still leads to another output. The post-route stage runs the same step again, which adds a buffer only where a repair since then left a boundary cell far from its pin, and repeats that check.
+No model is written for ``caloff`` or ``shift``. The chip times the models at the derates of the block's sign-off, as in the following table, and adds its own clock uncertainty. In OpenSTA, as in the block's sign-off, a global derate reaches a model's delay arcs as it reaches any cell's and none of its checks. A chip that also derates checks (``set_timing_derate -cell_check``) must leave these models out.
 
-``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides use derates of 1.0 and the constraints' uncertainty and count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group, on the final database of the top built by ``make signoff`` at 92b1050 (Both levels from an empty build folder at 92b1050, in one run).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - arcs
+     - derate in the models
+     - derate that the chip applies
+   * - clock to output, in the model and in the early companion
+     - none (1.0)
+     - 1.05 late and 0.95 early, on cell delays
+   * - setup at an input (model)
+     - 0.95 and 1.05 on the block's own clock and data paths
+     - none
+   * - hold at an input (early companion)
+     - 0.95 and 1.05 on the block's own clock and data paths
+     - none
+
+The late model's clock-to-output arcs carry no derate, because the chip's late derate would then be applied to them twice, 5% of the arc or about 33 ps on ``jtx_data`` at SS. Its setup checks carry the derates, because the chip has no other way to apply them: with checks written at 1.0, as in release 1.5, the model check below reads the worst input of each group 34 to 64 ps kinder in setup than flat timing at sign-off's derates. A chip that times at other derates than 0.95 and 1.05 must add the difference to the checks itself. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's clock-tree repair stage (8_cts) therefore puts a buffer beside each pin whose boundary cell stands more than 20 um from it (150 ports on the build of beca553 and 151 from release 1.5 on, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge), ahead of the timing repairs and the route. Until release 1.4 the post-route stage put them in and then routed the whole top again. Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the stage stops if any output's net still leads to another output. The post-route stage runs the same step again, which adds a buffer only where a repair since then left a boundary cell far from its pin, and repeats that check.
+
+``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides are timed at the constraints' derates and uncertainty, as sign-off times the block. The flat side derates the top's cells and nets and the tiles' arcs by 0.95 early and 1.05 late (the SRAMs by 0.90 and 1.10), and the wrapper derates the model's delay arcs by 0.95 and 1.05, as the chip does. Both sides count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group. They come from the final databases of release 1.5 (``make signoff`` from an empty build folder at 67188ef, final DEF of the top 3d497c77), with the views of both levels written again by ``make views`` once the models' checks carried the derates. The second pair of columns gives the views of release 1.5 from the same run, whose checks hold no derate, in the same check.
 
 .. list-table::
    :header-rows: 1
@@ -398,39 +417,56 @@ No model is written for ``caloff`` or ``shift``. The chip derates the models' ar
    * - ports
      - setup difference
      - hold difference
-     - result
+     - release 1.5 views, setup
+     - release 1.5 views, hold
    * - ``adc_data``, ``adc_valid``
-     - -1.0 ps
-     - +3.7 ps
-     - pass
+     - -0.6 ps
+     - +4.1 ps
+     - +38.5 ps
+     - +40.4 ps
    * - ``jtx_data``, ``jtx_valid``
-     - +9.4 ps
+     - +10.4 ps
      - -6.8 ps
-     - pass
+     - +10.4 ps
+     - -6.8 ps
    * - ``rst_n``
-     - -0.1 ps
-     - +1.7 ps
-     - pass
+     - +0.4 ps
+     - +2.1 ps
+     - +38.9 ps
+     - +39.1 ps
    * - ``s_axi_*`` inputs
-     - +5.1 ps (``s_axi_bready``, ``s_axi_rready``)
-     - +3.3 ps (``s_axi_wdata``)
-     - pass
+     - +6.3 ps (``s_axi_rready``)
+     - +3.6 ps (``s_axi_wdata``)
+     - +63.6 ps (``s_axi_araddr``)
+     - +45.4 ps (``s_axi_wdata``)
    * - ``s_axi_*`` outputs
-     - +7.1 ps (``s_axi_bvalid``)
-     - -5.0 ps (``s_axi_bvalid``)
-     - pass
+     - +7.4 ps (``s_axi_bvalid``)
+     - -4.7 ps (``s_axi_bvalid``)
+     - +7.4 ps (``s_axi_bvalid``)
+     - -4.7 ps (``s_axi_bvalid``)
    * - ``scan_in``
-     - +2.2 ps
-     - +3.5 ps
-     - pass
+     - +2.7 ps
+     - +3.9 ps
+     - +40.6 ps
+     - +43.4 ps
    * - ``scan_out``
-     - +6.5 ps
-     - -4.1 ps
-     - pass
+     - +6.8 ps
+     - -3.8 ps
+     - +6.8 ps
+     - -3.8 ps
+   * - result
+     - every port passes
+     -
+     - 781 ports fail
+     -
 
-Every port is within the tolerance on that build; ``s_axi_wready`` reads +5.1 ps setup and -3.5 ps hold. On the build of 5e0c9ea, before its own buffer, ``s_axi_wready`` failed (+38.1 ps setup, -35.2 ps hold): it was fed from ``s_axi_awready``'s net, and the model's arc was its arrival with ``s_axi_awready`` unloaded (Both levels from an empty build folder at 92b1050, in one run). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold. Only the SS model is compared.
+The outputs read the same with either views, since the chip's derates reach their arcs in both. Timed at derates of 1.0 on both sides, as the check was before, the release 1.5 views passed within +10.0 ps setup and -7.3 ps hold (``jtx_data``), because the derates were then left out of both sides. An early companion with derated hold checks alone would leave the setup column of the release 1.5 views as it is, since setup is timed on the late model.
 
-The tile's views that the top's flow reads (``build/tic_tile/views``) are written the same way, and from release 1.5 on each has an early companion that the flow reads with ``read_liberty -min``. Without it the flow timed a tile output's early paths on the late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). The companion's hold checks also carry the top's derates on the tile's own paths. A hold check in a model is the tile's clock insertion plus the flop's hold time less the data path from the pin, all at a derate of 1.0, and the top derates no check, so flat timing, which derates the capture clock inside the tile by 1.05 and the data path by 0.95, asks about 5% of the tile's clock and data paths more. For each input and data edge the companion's hold tables therefore move by the hold slack that those derates take from the worst hold path out of that input in the tile's own session. The tile's input delays count from a flop's clock arrival inside the tile, which the derates move as well, so the arrival at the pin is taken out. At FF the tables move by up to 8.8 ps (``in_data[38]``, falling) and by 7.8 ps at ``cb_slice[0]``, at SS by up to 15.8 ps (the tile of releases 1.4 and 1.5). The hand-off's own early companions keep the model's hold checks, since a chip may derate its checks by its own rules. ``make edge-timing`` times the 20 boundary hold paths with the least flat slack at FF in the top's flow and fails where the flow reads one more than 2 ps better than flat timing; with the late views alone, as the flow read them before, it reads them 5.9 to 7.9 ps better, and the fault case shows that it fails then. Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
+The tiles are read as their SS models on both sides, so a path that ends at a tile's pin (``scan_in`` of chains 0 to 15, at the tiles' ``scan_in``) holds the tile's own paths at the figures of the tile's views for the top's flow, not as sign-off derates them. At the tiles' ``scan_in`` pins at SS these derates take about 15 ps of setup and of hold slack, where the group's worst flat slack is 242.8 ps of setup and 126.2 ps of hold. The top's models carry the same, so those ports are up to about 15 ps kinder in the models than in sign-off.
+
+On the build of 5e0c9ea, before its own buffer, ``s_axi_wready`` failed at derates of 1.0 (+38.1 ps setup, -35.2 ps hold): it was fed from ``s_axi_awready``'s net, and the model's arc was its arrival with ``s_axi_awready`` unloaded (Both levels from an empty build folder at 92b1050, in one run). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold and the converter data's hold, whose checks then lack the derates. Only the SS model is compared.
+
+The tile's views that the top's flow reads (``build/tic_tile/views``) are written the same way, and from release 1.5 on each has an early companion that the flow reads with ``read_liberty -min``. Without it the flow timed a tile output's early paths on the late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). The companion's hold checks also carry the top's derates on the tile's own paths. A hold check in a model is the tile's clock insertion plus the flop's hold time less the data path from the pin, all at a derate of 1.0, and the top derates no check, so flat timing, which derates the capture clock inside the tile by 1.05 and the data path by 0.95, asks about 5% of the tile's clock and data paths more. For each input and data edge the companion's hold tables therefore move by the hold slack that those derates take from the worst hold path out of that input in the tile's own session. The tile's input delays count from a flop's clock arrival inside the tile, which the derates move as well, so the arrival at the pin is taken out. At FF the tables move by up to 8.8 ps (``in_data[38]``, falling) and by 7.8 ps at ``cb_slice[0]``, at SS by up to 15.8 ps (the tile of releases 1.4 and 1.5). The hand-off's models carry the same hold derates, and their setup tables carry the derates as well. The tile's views for the top's flow keep setup checks written at 1.0, which at SS are up to 19.5 ps kinder than the tile's derated paths (``slice_group[0]``, rising, in the hand-off session of the tile of release 1.5). ``make edge-timing`` times the 20 boundary hold paths with the least flat slack at FF in the top's flow and fails where the flow reads one more than 2 ps better than flat timing; with the late views alone, as the flow read them before, it reads them 5.9 to 7.9 ps better, and the fault case shows that it fails then. Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
 
 SRAM model
 ----------
@@ -469,6 +505,6 @@ The patch's 17 gates and 15 repeaters (12 on the base of release 1.3) stand besi
 Status
 ------
 
-``make signoff`` ran from an empty build folder at 67188ef, in one run (Release 1.5: one run that signs off the tile, the top and the ECO'd top). The tile passes the sign-off command (SIGNOFF PASS, 28 checks), and so do the top (SIGNOFF PASS, 30 checks: setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power) and the ECO'd top of release 1.4's functional ECO on it (SIGNOFF PASS, 31 checks: setup +12.7 ps, hold +4.6 ps, 33 cells added, 84 nets routed again). Release runs of the sign-off command passed on all three. All 47 steps of that run passed, each project check with its fault cases, the model check of both tops' Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps). The top's final DEF is the one that the base flow's first run at 6234dda and its second build wrote (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does); that run's ECO'd top failed one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), which the ECO's branch rule of 7f29e6b fixed: a new load more than 40 um from its net's nearest old pin gets a branch of its own.
+``make signoff`` ran from an empty build folder at 67188ef, in one run (Release 1.5: one run that signs off the tile, the top and the ECO'd top). The tile passes the sign-off command (SIGNOFF PASS, 28 checks), and so do the top (SIGNOFF PASS, 30 checks: setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power) and the ECO'd top of release 1.4's functional ECO on it (SIGNOFF PASS, 31 checks: setup +12.7 ps, hold +4.6 ps, 33 cells added, 84 nets routed again). Release runs of the sign-off command passed on all three. All 47 steps of that run passed, each project check with its fault cases, the model check of both tops' Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps, both sides then at derates of 1.0). The top's final DEF is the one that the base flow's first run at 6234dda and its second build wrote (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does); that run's ECO'd top failed one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), which the ECO's branch rule of 7f29e6b fixed: a new load more than 40 um from its net's nearest old pin gets a branch of its own.
 
 The sign-off command does not judge the UPF, the placement of cells on their supply, or behaviour with a domain off, so those rest on the project's power cycle, clamp, UPF, four-state and scan checks (results of the run at 67188ef in its run record, Release 1.5: one run that signs off the tile, the top and the ECO'd top).

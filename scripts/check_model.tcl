@@ -114,16 +114,14 @@ if {$side eq "flat"} {
   read_verilog [input_file NETLIST]
   link_design tic_top
   read_spef [input_file SPEF]
+
+  # derates and uncertainty as sign-off has them, from the constraints
   set ::clock_tree_built 1
   read_sdc $sdc
 
   # The clock arrival that the constraints ask for times the design, and
   # the port loads set after it reach a net only when it is read again.
   read_spef $::env(SPEF)
-
-  # derates as the model was written, uncertainty as the constraints give it
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
 
   set file [open $flat_slacks w]
   if {![dict size $shifts]} {
@@ -203,10 +201,10 @@ if {[llength [get_lib_cells */tic_top]] != 2} {
 read_verilog $wrapper
 link_design tic_top_wrapper
 
+# The constraints' derates act on the model's delay arcs as a chip's would,
+# and its setup and hold tables carry them on the block's own paths.
 set ::clock_tree_built 1
 read_sdc $sdc
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 # comparison, one row for each group of ports
 set model [dict create]
@@ -283,6 +281,7 @@ lappend lines "model [file normalize $model_lib], early [file normalize $early_l
 dict for {clock shift} $shifts {
   lappend lines [format "port delays on %s count from its mean arrival in the flat netlist, %.1f ps" $clock $shift]
 }
+lappend lines "derates and uncertainty from the constraints on both sides"
 lappend lines "tolerance $tolerance ps on every port's setup and hold slack"
 if {[llength $excluded]} {
   lappend lines "not compared: [join $excluded { }]"
@@ -295,15 +294,17 @@ dict for {group entry} $groups {
       $setup_difference $flat_hold $model_hold $hold_difference [lindex {"not compared" pass FAIL} [expr {$failed + 1}]]]
   }
 }
-if {[llength $problems]} {
-  lappend lines ""
-  lappend lines "[llength $problems] ports outside the tolerance or timed on one side only, the first 30:"
-  foreach problem [lrange $problems 0 29] {
-    lappend lines "FAIL $problem"
-  }
-}
+set failures [lmap problem $problems {string cat "FAIL " $problem}]
 set file [open $report w]
 puts $file [join $lines \n]
+if {[llength $problems]} {
+  puts $file ""
+  puts $file "[llength $problems] ports outside the tolerance or timed on one side only:"
+  puts $file [join $failures \n]
+  lappend lines ""
+  lappend lines "[llength $problems] ports outside the tolerance or timed on one side only, the first 30:"
+  lappend lines {*}[lrange $failures 0 29]
+}
 puts $file ""
 puts $file [format "%-16s %-5s %10s %10s %8s" port check flat model diff]
 puts $file [join $rows \n]

@@ -23,9 +23,9 @@ proc port_arrival {clock port edge min_max} {
   return [get_property [lindex [get_property [lindex $paths 0] points] end] arrival]
 }
 
-# the worst hold slack from each input port, by the data's edge, and the
-# arrival at the port on that path, as a dict keyed by port and edge
-proc input_hold_slacks {} {
+# the worst slack of each input port, by the data's edge, and the arrival at
+# the port on that path, as a dict keyed by port and edge
+proc input_slacks {path_delay} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -39,7 +39,7 @@ proc input_hold_slacks {} {
       continue
     }
     foreach edge {rise fall} {
-      set paths [find_timing_paths -${edge}_from $port -path_delay min]
+      set paths [find_timing_paths -${edge}_from $port -path_delay $path_delay]
       if {[llength $paths]} {
         set path [lindex $paths 0]
         dict set slacks [list $name $edge] \
@@ -50,43 +50,109 @@ proc input_hold_slacks {} {
   return $slacks
 }
 
+# The slack that the early and late derates take from the worst setup (max)
+# or hold (min) path out of each input, as a dict keyed by port and edge.
+# The input delays count from a flop's clock arrival inside the block, which
+# the derates move too, so the arrival at the port is taken out: a later
+# arrival there adds as much to the hold slack and takes it from the setup.
+proc derate_shifts {path_delay derates} {
+  lassign $derates early_factor late_factor
+  set nominal [input_slacks $path_delay]
+  set_timing_derate -early $early_factor
+  set_timing_derate -late $late_factor
+  set derated [input_slacks $path_delay]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set check [expr {$path_delay eq "min" ? "hold" : "setup"}]
+  set sign [expr {$path_delay eq "min" ? -1 : 1}]
+  set shifts [dict create]
+  dict for {key figures} $nominal {
+    if {![dict exists $derated $key]} {
+      error "$key: a $check path without derates and none with them"
+    }
+    lassign $figures slack arrival
+    lassign [dict get $derated $key] derated_slack derated_arrival
+    set shift [expr {$slack - $derated_slack + $sign * ($arrival - $derated_arrival)}]
+    if {$shift < -0.05} {
+      error "$key: the derates raise the $check slack by [format %.2f [expr {-$shift}]] ps"
+    }
+    dict set shifts $key [expr {max($shift, 0.0)}]
+  }
+  return $shifts
+}
+
+# The model's lines with the constraint tables of the given timing types
+# moved by the shift of their pin and data edge, followed by the number of
+# tables moved, the largest shift and where it is.
+proc moved_check_tables {model lines types shifts} {
+  set out {}
+  set pin ""
+  set type ""
+  set table ""
+  set tables 0
+  set largest 0.0
+  set largest_at ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+    } elseif {$type in $types && $table in {rise_constraint fall_constraint} && [regexp {^\s*values\s*\(} $line]} {
+      set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+      if {![dict exists $shifts [list $pin $edge]]} {
+        error "$model: $pin has a $type table for a $edge, and no path was timed from it"
+      }
+      if {![regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
+        error "$model: $pin has a $type table over several lines, which this does not read"
+      }
+      set shift [dict get $shifts [list $pin $edge]]
+      if {$shift > $largest} {
+        set largest $shift
+        set largest_at "$pin $edge"
+      }
+      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+      lappend out "$head[join $values ,]$tail"
+      incr tables
+      continue
+    }
+    lappend out $line
+  }
+  if {$tables == 0} {
+    error "$model: no $types table found to move"
+  }
+  return [list $out $tables $largest $largest_at]
+}
+
+# The model's setup tables, moved in place by the slack that the derates
+# take from the worst setup path out of each input. A chip derates a model's
+# delay arcs and none of its checks, and a setup check in the model holds the
+# block's own data and clock paths at a derate of 1.0.
+proc derate_setup_checks {model derates} {
+  set shifts [derate_shifts max $derates]
+  set in [open $model]
+  set lines [split [read $in] \n]
+  close $in
+  lassign [moved_check_tables $model $lines {setup_rising setup_falling} $shifts] lines tables largest largest_at
+  set file [open $model w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts [format "model %s: %d setup tables moved for the derates %s, the most by %.1f ps (%s)" \
+    $model $tables $derates $largest $largest_at]
+}
+
 # $model: the Liberty file that write_timing_model wrote in this session
 # $early: the file to write
 # $library: the early library's name
-# $hold_derate: empty, or the early and late derates of the level above. The
+# $derates: empty, or the early and late derates of the level above. The
 # model's hold checks hold the block's own clock and data paths undivided, and
 # the level above derates no check, so its hold at an input would come out
 # kinder than flat timing by the derate on those paths (about 7 ps at the
 # tile's inputs at FF). With the derates given, each input's hold tables move
 # by the hold slack that they take from the worst path out of that input.
-proc write_early_model {model early library {hold_derate {}}} {
-  set hold_shift [dict create]
-  if {[llength $hold_derate]} {
-    lassign $hold_derate early_factor late_factor
-    set nominal [input_hold_slacks]
-    set_timing_derate -early $early_factor
-    set_timing_derate -late $late_factor
-    set derated [input_hold_slacks]
-    set_timing_derate -early 1.0
-    set_timing_derate -late 1.0
-    # The input delays count from a flop's clock arrival inside the block,
-    # which the derates move too, so the arrival at the port is taken out.
-    dict for {key figures} $nominal {
-      if {![dict exists $derated $key]} {
-        error "$key: a hold path without derates and none with them"
-      }
-      lassign $figures slack arrival
-      lassign [dict get $derated $key] derated_slack derated_arrival
-      set shift [expr {$slack - $derated_slack - ($arrival - $derated_arrival)}]
-      if {$shift < -0.05} {
-        error "$key: the derates raise the hold slack by [format %.2f [expr {-$shift}]] ps"
-      }
-      dict set hold_shift $key [expr {max($shift, 0.0)}]
-    }
+proc write_early_model {model early library {derates {}}} {
+  if {[llength $derates]} {
+    set hold_shifts [derate_shifts min $derates]
   }
-  set hold_tables 0
-  set hold_largest 0.0
-  set hold_largest_at ""
 
   # the clock port of each clock, as the model names its related pin
   set clock_of_port [dict create]
@@ -129,24 +195,6 @@ proc write_early_model {model early library {hold_derate {}}} {
         error "$model: $pin has an output arc of type $type, which has no early value here"
       }
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
-    } elseif {[dict size $hold_shift] && $table in {rise_constraint fall_constraint} &&
-              $type in {hold_rising hold_falling} && [regexp {^\s*values\s*\(} $line]} {
-      set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
-      if {![dict exists $hold_shift [list $pin $edge]]} {
-        error "$model: $pin has a hold table for a $edge, and no hold path was timed from it"
-      }
-      if {![regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
-        error "$model: $pin has a hold table over several lines, which this does not read"
-      }
-      set shift [dict get $hold_shift [list $pin $edge]]
-      if {$shift > $hold_largest} {
-        set hold_largest $shift
-        set hold_largest_at "$pin $edge"
-      }
-      set values [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $shift}]}]
-      lappend out "$head[join $values ,]$tail"
-      incr hold_tables
-      continue
     } elseif {$table in {cell_rise cell_fall} && $type in {rising_edge falling_edge} &&
               [regexp {^(\s*values\s*\(\s*")([^"]*)("\s*\)\s*;\s*)$} $line -> head numbers tail]} {
       set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
@@ -176,16 +224,16 @@ proc write_early_model {model early library {hold_derate {}}} {
   if {$arcs == 0 || $moved == 0} {
     error "$model: no clock-to-output table found ($arcs arcs, $moved tables)"
   }
+  if {[llength $derates]} {
+    lassign [moved_check_tables $model $out {hold_rising hold_falling} $hold_shifts] out hold_tables hold_largest hold_largest_at
+  }
   set file [open $early w]
   puts -nonewline $file [join $out \n]
   close $file
   puts [format "early model %s: %d clock-to-output arcs, %d tables moved, the most by %.1f ps (%s)" \
     $early $arcs $moved $largest $largest_at]
-  if {[dict size $hold_shift]} {
-    if {$hold_tables == 0} {
-      error "$model: no hold table found to move"
-    }
+  if {[llength $derates]} {
     puts [format "early model %s: %d hold tables moved for the derates %s, the most by %.1f ps (%s)" \
-      $early $hold_tables $hold_derate $hold_largest $hold_largest_at]
+      $early $hold_tables $derates $hold_largest $hold_largest_at]
   }
 }

@@ -13,7 +13,8 @@ handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1
 # for each corner and each mode. The models are timed on a copy of the
 # constraints without set_driving_cell, since write_timing_model would add
 # the outside driver's delay to every arc. Each corner's model has an early
-# companion (_early.lib) with the earliest clock-to-output arrivals.
+# companion (_early.lib) with the earliest clock-to-output arrivals, and the
+# setup and hold tables of both carry the constraints' derates.
 # $(1) level, $(2) its build folder, $(3) further inputs
 define handoff_views
 $(HANDOFF)/$(1)/views.hash: FORCE $(2)/final.odb $(2)/final.spef $(2)/final.v $(2)/final.gds $(3)
@@ -53,9 +54,10 @@ handoff-top: $(call handoff_files,tic_top) $(HANDOFF)/tic_top/tic_top.upf
 views: handoff-tile handoff-top
 
 # The top's slow model in a wrapper, against the top's own netlist and
-# parasitics with the tiles as their slow models, on the port budgets of the
-# functional mode. cal_pgood is left out: its bound is a set_max_delay that
-# ignores clock latency, which a model arc related to clk can't carry.
+# parasitics with the tiles as their slow models, on the port budgets and
+# derates of the functional mode. cal_pgood is left out: its bound is a
+# set_max_delay that ignores clock latency, which a model arc related to clk
+# can't carry.
 MODEL_CHECK := $(HANDOFF)/model
 MODEL_TOLERANCE_PS ?= 30
 MODEL_STA := sta -no_init -no_splash -threads 1 -exit
@@ -82,7 +84,8 @@ views-model: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_SS.lib $(HAND
 # The slow model given as its own early companion, as write_timing_model
 # alone leaves it, must fail on the hold of scan_out[19], whose earliest
 # path (the chain's last flop) is about 90 ps shorter than its latest
-# (through the isolation clamp's enable).
+# (through the isolation clamp's enable), and on the hold of the converter
+# data, whose checks then lack the derates.
 views-model-faults: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_FF.lib $(HANDOFF)/tic_top/tic_top_FF_early.lib \
   $(HANDOFF)/tic_top/tic_top_SS.lib
 	! $(call model_session,$(HANDOFF)/tic_top/tic_top_FF.lib,$(HANDOFF)/tic_top/tic_top_FF_early.lib,$(MODEL_CHECK)/FF_as_SS)
@@ -92,4 +95,5 @@ views-model-faults: $(MODEL_CHECK)/flat_SS.txt $(HANDOFF)/tic_top/tic_top_FF.lib
 	sed 's/^library (tic_top_SS)/library (tic_top_SS_late_only)/' $(HANDOFF)/tic_top/tic_top_SS.lib > $(MODEL_CHECK)/tic_top_SS_late_only.lib
 	! $(call model_session,$(HANDOFF)/tic_top/tic_top_SS.lib,$(MODEL_CHECK)/tic_top_SS_late_only.lib,$(MODEL_CHECK)/SS_late_only)
 	grep "^FAIL scan_out\[19\]: hold slack" $(MODEL_CHECK)/SS_late_only.rpt
-	@echo "the model check rejects a model without its early arrivals"
+	grep -q "^FAIL adc_data\[[0-9]*\]: hold slack" $(MODEL_CHECK)/SS_late_only.rpt
+	@echo "the model check rejects a model without its early arrivals and derated hold checks"

@@ -30,9 +30,15 @@ set_clock_uncertainty 0 [all_clocks]
 file mkdir $views
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# the early companion, for read_liberty -min (early_model.tcl gives the reason)
+# The chip's derates reach the model's delay arcs but none of its checks, so
+# the setup tables and the early companion's hold tables are given the
+# constraints' on-chip variation (0.95 and 1.05) on the block's own paths.
 source $::env(TIC_ROOT)/flow/handoff/early_model.tcl
-write_early_model $views/${level}_$corner.lib $views/${level}_${corner}_early.lib ${level}_${corner}_early
+set derates {0.95 1.05}
+derate_setup_checks $views/${level}_$corner.lib $derates
+
+# the early companion, for read_liberty -min (early_model.tcl gives the reason)
+write_early_model $views/${level}_$corner.lib $views/${level}_${corner}_early.lib ${level}_${corner}_early $derates
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef

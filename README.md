@@ -55,6 +55,7 @@ Closed:
 - Release 1.5 signed off in one run: `make signoff` from an empty build folder at 67188ef gave SIGNOFF PASS on the tile (28 checks), the top (30) and the ECO'd top (31), and 47 of 47 steps passed with their fault cases (runs/2026-12-26-release-1.5-one-run.rst). Release runs (`signoff run --release`) of all three on that build passed, and runs/signoff.csv holds the figures of recorded runs on it.
 - The ECO'd top's slew on `eco13566/A1` (320.5 ps against 320 ps at SS in the run at 6234dda). The load stood 58 um from its net's nearest old pin across `u_tile4`, under the 60 um from which a new load got a branch of its own. From 7f29e6b a branch starts at 40 um (3 more repeaters, `cells_added` bound 33 with its reason in signoff/tic_top_eco.toml); electrical then passes, 19 of 19, with 33 cells added and 84 nets routed again.
 - The top repeats exactly: the run at 67188ef wrote the final DEF of the two builds at 6234dda (SHA-256 3d497c77...), and its ECO'd top the final DEF of the ECO redone at 7f29e6b on that base (81e0b3d8...).
+- Derates in the hand-off's Liberty: the models' setup tables and the early companions' hold tables carry the constraints' 0.95 and 1.05 on the block's own paths, and the clock-to-output arcs carry none, since the chip derates those as cell delays. The model check now times both sides at sign-off's derates. On the release 1.5 build every port passes (worst `jtx_data`, +10.4 ps setup and -6.8 ps hold), where the views of release 1.5 fail 781 ports by up to 63.6 ps of setup and 45.4 ps of hold (Integration notes, "Hand-off views").
 
 Open:
 - The ECO'd top's hold in sign-off is +4.613 ps at FF (67188ef; +6.5 ps in release 1.4), under the flow's own hold margin of 5 ps and above the specification's 0. Its worst path is the released top's worst, `u_snapshot_capture.snap_data[0]` to `u_cal/u_estimator.drain_data[0]` (+5.075 ps there): read from sign-off's two hold reports, the launch clock arrives 0.5 ps earlier after the ECO, in the stage from `clk_root` to `clk_cross_0`, and the capture clock 0.1 ps earlier. Why that stage moved was not traced.
@@ -62,7 +63,7 @@ Open:
 - The post-route stage's setup margin of 10 ps was taken from two builds; the builds since landed at +14.7, +13.8 and +12.3 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
 - The top's repeatability was shown at 14 threads only (three builds); no build at another thread count was compared.
-- The hand-off's own early companions keep the model's hold checks, without the derates that the views for the top's flow carry (doc/integration.rst, "Hand-off views").
+- The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). Sign-off reads the tile's netlist and is not affected.
 
 The RTL was frozen at commit 3456fce. Three changes followed, each named with its reason in the Corrector plan ("RTL freeze"): the reset pin's register in the AXI slave and the master copy's write register (62c7404, asked for by the setup report of the routed top) and the snapshot's residue blocks (1ee12be, review item R3).
 
