@@ -46,6 +46,7 @@ Closed:
 - The ECO's route. Every other net is held as special wires, because `drt::check_drc` flags 397 spots of the released route that sign-off passes. The first sign-off's 19 routing and 8 deck markers came from held wires without their patches (now read from the DEF) and from corner spacing that the router misses, which repair rounds block (none left after the third).
 - Slew on `eco13566/A1` (320.5 ps, limit 320 ps, 6234dda). From 7f29e6b a new load more than 40 um from its net's nearest old pin (60 um before) gets its own branch.
 - Release 1.4's bench survivor, a fall of `cal_pgood` while a power-down waits for an LMS burst. `pgood_lost_in_burst` catches it, and its mutant is a fault case in CI.
+- Derates in the hand-off's Liberty: the models' setup tables and the early companions' hold tables carry the constraints' 0.95 and 1.05 on the block's own paths, and the clock-to-output arcs carry none, since the chip derates those as cell delays. The model check times both sides at sign-off's derates; on the release 1.5 build every port passes (worst `jtx_data`, +10.4 ps setup, -6.8 ps hold), where release 1.5's views fail 781 ports by up to 63.6 ps (Integration notes, "Hand-off views").
 
 Open:
 - The ECO'd top's hold in sign-off is +4.613 ps at FF (67188ef, +6.5 ps in release 1.4), under the flow's 5 ps margin and above the specification's 0. Its worst path is the released top's (+5.075 ps there), `u_snapshot_capture.snap_data[0]` to `u_cal/u_estimator.drain_data[0]`. Sign-off's two hold reports put the launch clock 0.5 ps earlier after the ECO, in the stage from `clk_root` to `clk_cross_0`, and the capture clock 0.1 ps earlier. Why that stage moved was not traced.
@@ -53,7 +54,7 @@ Open:
 - The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8 and +12.3 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
 - Repeatability was shown at 14 threads only (three builds).
-- The hand-off's own early companions keep the model's hold checks, without the derates of the views for the top's flow.
+- The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). Sign-off reads the tile's netlist and is not affected.
 
 The RTL, frozen at 3456fce, changed only at 62c7404 (the AXI slave's reset pin register, the master copy's write register) and 1ee12be (the snapshot's residue blocks, review item R3), with reasons in the Corrector plan ("RTL freeze").
 
