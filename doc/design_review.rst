@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, and it was fixed wherever a case failed. Rows R1 to R11 come from the review of the architecture, and rows R12 to R15 from a later reading of the plan. No requirement was eased. Model tests belong to the reference model, and bench runs are named by their ``+test`` argument. The status column gives the result of the last run recorded in runs/.
+The plan was reviewed against the requirements by working concrete cases through it, and it was fixed wherever a case failed. Rows R1 to R11 come from the review of the architecture, rows R12 to R15 from a later reading of the plan, and rows R16 to R20 from the review of release 1.6's power changes (the product trees' operands, and clock gates on the SRAMs, the LMS store and the estimator's sample buffer) by a reviewer who had no part in them. That review worked the trees in Icarus at every configuration with corner operands and 20,000 random pairs, and counted toggles in a model of the trees over 3,000 cycles of random codes. No requirement was eased. Model tests belong to the reference model, and bench runs are named by their ``+test`` argument. The status column gives the result of the last run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -103,5 +103,35 @@ The plan was reviewed against the requirements by working concrete cases through
      - ``rst_n`` alone completes accepted accesses with SLVERR, and ``s_axi_aresetn`` alone cancels the request on the ``clk`` side and its reply. Minimum lengths of 8 ``clk`` and 4 ``axi_clk`` cycles.
      - bench ``resets``
      - bench ``resets`` passes
+   * - R16
+     - The SRAMs' new clock gates have only an SRAM below them. The top's balance stage makes a group of every clock gate and averages the arrivals of its registers, so it would stop with no register in the group, and the tree builder would get each gate's output net with no sink, since the SRAMs are taken off the clock before the tree is built.
+     - high
+     - A gate whose only sink is an SRAM has that SRAM's clock pin as its group's arrival, so the SRAM meets the registers' mean as it did on a leaf of the region's tree. The new gates take the free clock with the region's enable ANDed into theirs, so that they hang on their zone's tap of clock gates beside the spine, balanced like the master copy's, and not below the region's gate, whose tree they would come after.
+     - ``make signoff``: the top's build through 8_cts, sign-off clocks and slack
+     - pending the release 1.6 run
+   * - R17
+     - h1 = 32,768 + rnd(v c2, 15) crosses 2^15 whenever the sample changes sign and c2 is not 0, so the upper digits of a recoded h1 change between 000 and 111 and their rows flip whole. Toggles a cycle in the last step's tree, sample recoded against h1 recoded: c2 = 5, 290 against 322; c2 = -100, 295 against 350; c2 = 1000, 296 against 348. Only c2 = 0 saves (297 against 80).
+     - medium
+     - The last step recodes the sample as in release 1.5. The gain, skew and first Horner trees recode their coefficient.
+     - sign-off power on the workload (release 1.6 run)
+     - pending the release 1.6 run
+   * - R18
+     - A digit of -0 (111) gives a row of all ones with its negation bit set, so a recoded operand near zero, or a coefficient's sign extension, keeps whole rows toggling for no value.
+     - low
+     - ``negative = bits[2] & ~(bits[1] & bits[0])``: a -0 digit counts as +0 and its row stays at zero. Exact in the review's model on 20,000 vectors a configuration; the data-recoded trees then toggle 10 to 30% less.
+     - ``make product-tree`` (the four configurations against their products), fault case ``make product-tree-faults`` (negation from ``bits[2] & ~bits[1]``)
+     - 20,315 pairs, 0 errors; the fault case gives 61,302 errors and fails, as it must
+   * - R19
+     - The workload runs with the coefficients near the identity, the best case for a recoded coefficient: gain 16,384 has one nonzero digit, skew 0 and c2 0 none. Off the identity the four trees toggle more. In the review's model, with the change as first proposed (h1 recoded, R17), they toggled 1,183 times a cycle in release 1.5 and 127 times with the change at the identity, and 1,192 and 808 times at gain 16,901, skew -500, c2 300. The power goal and the IR check at 1.25 times the workload rest on the workload.
+     - medium
+     - The power figure is stated as measured on the bench's workload, with its coefficients; the bench is locked and its workload stays as it is. The flow's own IR estimate at an activity of 0.5 on every net (``make ir-top``) stays the bound for the grid.
+     - integration notes, "Power"; ``make ir-top`` on the release build
+     - listed: no off-identity power run, since the bench can't change in this release
+   * - R20
+     - The plan says the SRAMs are clocked from a leaf of the region's tree and that the region's gate has 3,106 registers below it; 1,024 store flops and 396 sample flops move behind gates of their own, and the freeze table has no row for the change.
+     - low
+     - The plan's clock text and the freeze table follow the change, with the power breakdown as the reason.
+     - Corrector plan, "Clock tree" and "RTL freeze"
+     - done in the plan
 
 Note that the ``clk`` and ``axi_clk`` trees are built apart but timed as synchronous, so the paths between them will need hold repair. This is ordinary closure work and is not counted as a finding.

@@ -343,7 +343,7 @@ Clocks and resets
 
 ``axi_clk`` is divided from ``clk`` outside the block, and its rising edges coincide with every other rising edge of ``clk`` at the pins. Paths between the two clocks are timed as synchronous, with no exception. An AXI access crosses to ``clk`` and back through registers that hold it until the other side has taken it, with no synchronizer. Every such path has at least one period of ``clk``, 1.0 ns. The two clock trees are built apart but timed together, so the paths between them will need hold repair.
 
-The region is clocked by ``clk`` through a clock gate on the always-on side. ``cal_pgood`` has no clock and enters through a two-stage synchronizer on ``clk``.
+The region is clocked by ``clk`` through a clock gate on the always-on side. From release 1.6 the region has clock gates of its own, on each SRAM (enabled with the SRAM), on each coefficient's half of the LMS engine's store and on each beat's four samples in the estimator. They take ``clk`` ahead of the region's gate and AND the region's enable into their own, which latches at the same edge, so each stops whenever the region's clock stops, and their trees start beside the spine, not below the region's gate. ``cal_pgood`` has no clock and enters through a two-stage synchronizer on ``clk``.
 
 Both resets are synchronous and active low. ``rst_n`` clears the ``clk`` domain and ``s_axi_aresetn`` the ``axi_clk`` domain, and the power controller drives a reset of the region. What each does when asserted alone is given in the interface, under "Resets". A reset reaches its flip-flops through a registered tree of at most three stages, because one net cannot reach every tile within a 1.0 ns cycle. Two rules keep the tree from losing transfers. No valid flip-flop of the data path takes ``rst_n`` through more registers than a word passes to reach it, so a word sampled in the first cycle after the reset is never cleared. The ``clk`` side of the AXI crossing leaves reset no later than an access accepted in the first cycle after the reset can reach it, so the slave never accepts an access that the ``clk`` side would still answer as in reset.
 
@@ -576,7 +576,7 @@ Clock distribution
 
 Both clocks are distributed by spines of buffers in the west and east strips, where every layer is free, because the tiles leave only M7 for vertical wires across the column and the global router takes clock wires round the column instead. A root buffer stands beside each clock port. The west spine runs north and south from it, and the east spine is fed along the root's channel. A spine buffer stands at every second zone. A zone is one side (west or east of the column's middle) of the north band, of a tile row with half of each channel beside it, of the always-on band or of the region.
 
-Each zone has up to three taps beside the spine: one for registers, one for clock gates, and one for the region's clock gate, whose tree of 3,106 registers is deeper than any other. The tree builder makes a local tree below each tap and below each clock gate, so no clock net leaves its strip, channel or band. A tap of registers and a clock gate are each the root of a group. The groups are balanced by chains of buffers at their roots, inserted until every group's mean arrival at SS meets that of the latest group. The tiles' clock pins have a trunk of their own in the west strip, early by the tiles' insertion delay less 12 ps, so that hold from the tiles to the transport registers is met. The SRAMs are clocked from the leaf of the region's tree nearest their clock pins.
+Each zone has up to three taps beside the spine: one for registers, one for clock gates, and one for the region's clock gate, whose tree of 3,106 registers (1,686 from release 1.6, with the LMS store and the estimator's sample buffer behind gates of their own) is deeper than any other. The tree builder makes a local tree below each tap and below each clock gate, so no clock net leaves its strip, channel or band. A tap of registers and a clock gate are each the root of a group. The groups are balanced by chains of buffers at their roots, inserted until every group's mean arrival at SS meets that of the latest group. The tiles' clock pins have a trunk of their own in the west strip, early by the tiles' insertion delay less 12 ps, so that hold from the tiles to the transport registers is met. Until release 1.5 the SRAMs were clocked from the leaf of the region's tree nearest their clock pins. From release 1.6 each SRAM has a clock gate of its own on its zone's tap of clock gates, and the group of that gate takes the SRAM's clock pin as its arrival, so the SRAM still meets the registers' mean.
 
 Budgets
 -------
@@ -762,3 +762,9 @@ Changes after the freeze:
    * - 1ee12be
      - Snapshot candidates come in blocks of 16 with every residue modulo 16 once, and from E = 4 an epoch starts with a block.
      - Review item R3: the model's test_quarter_scale_tone_at_epoch_log2_4 failed at 1.09 LSB against 0.5 LSB.
+   * - 32b915d, 0b1ac15
+     - The gain, skew and first Horner product trees recode their coefficient, and the last step the sample as before; a -0 Booth digit counts as +0.
+     - Power breakdown of release 1.5 (run record "Release 1.6: where release 1.5's power goes"): the four trees draw 8.76 of the tile's 14.45 mW, and each recoded a data operand, so every row changed every cycle. Review items R17 and R18.
+   * - 32b915d
+     - Each SRAM, each coefficient's store in the LMS engine and each beat of the estimator's sample buffer is clocked through a clock gate of its own.
+     - The same breakdown: the SRAMs' clock pins draw 2.69 mW each on every edge while ce_in is high in 24% of cycles, and the store's 1,024 and the buffer's 396 flops, which hold between updates, draw 1.17 uW each. Review item R16.
