@@ -343,7 +343,7 @@ Clocks and resets
 
 ``axi_clk`` is divided from ``clk`` outside the block, and its rising edges coincide with every other rising edge of ``clk`` at the pins. Paths between the two clocks are timed as synchronous, with no exception. An AXI access crosses to ``clk`` and back through registers that hold it until the other side has taken it, with no synchronizer. Every such path has at least one period of ``clk``, 1.0 ns. The two clock trees are built apart but timed together, so the paths between them will need hold repair.
 
-The region is clocked by ``clk`` through a clock gate on the always-on side. From release 1.6 the region has clock gates of its own, on each SRAM (enabled with the SRAM), on each coefficient's half of the LMS engine's store and on each beat's four samples in the estimator. They take ``clk`` ahead of the region's gate and AND the region's enable into their own, which latches at the same edge, so each stops whenever the region's clock stops, and their trees start beside the spine, not below the region's gate. ``cal_pgood`` has no clock and enters through a two-stage synchronizer on ``clk``.
+The region is clocked by ``clk`` through a clock gate on the always-on side. From release 1.6 the region has clock gates of its own, on each SRAM (enabled with the SRAM), on each coefficient's part of the LMS engine's store and on each beat's four samples in the estimator. They take ``clk`` ahead of the region's gate and AND the region's enable into their own, which latches at the same edge, so each stops whenever the region's clock stops, and their trees start beside the spine, not below the region's gate. ``cal_pgood`` has no clock and enters through a two-stage synchronizer on ``clk``.
 
 Both resets are synchronous and active low. ``rst_n`` clears the ``clk`` domain and ``s_axi_aresetn`` the ``axi_clk`` domain, and the power controller drives a reset of the region. What each does when asserted alone is given in the interface, under "Resets". A reset reaches its flip-flops through a registered tree of at most three stages, because one net cannot reach every tile within a 1.0 ns cycle. Two rules keep the tree from losing transfers. No valid flip-flop of the data path takes ``rst_n`` through more registers than a word passes to reach it, so a word sampled in the first cycle after the reset is never cleared. The ``clk`` side of the AXI crossing leaves reset no later than an access accepted in the first cycle after the reset can reach it, so the slave never accepts an access that the ``clk`` side would still answer as in reset.
 
