@@ -547,6 +547,47 @@ if {[llength $resized]} {
 }
 report_targets "new paths, sized"
 
+# Hold at FF on the released top's extracted wires, which the placement
+# estimate above replaced. The route of the changed nets moves the coupling
+# of held wires beside them. On release 1.5, net5442 left the M4 tracks
+# beside the trunk from clk_root to clk_cross_0 (0.46 fF of coupling), the
+# launch at u_snapshot_capture.snap_data[0] came 0.5 ps earlier, and
+# u_cal/u_estimator.drain_data[0] went from +5.075 ps to +4.613 ps of hold.
+# The repair therefore aims 1.5 ps above the flow's 5 ps, about three times
+# that move.
+read_spef -corner SS $::env(SPEF)
+read_spef -corner FF $::env(SPEF)
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_dont_use $top_dont_use
+set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
+unset_dont_use $hold_cells
+# Paths from and to the ports are left out, since a buffer there would move
+# the port's arc in the hand-off views. This session times nothing after the
+# repair.
+set_false_path -hold -from [all_inputs -no_clocks]
+set_false_path -hold -to [all_outputs]
+# dont_touch on the released cells stops the repair (RSZ-3009 at the
+# launching flop's output), so released cells that it resizes are an error
+repair_timing -hold -hold_margin 6.5 -max_buffer_percent 1
+set_dont_use $hold_cells
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend hold_buffers $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    error "hold repair resized $name"
+  }
+}
+puts "[llength $hold_buffers] hold buffers: [lmap inst $hold_buffers {$inst getName}]"
+if {[llength $hold_buffers]} {
+  adopt_region_buffers
+  legalize $hold_buffers [lmap inst $hold_buffers {centre $inst}]
+}
+
 # supplies of the new cells
 global_connect
 connect_region_supply
