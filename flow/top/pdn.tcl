@@ -21,6 +21,47 @@ connect_region_supply
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PD_CAL -region PD_CAL -power VDD_CAL -ground VSS
 
+# M7 offset
+# Global routing keeps V6 and M6 of the grid out of a band 0.6 um inside and
+# 0.06 um outside each tile edge (global_route.tcl), where the router needs
+# M7 free. The straps start at 2.0 um and move east in steps of a site until
+# neither net's strap comes within 0.1 um of a band: with the 131.5 um tile of
+# release 1.6 the VDD strap at 153.2 um stood over the east edge's band.
+set m7_offset 2.0
+set tile_edges {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tic_tile"} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lappend tile_edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+  }
+}
+proc m7_clear {offset edges} {
+  set core_x0 [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach edge [lsort -unique -real $edges] {
+    set low [expr {$edge - 0.6 - 0.1}]
+    set high [expr {$edge + 0.06 + 0.1}]
+    # the offset is the first strap's centre line
+    foreach start [list [expr {$offset - 0.272}] [expr {$offset - 0.272 + 0.544 + 0.16}]] {
+      set k [expr {floor(($low - $core_x0 - $start) / 10.8)}]
+      foreach step {0 1 2} {
+        set x0 [expr {$core_x0 + $start + ($k + $step) * 10.8}]
+        if {$x0 < $high && $x0 + 0.544 > $low} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+while {![m7_clear $m7_offset $tile_edges]} {
+  set m7_offset [expr {$m7_offset + 0.054}]
+  if {$m7_offset > 2.0 + 10.8} {
+    error "no M7 offset clears the tile edges"
+  }
+}
+puts [format "M7 straps at an offset of %.3f um" $m7_offset]
+
 # core grid
 # Rails on M1 and M2 feed upright M5 straps, M6 crosses them, M7 drops onto the
 # tiles' own M6 straps, and M8 and M9 are wide interleaved straps under the bumps.
@@ -33,7 +74,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -50,7 +91,7 @@ add_pdn_stripe -grid region -layer M1 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid region -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid region -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid region -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid region -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid region -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset $m7_offset
 add_pdn_stripe -grid region -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_stripe -grid region -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid region -layers {M1 M2}
@@ -61,7 +102,11 @@ add_pdn_connect -grid region -layers {M7 M8}
 add_pdn_connect -grid region -layers {M8 M9} -cut_pitch 0.114
 
 # tiles
-define_pdn_grid -name tiles -macro -cells tic_tile -voltage_domains CORE
+# The halo above and below each tile takes the core grid's M6 off the tile's
+# first and last rows: with the tile pitch of release 1.6 (56.688 um) a VSS
+# strap in a channel overlapped u_tile6 by 0.081 um and ran across the bands
+# at its edges.
+define_pdn_grid -name tiles -macro -cells tic_tile -voltage_domains CORE -halo {0 0.5 0 0.5}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs
