@@ -6,7 +6,7 @@ Integration notes
 Instantiation
 -------------
 
-``tic_top`` is instantiated once, with no parameters. The polynomial order is fixed when the block is built and can be read from ``CONFIG``. The block is 179.172 um wide and 541.350 um tall. It uses every metal layer from M1 to M9, with signals on M1 to M7 and the supply straps on M7 to M9, so no chip route may cross it. Its supplies come only from the bumps over it.
+``tic_top`` is instantiated once, with no parameters. The polynomial order is fixed when the block is built and can be read from ``CONFIG``. The block is 176.418 um wide and 532.710 um tall (179.172 by 541.350 um up to release 1.5). It uses every metal layer from M1 to M9, with signals on M1 to M7 and the supply straps on M7 to M9, so no chip route may cross it. Its supplies come only from the bumps over it.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ To load coefficients from the host, set ``FREEZE``, write the ``COEF`` registers
 Bumps and IR drop
 -----------------
 
-Bumps are 16 um pads on M9 at 50 um pitch in both directions, four columns centred across the die (the first at x = 14.6 um) and eleven rows from y = 11.9 um northward, 44 bumps in all. The row over the calibration region lies over the middle of the two SRAMs, with VDD_CAL at both ends, so each VDD_CAL bump stands over one SRAM. The first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. Every row above the region holds two VDD and two VSS bumps, alternating from the edges inward, so that neither rail has a column of its own.
+Bumps are 16 um pads on M9 at 50 um pitch in both directions, four columns centred across the die (the first at x = 13.2 um on the die of release 1.6, 176.418 x 532.710 um; 14.6 um on release 1.5's) and eleven rows from y = 11.9 um northward, 44 bumps in all. The row over the calibration region lies over the middle of the two SRAMs, with VDD_CAL at both ends, so each VDD_CAL bump stands over one SRAM. The first row above the region has VSS at both ends, the nearest VSS to the SRAMs after the region row. Every row above the region holds two VDD and two VSS bumps, alternating from the edges inward, so that neither rail has a column of its own.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +252,10 @@ Bumps are 16 um pads on M9 at 50 um pitch in both directions, four columns centr
    * - row
      - y (um)
      - over
-     - x = 14.6
-     - 64.6
-     - 114.6
-     - 164.6 um
+     - x = 13.2
+     - 63.2
+     - 113.2
+     - 163.2 um
    * - 0
      - 11.9
      - region, SRAMs

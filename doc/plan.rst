@@ -740,6 +740,26 @@ The outline joined the targets at RTL freeze as a goal on ``die_area_um2`` at ea
 
 The areas are ``die_area_um2`` in the sign-off record, for the tile from the run above and for the top from the run after the ECO stage at 035ec7a. The tile's die is its core of 132.084 x 48.6 um (6,419 um2) with margins of 1.08 um at the sides and 0.54 um at the top and bottom. One more pair of rows (0.54 um) at this width would add 72 um2 and miss the goal, so the tile outline holds only while its cells fit 58% of this core. The top's 1,005 um2 can't take seven channels 1 um wider (1,254 um2) or both strips 1 um wider (1,083 um2), so the channels and strips stay as they are.
 
+Release 1.6's power changes took the tile's synthesis area from 3,468.5 to 3,313.4 um2, and its cells on the old core would have filled 56.2% of it, under the 58% target. The outline is therefore derived again by the same rule (flow/tile/settings.tcl: the scan-swapped synthesis area, times 1.02, at 58%, the width following the height for the top's 3:1), and the top's floorplan follows from the tile as before (flow/top/floorplan.tcl). The bump array is computed from the die again (flow/top/bumps.tcl), so its columns move with the die's width, and its rows stay where the SRAMs are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, release 1.5
+     - die, release 1.6
+     - recovered
+   * - tile
+     - 134.244 x 49.680 um, 6,669 um2
+     - 131.490 x 48.600 um, 6,390 um2 (core 129.330 x 47.520 um)
+     - 279 um2 (4.2%)
+   * - top
+     - 179.172 x 541.350 um, 96,995 um2, 3.02:1
+     - 176.418 x 532.710 um, 93,980 um2, 3.02:1
+     - 3,015 um2 (3.1%)
+
+On the build of 3def7f3 the tile's final cells and taps fill 59.06% of the new core (3,629.6 of 6,145.8 um2, the measure of the targets check). The channels stay 8.1 um once rounded to rows (tile pitch 56.688 um). Two grid rules follow the new tile (under "Routing and power grid"): the tile's M5 pairs are centred across its core, and the top's M7 straps are placed clear of the tiles' edge bands, with a halo above and below each tile that keeps the core grid's M6 off the tiles' edge rows.
+
 RTL freeze
 ----------
 

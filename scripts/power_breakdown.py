@@ -7,8 +7,10 @@ combinational cell or repair buffer takes the units of the registers (and
 output ports) that its output reaches through other such cells, shared
 evenly; a cell that reaches none is "unreached".
 
-usage: power_breakdown.py LEVEL INSTANCES_TSV NETLIST_V [--csv OUT]
-LEVEL is tile or top.
+usage: power_breakdown.py LEVEL INSTANCES_TSV NETLIST_V [--csv OUT] [--supplies TSV]
+LEVEL is tile or top. With --supplies (instance and power net, as
+scripts/instance_supplies.tcl writes it), the instances' power is also summed
+by supply; macros that sign-off adds at their own figure are not in it.
 """
 
 import collections
@@ -212,6 +214,20 @@ def main():
         p = sum(kinds_in.values())
         inner = ", ".join("%s %.3f" % (k, v * mw) for k, v in kinds_in.most_common() if v * mw >= 0.0005)
         print("  %-34s %8.3f mW  %5.1f%%  (%s)" % (unit, p * mw, 100 * p / totals["total"], inner))
+    if "--supplies" in sys.argv:
+        supply_of = {}
+        with open(sys.argv[sys.argv.index("--supplies") + 1]) as f:
+            for line in f:
+                inst, net = line.rstrip("\n").split("\t")
+                supply_of[inst.replace("\\", "")] = net
+        by_supply = collections.Counter()
+        for name, cell, internal, switching, leakage, total in rows:
+            if name not in supply_of:
+                sys.exit("%s has no supply in the supplies file" % name)
+            by_supply[supply_of[name]] += total
+        print("\nby supply (instances)")
+        for net, p in by_supply.most_common():
+            print("  %-34s %8.3f mW" % (net, p * mw))
     if out_csv:
         with open(out_csv, "w") as f:
             f.write("unit,kind,mw\n")

@@ -1,0 +1,56 @@
+Release 1.6: the builds that found the power changes' faults
+============================================================
+
+This record holds the builds of release 1.6's power changes (runs/2026-12-26-power-breakdown.rst, design review R16 to R20) that ran before its sign-off run. Each was a ``make signoff NUM_CORES=14`` from an empty build folder in the repository's own checkout, stopped or continued by hand where a stage failed; none of them is the release's run. Figures are the sign-off command's unless the flow is named.
+
+First build, at 32b915d and 1e9ad3f
+-----------------------------------
+
+The first build at 32b915d, which recoded h1 in the last Horner step, was stopped in the tile's flow when the review's P2 (R17) showed that h1 crosses 2^15 with the sample's sign. The build at 1e9ad3f (the last step recoding the sample again, a -0 digit counting as +0, and the hand-off derates) reached the tile's sign-off:
+
+.. code-block:: text
+
+   tic_tile   SIGNOFF FAIL: 26 passed; failed ir, record
+   power      11.365 mW (release 1.5: 14.450 mW)
+   ir         drop/VDD 0.365% (at most 0.3), 2.55 mV at output119 (130.167, 30.51)
+              drop/VSS 0.344%
+   record     cell_area_um2, core_area_um2, die_area_um2, power_mw, synth_cells and
+              wire_length_um more than 2% from runs/signoff.csv (release 1.5's figures)
+
+The tile's synthesis area fell from 3,468.5 to 3,313.4 um2, so the floorplan, which derives the outline from that area at 58% (flow/tile/settings.tcl), gave a core of 129.330 x 47.520 um in place of 132.084 x 48.600 um. With the first M5 pair still 0.3 um from the core's west edge, the last pair stood 4.8 um from the east edge, and the output buffers there took their current along 4.8 um of M2 rail. The record items fail for any new release until runs/signoff.csv holds its figures.
+
+Fix (3def7f3): the tile's M5 pairs are centred across the core in steps of two sites (offset 2.460 um, 2.358 um left at the east edge). The same commit wrote the top's bump feed points again from the new die (make ir-top on this build's placed top: the VSS points under two pads moved from x = 122 to x = 56 um), and added the ECO's hold repair (below).
+
+Second build, at 3def7f3
+------------------------
+
+``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``, from 00:08 UTC:
+
+.. code-block:: text
+
+   tic_tile   SIGNOFF PASS: 27 passed; record not compared (14 figures written)
+              setup +30.321 ps at SS, hold +10.337 ps at FF, power 11.366 mW,
+              ir 0.234% (VDD) and 0.236% (VSS), die 131.490 x 48.600 um (6,390 um2)
+   tic_top    global route stopped: "the VDD grid has M6 or V6 in the band at a tile edge
+              (153354 to 154014)"
+
+The top's global-route stage keeps the grid's V6 and M6 out of a band 0.6 um inside and 0.06 um outside each tile edge, so that the router has M7 free there (flow/top/global_route.tcl). With the narrower tile, the east edge moved from 156.708 to 153.954 um, under the M7 VDD strap at 153.632 to 154.176 um, whose vias onto the tile's M6 pins then stood in the band. With the tile pitch of 56.688 um, a channel's VSS M6 strap also overlapped the bottom row of ``u_tile6`` by 0.081 um and ran across both bands. The run was stopped, and all its later steps, which need the top, had failed at once.
+
+Fix (35fc423): the top's M7 straps start at 2.0 um and move east by a site until neither net's strap comes within 0.1 um of a band (3.188 um for this tile), and the tiles' macro grid has a halo of 0.5 um above and below each tile, which takes the core grid's M6 off the tiles' edge rows. The grid then has no V6 or M6 in any band (the stage's own test, run on the new grid).
+
+Top and ECO on the second build, at 35fc423
+-------------------------------------------
+
+The second build's folder was kept, with its tile, and the top was built again from its grid stage at 35fc423, then signed off with ``--record``; the ECO was built beside the top's sign-off and signed off after it.
+
+.. code-block:: text
+
+   top: grid to route repair (4_pdn to 9_1_repair)   01:01 to 01:19
+   top: detailed route (9_2_route)                    01:19 to
+
+Why release 1.5's ECO'd top lost 0.46 ps of hold
+-------------------------------------------------
+
+Release 1.5's ECO'd top read +4.613 ps of hold at FF in sign-off against +5.075 ps in the released top, on the same path (``u_snapshot_capture.snap_data[0]`` to ``u_cal/u_estimator.drain_data[0]``), with the launch clock 0.5 ps earlier in the stage from ``clk_root`` to ``clk_cross_0``. Both ends of that stage are on one net, ``clk_root_out``, which the ECO did not touch: in both final databases it has the same 6 pins, the same 216.5 um of wire (M4 92.1, M5 115.4, M6 8.4, M3 0.55 um) and 33 vias, and the same resistances in the SPEF; its input slew (9.2 ps) and ``clk_root``'s own delay (16.3 ps) are unchanged. Its capacitance at FF fell from 20.676 to 20.432 fF, the coupling part from 2.666 to 2.329 fF. The net that moved is ``net5442``, one of the ECO's changed nets (it gains the load ``eco13563/B``): before the ECO it had 4.8 um of M4 on the two tracks beside the net's 79.5 um M4 trunk at y = 296.27 um, and after its new route 0.82 um, so its coupling to the trunk fell from 0.553 to 0.097 fF. With the other small changes the far node ``:124``, 1,661 ohm from the driver, lost 0.291 fF, which gives 0.48 ps, the stage's move from 29.4 to 28.9 ps. The released top had only 0.075 ps above the flow's 5 ps margin on that path, and the ECO's patch stage repaired setup alone, on placement estimates.
+
+From 3def7f3 the ECO's patch stage (flow/eco/patch.tcl) reads the released top's SPEF again after its setup repair and repairs hold at FF to 6.5 ps with the HB delay cells, 1.5 ps above the flow's margin (about three times the move above), leaving out paths from and to ports, whose buffers would move the ports' arcs in the hand-off views. It stops if the repair resizes a released cell. On release 1.5's base, in a scratch run of the whole ECO chain, it added one HB4 (``hold8056``, at ``snap_data[0]``'s output) and took the ECO'd top's worst hold in the flow's own timing from +4.6 to +6.4 ps (``out_data[2]``), with setup unchanged at +12.7 ps; sign-off was not run on that scratch build.
