@@ -298,6 +298,37 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
      - 1.79% at the east SRAM's pin (estimate)
      - 2.1%
 
+Power
+-----
+
+The figures below are at TT on the bench's sustained workload (``+test=workload``: full-scale random codes on every position, one word a cycle, calibration running, the coefficients starting at the identity and moved by the LMS engine, 23,235 ns), as the sign-off command's power check computes them on the final netlist with extracted parasitics, split by supply with the instances' power nets (scripts/instance_supplies.tcl and scripts/power_breakdown.py). They come from the build of 3def7f3 (tile) and e81c7a5 (top), recorded in the run record "Release 1.6: the builds that found the power changes' faults"; that build is not yet signed off at the top (under "Status"). Each SRAM counts as its Liberty view gives it plus the specification's 3 mW, so every figure on VDD_CAL is an estimate. ``caloff`` has no run of its own on this workload: its VDD figure is the ``func`` figure of the always-on cells and the tiles, whose activity the region does not drive apart from the refresh streams, and VDD_CAL is off, so both are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - VDD
+     - VDD_CAL
+     - total
+   * - tile, ``func``
+     - 11.37 mW
+     - -
+     - 11.37 mW
+   * - tile, ``caloff``
+     - 11.37 mW (estimate)
+     - -
+     - 11.37 mW (estimate)
+   * - top, ``func``
+     - 102.44 mW (always-on cells 11.51, tiles 8 x 11.37)
+     - 11.72 mW (estimate: region cells 4.15, SRAMs 1.58 by Liberty and 2 x 3 mW)
+     - 114.16 mW
+   * - top, ``caloff``
+     - 102.44 mW (estimate)
+     - 0 (rail off)
+     - 102.44 mW (estimate)
+
+Release 1.5's top drew 126.84 mW on VDD and 18.26 mW on VDD_CAL on the same workload (145.10 mW). The figures rest on coefficients near the identity, as the workload runs: with the gain, skew and c2 far from it, the tiles' recoded products have more nonzero digits and draw more (design review R19). The grid is sized on the IR estimate of the placed top at an activity of 0.5 on every net (``make ir-top``), which draws 179.2 mW on the same build, so the drop checked at 1.25 times the workload is not the grid's bound.
+
 Scan
 ----
 
@@ -504,6 +535,8 @@ The patch's 17 gates and 15 repeaters (12 on the base of release 1.3) stand besi
 
 Status
 ------
+
+Release 1.5, below, is the signed-off release, and these notes describe it except where release 1.6 is named. Release 1.6 (the power recovery, the smaller outline and bump columns above, the hand-off derates) is built but not signed off: on the build of 3def7f3 and e81c7a5 the tile passes sign-off, and the top passes every check but routing, drc and electrical (19 corner-spacing markers on nets of the post-route stage, and 320.8 ps of slew on ``tile_valid`` against 320 ps), with 114.16 mW on the workload (run record "Release 1.6: the builds that found the power changes' faults"). Its hand-off views were not written from a signed-off database, so a chip should take release 1.5's until release 1.6 is signed off.
 
 ``make signoff`` ran from an empty build folder at 67188ef, in one run (Release 1.5: one run that signs off the tile, the top and the ECO'd top). The tile passes the sign-off command (SIGNOFF PASS, 28 checks), and so do the top (SIGNOFF PASS, 30 checks: setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power) and the ECO'd top of release 1.4's functional ECO on it (SIGNOFF PASS, 31 checks: setup +12.7 ps, hold +4.6 ps, 33 cells added, 84 nets routed again). Release runs of the sign-off command passed on all three. All 47 steps of that run passed, each project check with its fault cases, the model check of both tops' Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps, both sides then at derates of 1.0). The top's final DEF is the one that the base flow's first run at 6234dda and its second build wrote (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does); that run's ECO'd top failed one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), which the ECO's branch rule of 7f29e6b fixed: a new load more than 40 um from its net's nearest old pin gets a branch of its own.
 

@@ -130,3 +130,28 @@ Each estimate was made from the figures above before the change was built; the m
      - none
      - Registers that take new data every cycle and set the latency of 11 and 15 cycles; none holds still on the workload.
      - kept
+
+Measured savings
+----------------
+
+Sign-off's power check on the builds of release 1.6 (tile at 3def7f3, top at e81c7a5; runs/2026-12-27-release-1.6-builds.rst), grouped by the same script:
+
+.. code-block:: text
+
+   item                                   release 1.5   release 1.6   change
+   tile, sign-off                         14.450 mW     11.366 mW     -3.084 mW (-21.3%)
+     gain product tree                    1.886         1.221         -0.665
+     skew product tree                    2.131         1.047         -1.084
+     Horner step 1 product tree           2.127         1.208         -0.919
+     Horner step 2 product tree           2.611         2.462         -0.149 (sample still recoded; -0 digits quiet)
+     clock distribution                   1.753         1.615         -0.138 (the banks' gate buffers as BUFx4)
+     internal / switching                 8.536 / 5.900 7.075 / 4.278
+   top's own cells (instances.tsv)        23.497 mW     17.233 mW     -6.264 mW
+     SRAMs                                5.728         1.655         -4.073
+     LMS store                            1.241         0.108         -1.133
+     estimator's sample buffer            0.464         0.057         -0.407
+     region's clock tree (u_cal/clkbuf)   2.242         1.336         -0.906 (222 buffers, 183 before)
+     clock balance buffers                1.610         2.045         +0.435 (834 BUFx4, 665 before)
+   top, sign-off                          145.100 mW    114.160 mW    -30.94 mW (-21.3%)
+
+Against the estimates: the trees gave -2.82 mW a tile against -2 to -3, the gate buffers -0.14 against -0.15, the SRAMs' gates -4.07 against -4.1, and the store's and the sample buffer's gates, with the region's leaves, -2.45 against -2.2. The balance chains grew: the groups behind the new gates came latest (the LMS store's at 603.7 ps against the region gate's 590.8 ps at SS), so the balance stage's target rose from 567.2 to 584.5 ps and every other group was delayed to it, 168 buffers more. The last Horner step keeps the sample recoded, since h1 crosses 2^15 with the sample's sign (design review R17), and is now the tile's largest item at 2.46 mW; recoding h1 - 2^15, which the -0 rule keeps quiet for small c2 of either sign, is a candidate not tried.

@@ -45,8 +45,31 @@ The second build's folder was kept, with its tile, and the top was built again f
 
 .. code-block:: text
 
-   top: grid to route repair (4_pdn to 9_1_repair)   01:01 to 01:19
-   top: detailed route (9_2_route)                    01:19 to
+   top: grid to route repair (4_pdn to 9_1_repair)   01:01 to 01:19   no overflow; +27.8 ps setup, +9.0 ps hold (flow)
+   top: detailed route (9_2_route)                    01:19 to 02:03   0 markers
+   top: post-route stage (9_3_eco, 9_4)               02:03 to 02:13   3 hold buffers, 13 cells resized, 33 nets routed again
+   top: final stage                                   02:13 to 02:15   stopped, see below
+   top: final stage at e81c7a5, GDS, views            02:26 to 02:30   flow: +9.7 ps setup at SS, +5.1 ps hold at FF
+   top: sign-off (--record, 10 jobs)                  02:30 to 02:57   SIGNOFF FAIL
+   ECO: patch stage at 65fb3d1, route, repair, ...    02:40 to
+
+The final stage (flow/top/finish.tcl) renames each cell that the placer put in the region to ``u_cal/`` and its name, and synthesis had already used three of those names inside the region (``u_cal/_15553_`` beside a top-level ``_15553_``, an inverter driving ``snap_data[2]`` that stands in the region). Fix (e81c7a5): such a cell takes the first free name with a number after it. The fix is in flow/top/region.tcl, which every stage of the top reads, so make would have rebuilt the top from its floorplan; the final stage and those after it were run from the routed database of 02:13 with ``make -o build/tic_top/9_4_eco_route.odb``, which is right for this build alone, since the earlier stages' scripts did not change in what they do.
+
+Sign-off of the top:
+
+.. code-block:: text
+
+   tic_top    SIGNOFF FAIL: 26 passed; failed routing, drc, electrical
+   slack      setup +12.795 ps at SS, hold +5.094 ps at FF, all three modes
+   power      114.16 mW on the workload (goal at most 130.6 mW: passed; release 1.5 145.10 mW)
+   goals      3 of 3 (power_mw, bench_words_per_cycle, die_area_um2)
+   routing    Corner_Spacing/M2: 4, Corner_Spacing/M3: 15
+   drc        M2.S.6: 3, M3.S.6: 13 (the same corner-to-corner spacing)
+   electrical slew/func, caloff and shift at SS: _10646_/Y 320.8 ps (at most 320 ps)
+   ir         passed on VDD, VDD_CAL and VSS
+   placed     die 176.418 x 532.710 um (93,980 um2), 5,648.8 um2 of the top's own cells
+
+Every one of the 19 routing markers lies between two nets of which at least one (``net3859``, ``net4239``, ``net4223``, ``net4241``, ``net5851``, ``net5362``, ``net3805``, ``net1597``, ``_00268_``, ``_06920_``) is among the 33 that the post-route stage routed again, mostly in the always-on band (y = 56 to 63 um) and beside the west strip. That stage's repair rounds take their markers from ``drt::check_drc`` in windows round the routed nets, found none (``9_4_movable.nets`` is empty), and so left all 19: the window dependence that the README lists. ``_10646_`` is an INVx4 in the west strip that drives ``tile_valid`` to all eight tiles' ``in_valid`` pins, about 400 um of column.
 
 Why release 1.5's ECO'd top lost 0.46 ps of hold
 -------------------------------------------------

@@ -417,5 +417,45 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 33 added, 84 nets; final DEF that of the ECO redone at 7f29e6b; SIGNOFF PASS, release run passes
      - 36,763 placed cells
      - 2026-12-26-release-1.5-one-run.rst
+   * - tile
+     - 1e9ad3f
+     - release 1.6's power RTL; sign-off
+     - +26.8 ps (sign-off)
+     - 0
+     - +10.5 ps (sign-off)
+     - 0
+     - SIGNOFF FAIL: ir 0.365% at an east-edge output (at most 0.3%); 11.37 mW
+     - 3,606 um2 of cells
+     - 2026-12-27-release-1.6-builds.rst
+   * - tile
+     - 3def7f3
+     - M5 pairs centred across the core; sign-off with ``--record``
+     - +30.3 ps (sign-off)
+     - 0
+     - +10.3 ps (sign-off)
+     - 0
+     - SIGNOFF PASS (27 checks); 11.37 mW, ir 0.23%
+     - 3,606 um2 of cells, core 129.330 x 47.520 um
+     - 2026-12-27-release-1.6-builds.rst
+   * - top
+     - 3def7f3
+     - release 1.6's floorplan from the smaller tile
+     - -
+     - -
+     - -
+     - -
+     - global route stopped: the grid's V6 in the band at the east tile edge
+     - -
+     - 2026-12-27-release-1.6-builds.rst
+   * - top
+     - 35fc423, e81c7a5 from the final stage
+     - M7 straps clear of the tile edges, M6 halo; sign-off with ``--record``
+     - +12.8 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - 0
+     - 19 corner-spacing markers from the post-route stage; slew 320.8 ps on ``tile_valid``; SIGNOFF FAIL; 114.16 mW
+     - 5,648.8 um2 of the top's cells
+     - 2026-12-27-release-1.6-builds.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.

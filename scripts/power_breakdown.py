@@ -42,7 +42,7 @@ TILE_UNITS = [
 
 TOP_UNITS = [
     (r"^u_cal/g_sram", "SRAMs"),
-    (r"^u_cal/u_lms\.store", "LMS engine: coefficient store"),
+    (r"^u_cal/u_lms\.(store|g_store)", "LMS engine: coefficient store"),
     (r"^u_cal/u_lms", "LMS engine"),
     (r"^u_cal/u_estimator", "estimator"),
     (r"^u_cal/", "calibration region, other"),

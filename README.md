@@ -2,7 +2,7 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (Corrector plan, Interface, Design review, Integration notes). Release 1.5 is signed off by one `make signoff` from an empty build folder at 67188ef.
+The specification is in doc/ (Corrector plan, Interface, Design review, Integration notes). Release 1.5 is signed off by one `make signoff` from an empty build folder at 67188ef, and the targets table below is its. The head of main holds release 1.6, a power recovery that is built and measured but not yet signed off (under "Release 1.6").
 
 ![routed top level](runs/img/tic_top_routed.png)
 
@@ -30,6 +30,22 @@ The routed top of `make signoff` at 67188ef: tiles grey, SRAMs violet, signal wi
 | hand-off model | the project's model check, 30 ps on every port | - | pass on every port, worst `jtx_data` (+10.0 ps setup, -7.3 ps hold); both fault cases rejected | `make views-model`, 67188ef |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks); ECO'd top SIGNOFF PASS (31 checks, +12.69 / +4.613 ps) | `make signoff` at 67188ef; release runs passed on all three |
 
+## Release 1.6
+
+Release 1.6 finds where release 1.5's power goes (runs/2026-12-26-power-breakdown.rst) and recovers it at its causes: the tile's gain, skew and first Horner trees Booth-recode their coefficient, which holds still, and a -0 digit counts as +0 (review items R16 to R20); each SRAM, each coefficient's part of the LMS store and each beat of the estimator's sample buffer has a clock gate; the tile's gate buffers are BUFx4. The tile's outline and the top's floorplan are derived again from the smaller tile. Its builds are in runs/2026-12-27-release-1.6-builds.rst; none is yet the release's one run.
+
+| item | release 1.5 (67188ef) | release 1.6 build (3def7f3 tile, e81c7a5 top) |
+|---|---|---|
+| top power on the workload (sign-off, goal at most 130.6 mW) | 145.10 mW | 114.16 mW (-21.3%); VDD 102.44, VDD_CAL 11.72 (estimate) |
+| tile power (sign-off) | 14.45 mW | 11.37 mW (-21.3%): product trees 8.76 to 5.94 mW |
+| top's own cells (sign-off's instances) | 23.50 mW | 17.23 mW: SRAMs 5.73 to 1.66, LMS store 1.24 to 0.11, sample buffer 0.46 to 0.06 |
+| tile: setup / hold, sign-off | +32.1 / +9.5 ps, SIGNOFF PASS | +30.3 / +10.3 ps, SIGNOFF PASS (27 checks; its run recorded its figures, which were not kept, since the release run records its own) |
+| top: setup / hold, sign-off | +12.26 / +5.075 ps | +12.80 / +5.094 ps |
+| tile outline, utilization | 134.244 x 49.680 um, 58.45% | 131.490 x 48.600 um (279 um2 less), 59.06% |
+| top outline | 179.172 x 541.350 um, 96,995 um2 | 176.418 x 532.710 um, 93,980 um2 (3,015 um2 less), 3.02:1 |
+| tile IR drop (sign-off) | 0.29% | 0.23% |
+| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing and drc (19 corner-spacing markers on M2 and M3, all on nets that the post-route stage routed again), electrical (`_10646_/Y`, 320.8 ps of slew against 320 ps at SS) |
+
 ## Closed and open
 
 Closed:
@@ -48,15 +64,21 @@ Closed:
 - Release 1.4's bench survivor, a fall of `cal_pgood` while a power-down waits for an LMS burst. `pgood_lost_in_burst` catches it, and its mutant is a fault case in CI.
 - Derates in the hand-off's Liberty: the models' setup tables and the early companions' hold tables carry the constraints' 0.95 and 1.05 on the block's own paths, and the clock-to-output arcs carry none, since the chip derates those as cell delays. The model check times both sides at sign-off's derates; on the release 1.5 build every port passes (worst `jtx_data`, +10.4 ps setup, -6.8 ps hold), where release 1.5's views fail 781 ports by up to 63.6 ps (Integration notes, "Hand-off views").
 
+- The cause of release 1.5's ECO'd hold (+4.613 ps against the released +5.075 ps): coupling. The ECO rerouted `net5442` off the M4 tracks beside `clk_root_out`'s trunk, whose far node lost 0.291 fF at 1,661 ohm, 0.48 ps. From 3def7f3 the ECO's patch stage repairs hold at FF to 6.5 ps on the released top's extracted wires (run record of the release 1.6 builds).
+- Release 1.6's tile: SIGNOFF PASS on the build of 3def7f3, with the power, IR and outline above; the product-tree test (`make product-tree`, 20,315 pairs against their products) and its fault case pass in CI.
+
 Open:
-- The ECO'd top's hold in sign-off is +4.613 ps at FF (67188ef, +6.5 ps in release 1.4), under the flow's 5 ps margin and above the specification's 0. Its worst path is the released top's (+5.075 ps there), `u_snapshot_capture.snap_data[0]` to `u_cal/u_estimator.drain_data[0]`. Sign-off's two hold reports put the launch clock 0.5 ps earlier after the ECO, in the stage from `clk_root` to `clk_cross_0`, and the capture clock 0.1 ps earlier. Why that stage moved was not traced.
+- Release 1.6 is not signed off. Its top fails routing, drc and electrical on the build of e81c7a5 (table above); the ECO'd top was still being built when this was written. The next step is one `make signoff` from an empty build folder once those are fixed.
+- The post-route stage's repair rounds did not see the 19 corner-spacing markers above, all on nets that it routed again: its `drt::check_drc` windows round the routed nets miss them, which is the window dependence below.
+- Release 1.6's power rests on the workload's coefficients, near the identity; a part whose coefficients stand far from it draws more in the recoded trees (review R19). The bench is locked, so no off-identity power run was made.
+- The ECO's bounds on release 1.6's base (41 cells added, 107 nets) come from its patch stage on the build of 65fb3d1, before any sign-off of that ECO.
 - The repair rounds of the ECO and the post-route stage (`make top-route-check`) rest on `drt::check_drc` round the routed nets for the corner-spacing markers that the router misses, and its result depends on the window (a marker between two unchanged nets appeared in one window and not another).
 - The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8 and +12.3 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
 - Repeatability was shown at 14 threads only (three builds).
 - The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). Sign-off reads the tile's netlist and is not affected.
 
-The RTL, frozen at 3456fce, changed only at 62c7404 (the AXI slave's reset pin register, the master copy's write register) and 1ee12be (the snapshot's residue blocks, review item R3), with reasons in the Corrector plan ("RTL freeze").
+The RTL, frozen at 3456fce, changed at 62c7404 (the AXI slave's reset pin register, the master copy's write register), 1ee12be (the snapshot's residue blocks, review item R3) and, for release 1.6's power, at 32b915d and 0b1ac15, with reasons in the Corrector plan ("RTL freeze").
 
 The design is signed off only when both levels have a SIGNOFF PASS and the project's scripts pass.
 
