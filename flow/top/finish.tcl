@@ -20,13 +20,10 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set inside [expr {[$pin getNet] eq $region}]
-  if {$inside && ![string match u_cal/* $name]} {
-    set new u_cal/$name
-  } elseif {!$inside && [string match u_cal/* $name]} {
-    set new [string map {/ _} $name]
-  } else {
+  if {$inside == [string match u_cal/* $name]} {
     continue
   }
+  set new [domain_cell_name $name $inside]
   set net [$block findNet $new]
   if {$net ne "NULL"} {
     if {[llength [$net getBTerms]] || [$block findNet ${new}_net] ne "NULL" || ![$net rename ${new}_net]} {

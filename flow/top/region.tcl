@@ -98,6 +98,23 @@ proc adopt_region_buffers {} {
 # region's supply follows the fence. Each logic cell is renamed to match the
 # supply it takes. Registers keep their names, since the equivalence check
 # pairs them by name.
+# The name that a cell takes for its domain: u_cal/ added inside the region
+# and the hierarchy flattened outside it. Synthesis may have used that name
+# already in the other scope (u_cal/_15553_ beside a top-level _15553_ that
+# the placer put in the region, release 1.6), and the cell then takes the
+# first free name with a number after it.
+proc domain_cell_name {name inside} {
+  set block [ord::get_db_block]
+  set new [expr {$inside ? "u_cal/$name" : [string map {/ _} $name]}]
+  set base $new
+  set count 0
+  while {[$block findInst $new] ne "NULL"} {
+    incr count
+    set new ${base}_$count
+  }
+  return $new
+}
+
 proc name_domain_cells {} {
   set block [ord::get_db_block]
   set region [$block findNet VDD_CAL]
@@ -109,13 +126,10 @@ proc name_domain_cells {} {
     }
     set name [$inst getName]
     set inside [expr {[$pin getNet] eq $region}]
-    if {$inside && ![string match u_cal/* $name]} {
-      set new u_cal/$name
-    } elseif {!$inside && [string match u_cal/* $name]} {
-      set new [string map {/ _} $name]
-    } else {
+    if {$inside == [string match u_cal/* $name]} {
       continue
     }
+    set new [domain_cell_name $name $inside]
     if {[[$inst getMaster] isSequential]} {
       error "register $name takes the other domain's supply"
     }
