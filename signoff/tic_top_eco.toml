@@ -16,27 +16,30 @@ gds = "build/tic_top_eco/final.gds"
 start = "build/tic_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_register_file.pgood_lost$_SDFFE_PN0P_", "_13377_", "_13378_", "_13379_", "_13704_", "_13705_", "_13706_", "_13707_", "_13708_"]
-reason = "functional ECO of release 1.4: a new sink on the register file's clock net (u_register_file.pgood_lost), and 8 cells that fed only the old data inputs of acknowledge_data[5] and s_axi_rdata[12] removed"
+except = ["u_register_file.pgood_lost$_SDFFE_PN0P_", "_18302_", "_18303_", "_18304_", "_18633_", "_18634_", "_18635_", "_18636_", "_18637_", "wire5852", "wire5853"]
+reason = "functional ECO of release 1.4 on the base of release 1.6: a new sink on the register file's clock net (u_register_file.pgood_lost), and the 10 cells that fed only the old data inputs of acknowledge_data[5] and s_axi_rdata[12] removed"
 
 # Bounds set before the sign-off run from the patch stage on the released
-# database (flow/eco/patch_cone.py and flow/eco/patch.tcl): the synthesized
-# cones give 17 gates and 1 flop, their new branches 15 repeaters, no cell of
-# the released top moves, 75 nets change pins and are routed again, and the 8
-# output nets of the removed cells go (83 nets). One released net whose pins
-# do not change is routed again as well (eco/reroute.txt: its wire end blocked
-# a changed net's pin access). The repair pass may then move held nets beside
-# the new wires where drt::check_drc finds a corner too close
-# (flow/eco/route.py); on the released build of 92b1050 it moved one of 13,
-# and on the base of release 1.5 none. The bound allows 6 such nets: 90.
-# History: cells_added was 30 with 12 repeaters until the base of release 1.5,
-# where a branch of 58 um across a tile broke the slew limit by 0.5 ps and new
-# branches were given from 40 um instead of 60 (3 more repeaters, 3 more
-# nets); nets_rerouted was 72 before the first sign-off run, 80 after it, and
-# 81 and 90 with the two route changes of release 1.4.
+# database of release 1.6 (flow/eco/patch_cone.py and flow/eco/patch.tcl, on
+# the build of 65fb3d1): the synthesized cones give 18 gates and 1 flop, their
+# new branches 14 repeaters, and the hold repair on the released top's
+# extracted wires 8 HB4 buffers (to 6.5 ps at FF, paths at ports left out), so
+# 41 cells are added; no cell of the released top moves; 91 nets change pins
+# and are routed again, and the 10 output nets of the removed cells go (101
+# nets). The repair pass may then move held nets beside the new wires where
+# drt::check_drc finds a corner too close (flow/eco/route.py); on the released
+# build of 92b1050 it moved one of 13, on the bases of releases 1.5 none. The
+# bound allows 6 such nets: 107.
+# History: on the base of release 1.5 the bounds were 33 cells (17 gates, 1
+# flop, 15 repeaters) and 90 nets (75 changed, 8 removed, 1 released net of
+# eco/reroute.txt, 6 allowed); cells_added was 30 with 12 repeaters until
+# then, and nets_rerouted 72 before the first sign-off run, 80 after it, and
+# 81 and 90 with the two route changes of release 1.4. Release 1.6's base
+# names none of those cells, the hold repair is new, and eco/reroute.txt is
+# empty on it.
 [[goal]]
 figure = "cells_added"
-max = 33
+max = 41
 
 [[goal]]
 figure = "cells_moved"
@@ -44,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 90
+max = 107
 
 [[mode]]
 name = "func"
