@@ -108,7 +108,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - A gate whose only sink is an SRAM has that SRAM's clock pin as its group's arrival, so the SRAM meets the registers' mean as it did on a leaf of the region's tree. The new gates take the free clock with the region's enable ANDed into theirs, so that they hang on their zone's tap of clock gates beside the spine, balanced like the master copy's, and not below the region's gate, whose tree they would come after.
      - ``make signoff``: the top's build through 8_cts, sign-off clocks and slack
-     - on the build of e81c7a5 (run record of the release 1.6 builds) the balance stage ran, the SRAM gates' groups met the target (602.0 and 602.9 ps at SS against 584.5 to 610 ps), and sign-off's clocks (24 of 24) and slack (+12.8 ps setup, +5.1 ps hold) pass; that top fails routing and electrical for other causes, and the release run is still to come
+     - on the build of e81c7a5 (run record of the release 1.6 builds) the balance stage ran, the SRAM gates' groups ended at 598.8 and 574.8 ps at SS, within the groups' final spread of 572.7 to 600.1 ps about the target of 584.5 ps, and sign-off's clocks (24 of 24) and slack (+12.8 ps setup, +5.1 ps hold) pass; that top fails routing and electrical for other causes, and the release run is still to come
    * - R17
      - h1 = 32,768 + rnd(v c2, 15) crosses 2^15 whenever the sample changes sign and c2 is not 0, so the upper digits of a recoded h1 change between 000 and 111 and their rows flip whole. Toggles a cycle in the last step's tree, sample recoded against h1 recoded: c2 = 5, 290 against 322; c2 = -100, 295 against 350; c2 = 1000, 296 against 348. Only c2 = 0 saves (297 against 80).
      - medium

@@ -154,4 +154,4 @@ Sign-off's power check on the builds of release 1.6 (tile at 3def7f3, top at e81
      clock balance buffers                1.610         2.045         +0.435 (834 BUFx4, 665 before)
    top, sign-off                          145.100 mW    114.160 mW    -30.94 mW (-21.3%)
 
-Against the estimates: the trees gave -2.82 mW a tile against -2 to -3, the gate buffers -0.14 against -0.15, the SRAMs' gates -4.07 against -4.1, and the store's and the sample buffer's gates, with the region's leaves, -2.45 against -2.2. The balance chains grew: the groups behind the new gates came latest (the LMS store's at 603.7 ps against the region gate's 590.8 ps at SS), so the balance stage's target rose from 567.2 to 584.5 ps and every other group was delayed to it, 168 buffers more. The last Horner step keeps the sample recoded, since h1 crosses 2^15 with the sample's sign (design review R17), and is now the tile's largest item at 2.46 mW; recoding h1 - 2^15, which the -0 rule keeps quiet for small c2 of either sign, is a candidate not tried.
+Against the estimates: the trees gave -2.82 mW a tile against -2 to -3, the gate buffers -0.14 against -0.15, the SRAMs' gates -4.07 against -4.1, and the store's and the sample buffer's gates, with the region's leaves, -2.45 against -2.2. The balance chains grew: the balance stage's target, the latest group's mean at SS, rose from 567.2 to 584.5 ps, and every other group was delayed to it, 168 buffers more. The groups behind the new gates are among the latest: after balancing, the LMS store's four groups ended at 597.3 to 603.7 ps against the region gate's 590.8 ps in the first top build of 3def7f3. The last Horner step keeps the sample recoded, since h1 crosses 2^15 with the sample's sign (design review R17), and is now the tile's largest item at 2.46 mW; recoding h1 - 2^15, which the -0 rule keeps quiet for small c2 of either sign, is a candidate not tried.
