@@ -51,7 +51,8 @@ The second build's folder was kept, with its tile, and the top was built again f
    top: final stage                                   02:13 to 02:15   stopped, see below
    top: final stage at e81c7a5, GDS, views            02:26 to 02:30   flow: +9.7 ps setup at SS, +5.1 ps hold at FF
    top: sign-off (--record, 10 jobs)                  02:30 to 02:57   SIGNOFF FAIL
-   ECO: patch stage at 65fb3d1, route, repair, ...    02:40 to
+   ECO: patch stage at 65fb3d1 to final, GDS, views   02:40 to 03:25
+   ECO: sign-off (--record, 14 jobs)                  03:25 to 03:51   SIGNOFF FAIL
 
 The final stage (flow/top/finish.tcl) renames each cell that the placer put in the region to ``u_cal/`` and its name, and synthesis had already used three of those names inside the region (``u_cal/_15553_`` beside a top-level ``_15553_``, an inverter driving ``snap_data[2]`` that stands in the region). Fix (e81c7a5): such a cell takes the first free name with a number after it. The fix is in flow/top/region.tcl, which every stage of the top reads, so make would have rebuilt the top from its floorplan; the final stage and those after it were run from the routed database of 02:13 with ``make -o build/tic_top/9_4_eco_route.odb``, which is right for this build alone, since the earlier stages' scripts did not change in what they do.
 
@@ -77,3 +78,21 @@ Why release 1.5's ECO'd top lost 0.46 ps of hold
 Release 1.5's ECO'd top read +4.613 ps of hold at FF in sign-off against +5.075 ps in the released top, on the same path (``u_snapshot_capture.snap_data[0]`` to ``u_cal/u_estimator.drain_data[0]``), with the launch clock 0.5 ps earlier in the stage from ``clk_root`` to ``clk_cross_0``. Both ends of that stage are on one net, ``clk_root_out``, which the ECO did not touch: in both final databases it has the same 6 pins, the same 216.5 um of wire (M4 92.1, M5 115.4, M6 8.4, M3 0.55 um) and 33 vias, and the same resistances in the SPEF; its input slew (9.2 ps) and ``clk_root``'s own delay (16.3 ps) are unchanged. Its capacitance at FF fell from 20.676 to 20.432 fF, the coupling part from 2.666 to 2.329 fF. The net that moved is ``net5442``, one of the ECO's changed nets (it gains the load ``eco13563/B``): before the ECO it had 4.8 um of M4 on the two tracks beside the net's 79.5 um M4 trunk at y = 296.27 um, and after its new route 0.82 um, so its coupling to the trunk fell from 0.553 to 0.097 fF. With the other small changes the far node ``:124``, 1,661 ohm from the driver, lost 0.291 fF, which gives 0.48 ps, the stage's move from 29.4 to 28.9 ps. The released top had only 0.075 ps above the flow's 5 ps margin on that path, and the ECO's patch stage repaired setup alone, on placement estimates.
 
 From 3def7f3 the ECO's patch stage (flow/eco/patch.tcl) reads the released top's SPEF again after its setup repair and repairs hold at FF to 6.5 ps with the HB delay cells, 1.5 ps above the flow's margin (about three times the move above), leaving out paths from and to ports, whose buffers would move the ports' arcs in the hand-off views. It stops if the repair resizes a released cell. On release 1.5's base, in a scratch run of the whole ECO chain, it added one HB4 (``hold8056``, at ``snap_data[0]``'s output) and took the ECO'd top's worst hold in the flow's own timing from +4.6 to +6.4 ps (``out_data[2]``), with setup unchanged at +12.7 ps; sign-off was not run on that scratch build.
+
+The ECO'd top on this base
+--------------------------
+
+The ECO's patch stage at 65fb3d1 copied 18 gates, added the flop and 14 repeaters, and its new hold repair added 8 HB4 buffers on the released top's paths under 6.5 ps at FF; it removed 10 cells and left 91 nets to route. The goals and the frozen exceptions of signoff/tic_top_eco.toml were derived from that stage (0a8d5be) before the ECO's sign-off. The route's first pass left markers, repair round 1 did not finish and named the held net ``_06918_``, round 2 left 3 markers that name no held net, and the stage kept the first pass.
+
+.. code-block:: text
+
+   tic_top_eco  SIGNOFF FAIL: 27 passed; failed routing, drc, electrical
+   slack        setup +4.787 ps at SS (s_axi_araddr[3] to u_axi_slave.s_axi_rdata[5]),
+                hold +2.673 ps at FF; flow after the final stage: +1.6 ps setup, +2.7 ps hold
+   goals        cells_added 41 (at most 41), cells_moved 0, nets_rerouted 101 (at most 107)
+   frozen       11 of 11
+   routing      Corner_Spacing M2 5, M3 28; Lef58EolKeepOut M2 3 and Metal_Spacing M2 1,
+                all four between _06850_ and net1597 at (62.33, 291.14) um
+   electrical   the released top's slew on _10646_/Y
+
+The routing markers are the released top's 19 and more of the same kind beside the ECO's new wires, and the end-of-line keep-out between ``_06850_`` and ``net1597`` is the case that eco/reroute.txt served on release 1.5's base (a released wire end blocking a changed net's pin access), now with other nets. The hold repair did not keep its margin through the route: the ECO'd top reads 2.7 ps of hold at FF in the flow and in sign-off, under the flow's 5 ps, and setup fell from +12.8 to +4.8 ps. Neither path was traced in this session.

@@ -68,7 +68,7 @@ Closed:
 - Release 1.6's tile: SIGNOFF PASS on the build of 3def7f3, with the power, IR and outline above; the product-tree test (`make product-tree`, 20,315 pairs against their products) and its fault case pass in CI.
 
 Open:
-- Release 1.6 is not signed off. Its top fails routing, drc and electrical on the build of e81c7a5 (table above); the ECO'd top was still being built when this was written. The next step is one `make signoff` from an empty build folder once those are fixed.
+- Release 1.6 is not signed off. Its top fails routing, drc and electrical on the build of e81c7a5 (table above). Its ECO'd top fails the same three (37 routing markers, among them an end-of-line keep-out between `_06850_` and `net1597` like the one that eco/reroute.txt served on release 1.5's base) and reads +4.8 ps setup and +2.7 ps hold in sign-off: the ECO's new hold repair to 6.5 ps did not keep the flow's 5 ps margin through its route. Its goals (41 cells added, 101 nets routed again) pass. The next step is to fix those and then run one `make signoff` from an empty build folder.
 - The post-route stage's repair rounds did not see the 19 corner-spacing markers above, all on nets that it routed again: its `drt::check_drc` windows round the routed nets miss them, which is the window dependence below.
 - Release 1.6's power rests on the workload's coefficients, near the identity; a part whose coefficients stand far from it draws more in the recoded trees (review R19). The bench is locked, so no off-identity power run was made.
 - The ECO's bounds on release 1.6's base (41 cells added, 107 nets) come from its patch stage on the build of 65fb3d1, before any sign-off of that ECO.
