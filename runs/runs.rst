@@ -457,5 +457,15 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 19 corner-spacing markers from the post-route stage; slew 320.8 ps on ``tile_valid``; SIGNOFF FAIL; 114.16 mW
      - 5,648.8 um2 of the top's cells
      - 2026-12-27-release-1.6-builds.rst
+   * - top, ECO
+     - 0a8d5be
+     - release 1.4's ECO on release 1.6's base (18 gates, 1 flop, 14 repeaters, 8 hold buffers); sign-off with ``--record``
+     - +4.8 ps (sign-off)
+     - 0
+     - +2.7 ps (sign-off)
+     - 0
+     - 37 routing markers, the released top's slew; goals pass (41 cells, 101 nets); SIGNOFF FAIL
+     - 5,652.4 um2 of the top's cells
+     - 2026-12-27-release-1.6-builds.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
