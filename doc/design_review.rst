@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it, and it was fixed wherever a case failed. Rows R1 to R11 come from the review of the architecture, rows R12 to R15 from a later reading of the plan, and rows R16 to R20 from the review of release 1.6's power changes (the product trees' operands, and clock gates on the SRAMs, the LMS store and the estimator's sample buffer) by a reviewer who had no part in them. That review worked the trees in Icarus at every configuration with corner operands and 20,000 random pairs, and counted toggles in a model of the trees over 3,000 cycles of random codes. No requirement was eased. Model tests belong to the reference model, and bench runs are named by their ``+test`` argument. The status column gives the result of the last run recorded in runs/.
+The plan was reviewed against the requirements by working concrete cases through it, and it was fixed wherever a case failed. Rows R1 to R11 come from the review of the architecture, rows R12 to R15 from a later reading of the plan, and rows R16 to R20 from an independent review of release 1.6's power changes (the product trees' operands, and clock gates on the SRAMs, the LMS store and the estimator's sample buffer), made apart from their design. That review worked the trees in Icarus at every configuration with corner operands and 20,000 random pairs, and counted toggles in a model of the trees over 3,000 cycles of random codes. No requirement was eased. Model tests belong to the reference model, and bench runs are named by their ``+test`` argument. The status column gives the result of the last run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
