@@ -279,7 +279,7 @@ For each statistic j, the error of slice s is ``err(s) = 16 Sj(s) - sum over all
 
 If any of the 16 new values of a coefficient lies outside its legal range (in the interface's table of coefficients), that coefficient is not updated for any slice in this epoch, and ``STATUS.LIMIT`` is set. Otherwise the 16 new values are written into the master copy in one write burst. The coefficients' sum over the slices therefore never changes. After the last burst of an update, the engine requests a refresh. An update is counted in ``UPDATE_COUNT`` when at least one coefficient was written.
 
-E and the four steps are taken when the epoch ends, together with ``FREEZE``. If ``FREEZE`` rises during an update, the write burst in progress finishes and no other starts. Such an update counts when it wrote at least one coefficient. One stopped before its first burst has no effect, and r does not advance.
+The shift uses the E that the estimator took when the epoch started, the one that set its length, and the four steps are taken when the epoch ends, together with ``FREEZE``. If ``FREEZE`` rises during an update, the write burst in progress finishes and no other starts. Such an update counts when it wrote at least one coefficient. One stopped before its first burst has no effect, and r does not advance.
 
 A slice sum covers 2^(E+1) samples, so the cubic ``S2`` is at most 2^(E+34) in magnitude, and ``S3``, with four terms of 2^(E+22), at most 2^(E+24). The error ``16 S(s) - T`` equals 15 S(s) less the other 15 sums, at most 30 x 2^(E+34) in magnitude, which fits E + 40 bits (55 bits at E = 15). The shift by E + 1 + STEP leaves at most 2^38, and the saturation holds delta within 21 bits (±2^20). A saturated delta either takes its slice far outside the legal range, so the coefficient is skipped, or belongs to slice r, whose delta is replaced by minus the sum of the other 15. Saturation therefore never writes a clipped value. The corrected ``delta(r)`` is at most 15 x 2^20 in magnitude and fits 25 bits.
 

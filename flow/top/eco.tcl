@@ -77,7 +77,11 @@ source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
 buffer_far_ports 20 BUFx4_ASAP7_75t_R 60 BUFx6f_ASAP7_75t_R
 
 # repair
-repair_design
+# Sign-off's extraction read 320.8 ps of slew at SS on tile_valid's inverter,
+# which drives all eight tiles, where this stage's extraction had it under
+# the 320 ps limit (build of e81c7a5). Slew and capacitance are therefore
+# repaired to 5% under their limits.
+repair_design -slew_margin 5 -cap_margin 5
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5

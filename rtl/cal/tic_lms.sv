@@ -630,7 +630,8 @@ module tic_lms (
     end
   end
 
-  // update bookkeeping, with E and the steps taken at the end of the epoch
+  // update bookkeeping: E is the one that the estimator took when the epoch started, and the
+  // steps are taken when the epoch ends
   always_ff @(posedge clk) begin
     if (start) begin
       update_log2 <= epoch_log2;
