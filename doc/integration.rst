@@ -197,7 +197,7 @@ Every budget is the delay outside the block, counted from the block's mean clock
      - input, output
    * - ``scan_in[18]``, ``scan_out[18]``
      - ``axi_clk``
-     - 400 ps (see below)
+     - 400 ps
      - 2.0 ns
      - input, output
    * - ``scan_en``
@@ -211,7 +211,7 @@ Every budget is the delay outside the block, counted from the block's mean clock
      - the same
      - input
 
-The scan budgets are a fifth of the period on each side. The constraints and the sign-off configuration disagree on chain 18 in ``func`` and ``caloff``. The constraints give ``scan_in[18]`` and ``scan_out[18]`` a fifth of the ``axi_clk`` period (400 ps), while the sign-off configuration gives every ``scan_in`` and ``scan_out`` port 0.2 ns, which for chain 18 is a tenth of its period. This is an open point. Until it is settled, the chip should allow chain 18 no more than 200 ps outside the block, which holds under either figure.
+The scan budgets in ``func`` and ``caloff`` are a fifth of each port's own clock on each side, in the constraints and in the sign-off configurations alike: 400 ps on ``axi_clk`` for chain 18.
 
 Calibration supply
 ------------------
@@ -497,7 +497,7 @@ The tiles are read as their SS models on both sides, so a path that ends at a ti
 
 On the build of 5e0c9ea, before its own buffer, ``s_axi_wready`` failed at derates of 1.0 (+38.1 ps setup, -35.2 ps hold): it was fed from ``s_axi_awready``'s net, and the model's arc was its arrival with ``s_axi_awready`` unloaded (Both levels from an empty build folder at 92b1050, in one run). Before the boundary buffers and the early companion, 8 ports missed on the build of beca553, by up to 42.0 ps of setup (``scan_out[5]``) and 90.0 ps of hold (``scan_out[19]``). The check is seen to fail on two wrong inputs (``make views-model-faults``): the FF model timed as the SS one, which misses on every group and on the converter data, and the SS model given as its own early companion, which misses ``scan_out[19]``'s hold and the converter data's hold, whose checks then lack the derates. Only the SS model is compared.
 
-The tile's views that the top's flow reads (``build/tic_tile/views``) are written the same way, and from release 1.5 on each has an early companion that the flow reads with ``read_liberty -min``. Without it the flow timed a tile output's early paths on the late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). The companion's hold checks also carry the top's derates on the tile's own paths. A hold check in a model is the tile's clock insertion plus the flop's hold time less the data path from the pin, all at a derate of 1.0, and the top derates no check, so flat timing, which derates the capture clock inside the tile by 1.05 and the data path by 0.95, asks about 5% of the tile's clock and data paths more. For each input and data edge the companion's hold tables therefore move by the hold slack that those derates take from the worst hold path out of that input in the tile's own session. The tile's input delays count from a flop's clock arrival inside the tile, which the derates move as well, so the arrival at the pin is taken out. At FF the tables move by up to 8.8 ps (``in_data[38]``, falling) and by 7.8 ps at ``cb_slice[0]``, at SS by up to 15.8 ps (the tile of releases 1.4 and 1.5). The hand-off's models carry the same hold derates, and their setup tables carry the derates as well. The tile's views for the top's flow keep setup checks written at 1.0, which at SS are up to 19.5 ps kinder than the tile's derated paths (``slice_group[0]``, rising, in the hand-off session of the tile of release 1.5). ``make edge-timing`` times the 20 boundary hold paths with the least flat slack at FF in the top's flow and fails where the flow reads one more than 2 ps better than flat timing; with the late views alone, as the flow read them before, it reads them 5.9 to 7.9 ps better, and the fault case shows that it fails then. Sign-off and flat timing read the tile's netlist and parasitics, not its model, so they are not affected.
+The tile's views that the top's flow reads (``build/tic_tile/views``) are written the same way, and from release 1.5 on each has an early companion that the flow reads with ``read_liberty -min``. Without it the flow timed a tile output's early paths on the late arcs, which at SS differ by up to 15.0 ps (``out_data[14]``, rising). The companion's hold checks also carry the top's derates on the tile's own paths. A hold check in a model is the tile's clock insertion plus the flop's hold time less the data path from the pin, all at a derate of 1.0, and the top derates no check, so flat timing, which derates the capture clock inside the tile by 1.05 and the data path by 0.95, asks about 5% of the tile's clock and data paths more. For each input and data edge the companion's hold tables therefore move by the hold slack that those derates take from the worst hold path out of that input in the tile's own session. The tile's input delays count from a flop's clock arrival inside the tile, which the derates move as well, so the arrival at the pin is taken out. At FF the tables move by up to 8.8 ps (``in_data[38]``, falling) and by 7.8 ps at ``cb_slice[0]``, at SS by up to 15.8 ps (the tile of releases 1.4 and 1.5). The hand-off's models carry the same hold derates, and their setup tables carry the derates as well. The tile's views for the top's flow keep setup checks written at 1.0, which at SS are up to 19.5 ps kinder than the tile's derated paths (``slice_group[0]``, rising, in the hand-off session of the tile of release 1.5). ``make edge-timing`` times the 20 boundary hold paths with the least flat slack at FF in the top's flow and fails where the flow reads one more than 2 ps better than flat timing; with the late views alone, as the flow read them before, it reads them 5.9 to 7.9 ps better, and the fault case shows that it fails then. The top's sign-off gives the tile as a macro with these views, late only and with no early companion, so it times every path into and out of a tile on them. Only the project's flat timing (``make flat-timing``, a step of ``make signoff``) reads both levels' netlists and parasitics, and it is the check of the tile edges.
 
 SRAM model
 ----------

@@ -202,7 +202,7 @@ The master copy holds every slice's coefficients. The tiles hold two banks each,
 Register map
 ------------
 
-The AXI4-Lite slave is on ``axi_clk``, with 32-bit data and 12-bit byte addresses. Addresses are word aligned (bits 1 and 0 are ignored). Byte strobes are honoured on every writable field; a strobe that is low leaves its byte unchanged. A response is OKAY unless stated. An address that is not listed reads zero and responds SLVERR, and a write to it has no effect and responds SLVERR.
+The AXI4-Lite slave is on ``axi_clk``, with 32-bit data and 12-bit byte addresses. Addresses are word aligned (bits 1 and 0 are ignored). Byte strobes are honoured on every writable field; a strobe that is low leaves its byte unchanged. A response is OKAY unless stated. An address that is not listed reads zero and responds SLVERR, and a write to it has no effect and responds SLVERR. Bits of ``CTRL``, ``STEP`` and ``STATUS`` outside the listed fields read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +261,7 @@ The AXI4-Lite slave is on ``axi_clk``, with 32-bit data and 12-bit byte addresse
 
 Register rules:
 
-- ``COEF[s][i]`` with i of N + 2 or more reads zero and ignores writes, with OKAY.
+- ``COEF[s][i]`` with i of N + 2 or more reads zero and ignores writes, with OKAY, whatever ``FREEZE`` holds.
 - A write to ``COEF`` while ``CTRL.FREEZE`` is 0 has no effect and responds SLVERR. With ``FREEZE`` at 1 the write waits until no LMS write burst and no refresh stream is in progress, then takes effect, and only then is ``s_axi_bvalid`` raised. The new value reaches the tiles only through a refresh.
 - A read of ``REGION_STATUS`` while ``STATUS.CAL_READY`` is 0 responds SLVERR with zero data.
 - A write to a read-only register or field (``ID``, ``CONFIG``, ``REGION_STATUS``, ``SNAP_COUNT`` and the bits of ``STATUS`` other than ``LIMIT`` and ``PGOOD_LOST``) has no effect and responds OKAY.
@@ -318,7 +318,7 @@ Resets
      - effect when asserted alone
    * - ``rst_n``
      - 8 cycles of ``clk``
-     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave takes ``rst_n`` through a register on ``s_axi_aclk``, so it sees the reset one edge of ``s_axi_aclk`` late. It may still raise a ready at the first edge that samples ``rst_n`` low, and the transfer whose handshake follows at the next edge completes with SLVERR (zero data for a read) without taking effect. Such a transfer is answered by the slave itself without crossing to ``clk``, so its response comes as soon as that of a transfer to ``CTRL`` or ``ID``. After that handshake the slave raises no ready before the second edge that samples ``rst_n`` high. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect if it is answered after the first rising edge of ``clk`` that samples ``rst_n`` low. One answered at that edge completes with OKAY, because the ``clk`` side also takes the reset through a register, and the reset then clears whatever it changed. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
+     - The data path's valid pipeline clears, so ``jtx_valid`` is low and ``jtx_data`` zero from the first rising edge of ``clk`` at which ``rst_n`` is sampled low plus the pipeline depth at most, and ``jtx_valid`` stays low until words entered after the reset arrive. A word that still leaves with ``jtx_valid`` high in that time is corrected whole by one coefficient set, the one held before the reset or the identity. The master copy and both banks of every tile return to identity, with bank 0 active. The snapshot unit, the refresh logic and the ``STATUS`` and ``SNAP_COUNT`` counters clear. The power controller raises isolation, stops the region's clock and asserts the region's reset (``CAL_OFF``). The AXI slave takes ``rst_n`` through a register on ``s_axi_aclk``, so it sees the reset one edge of ``s_axi_aclk`` late. It may still raise a ready at the first edge that samples ``rst_n`` low, and the transfer whose handshake follows at the next edge completes with SLVERR (zero data for a read) without taking effect. Such a transfer is answered by the slave itself without crossing to ``clk``, so its response comes as soon as that of a transfer to ``CTRL`` or ``ID``. After that handshake the slave raises no ready before the second edge that samples ``rst_n`` high. An access already accepted and waiting on the ``clk`` side completes with SLVERR (zero data for a read) without taking effect if it is answered after the first rising edge of ``clk`` that samples ``rst_n`` low. One answered at that edge completes with OKAY, because the ``clk`` side also takes the reset through a register, and the reset then clears whatever it changed. ``CTRL`` and ``STEP`` keep their values, so with ``CAL_ON`` at 1 the region powers up again after the reset.
    * - ``s_axi_aresetn``
      - 4 cycles of ``axi_clk``
      - The AXI slave returns to idle, drops any response not yet taken, and raises no ready while the reset is low. ``CTRL`` and ``STEP`` return to their reset values, so ``FREEZE`` is set and ``CAL_ON`` cleared, and the power controller starts a power-down. A request that had crossed to ``clk`` is cancelled if it has not taken effect, and its reply is dropped. The data path and the master copy are not affected.
@@ -326,7 +326,7 @@ Resets
      - the longer of the two
      - both effects above; the slave accepts nothing until both are high
 
-Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low. From the edge at which ``s_axi_aresetn`` is sampled low, the ready and valid outputs of the slave are low, and a handshake completed at that same edge is treated as described above. An AXI transfer may be accepted in the cycle after ``s_axi_aresetn`` is sampled high. After ``rst_n`` it is accepted one edge of ``s_axi_aclk`` later, in the cycle after the second edge that samples ``rst_n`` high, because the slave sees the pin through its register. The transfer is then an ordinary one. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected.
+Every output comes from a flip-flop, so a reset acts at the first rising edge of its clock at which it is sampled low. From the edge at which ``s_axi_aresetn`` is sampled low, the ready and valid outputs of the slave are low, and a transfer whose handshake completes at that same edge takes no effect and gets no response. An AXI transfer may be accepted in the cycle after ``s_axi_aresetn`` is sampled high. After ``rst_n`` it is accepted one edge of ``s_axi_aclk`` later, in the cycle after the second edge that samples ``rst_n`` high, because the slave sees the pin through its register. The transfer is then an ordinary one. The data path takes ``rst_n`` through one register in each tile row, because the pin arrives late in the cycle, so it leaves reset one edge later. An input word sampled at the first rising edge of ``clk`` at which ``rst_n`` is high is dropped (no corrected word and no ``jtx_valid`` for it), and the word sampled at the next edge is the first one corrected. The dropped word still enters the halo like any other word.
 
 Power-down and power-up
 -----------------------
@@ -338,6 +338,8 @@ Power-down, by the host:
 1. Write ``CTRL`` with ``CAL_ON`` at 0 (and ``FREEZE`` at 1, if the coefficients are to stay as they are).
 2. Wait until ``STATUS.CAL_OFF`` reads 1. It rises at most 200 cycles of ``clk`` after the write takes effect, once the LMS engine is between two write bursts.
 3. Switch VDD_CAL off.
+
+A ``CAL_ON`` written back to 1 before isolation rises cancels the power-down; after that the region goes to ``CAL_OFF`` and powers up again.
 
 Power-up, by the host:
 
@@ -355,7 +357,7 @@ Snapshots and coefficient refresh
 
 The snapshot unit captures a word of the corrected stream at ``jtx_data`` at pseudo-random intervals of 448 to 959 cycles, as the plan specifies under "Calibration", and drains it to the region. It runs whatever the region's state, and ``SNAP_COUNT`` counts its captures and skips.
 
-A refresh streams every coefficient of the master copy into the inactive bank of all tiles, one word a cycle, then commits. It is requested by ``COMMAND.COMMIT`` and by the end of each LMS update, and ``STATUS.REFRESH_BUSY`` is 1 from the request until the tiles may take another refresh. ``COMMIT_COUNT`` counts commits. An LMS update takes up to about 400 cycles of ``clk`` after the epoch's last snapshot has been accumulated when its write bursts are granted at once, and up to 800 cycles when each of its four bursts waits behind a refresh; ``UPDATE_COUNT`` advances and the refresh is requested at its end. The host and any test must therefore allow 800 cycles. After a commit, every position of the output switches to the new coefficients at the same word.
+A refresh streams every coefficient of the master copy into the inactive bank of all tiles, one word a cycle, then commits. It is requested by ``COMMAND.COMMIT`` and by the end of each LMS update, and ``STATUS.REFRESH_BUSY`` is 1 from the request until the tiles may take another refresh. ``COMMIT_COUNT`` counts commits. An epoch ends at most 300 cycles of ``clk`` after the word of its last snapshot leaves at ``jtx_data``, and its update ends, with ``UPDATE_COUNT`` advanced and its refresh requested, at most 400 cycles later when its write bursts are granted at once and at most 800 when each waits behind a refresh. An update requests a refresh only when it wrote a coefficient and was not cut by ``FREEZE`` or a power-down. After a commit, every position of the output switches to the new coefficients at the same word.
 
 Scan
 ----

@@ -256,7 +256,7 @@ After each epoch, unless ``FREEZE`` is set, the LMS engine computes for each sli
 - ``S0(s) = A[0][s] + A[0][s+16]``, and likewise ``S1`` and ``S2`` from ``A[1]`` and ``A[2]``
 - ``S3(s) = A[3][s] + A[3][s+16] - A[3][(s-1) mod 32] - A[3][(s+15) mod 32]``
 
-For each statistic j, the error of slice s is ``err(s) = 16 Sj(s) - sum over all slices of Sj``, exactly. The update is ``delta(s) = sat(rnd(err(s), E + 1 + STEPj), 21)``, where STEPj is the step field of the coefficient that j adapts (a shift of 64 or more gives 0). Then the sum of the 16 deltas is subtracted from ``delta(r)``, where r is a 4-bit rotation counter that starts at 0 at the region's reset and advances by one after every LMS update; the 16 deltas of each coefficient then sum to zero.
+For each statistic j, the error of slice s is ``err(s) = 16 Sj(s) - sum over all slices of Sj``, exactly. The update is ``delta(s) = sat(rnd(err(s), E + 1 + STEPj), 21)``, where STEPj is the step field of the coefficient that j adapts (a shift of 64 or more gives 0). Then the sum of the 16 deltas is subtracted from ``delta(r)``, where r is a 4-bit rotation counter that starts at 0 at the region's reset and advances by one after every LMS update but one stopped before its first burst; the 16 deltas of each coefficient then sum to zero.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +277,9 @@ For each statistic j, the error of slice s is ``err(s) = 16 Sj(s) - sum over all
      - ``c2``
      - ``c2 - delta``
 
-If any of the 16 new values of a coefficient lies outside its legal range (in the interface's table of coefficients), that coefficient is not updated for any slice in this epoch, and ``STATUS.LIMIT`` is set. Otherwise the 16 new values are written into the master copy in one write burst. The coefficients' sum over the slices therefore never changes. After the last burst of an update, the engine requests a refresh. An update is counted in ``UPDATE_COUNT`` when at least one coefficient was written.
+If any of the 16 new values of a coefficient lies outside its legal range (in the interface's table of coefficients), that coefficient is not updated for any slice in this epoch, and ``STATUS.LIMIT`` is set. Otherwise the 16 new values are written into the master copy in one write burst. The coefficients' sum over the slices therefore never changes. After the last burst of an update, the engine requests a refresh, but only when the update wrote a coefficient and was not cut by ``FREEZE`` or a power-down. An update is counted in ``UPDATE_COUNT`` when at least one coefficient was written.
 
-The shift uses the E that the estimator took when the epoch started, the one that set its length, and the four steps are taken when the epoch ends, together with ``FREEZE``. If ``FREEZE`` rises during an update, the write burst in progress finishes and no other starts. Such an update counts when it wrote at least one coefficient. One stopped before its first burst has no effect, and r does not advance.
+The shift uses the E that the estimator took when the epoch started, the one that set its length, and the four steps are taken when the epoch ends, together with ``FREEZE``. If ``FREEZE`` rises during an update, the write burst in progress finishes and no other starts. Such an update counts when it wrote at least one coefficient. One stopped before its first burst has no effect, and r does not advance; r advances after every other update, also after one that wrote nothing because every coefficient was out of range. The range checks are made when the update is computed, from the master copy as it stands then, before its first burst, so an update that ``FREEZE`` then stops can still set ``LIMIT``.
 
 A slice sum covers 2^(E+1) samples, so the cubic ``S2`` is at most 2^(E+34) in magnitude, and ``S3``, with four terms of 2^(E+22), at most 2^(E+24). The error ``16 S(s) - T`` equals 15 S(s) less the other 15 sums, at most 30 x 2^(E+34) in magnitude, which fits E + 40 bits (55 bits at E = 15). The shift by E + 1 + STEP leaves at most 2^38, and the saturation holds delta within 21 bits (±2^20). A saturated delta either takes its slice far outside the legal range, so the coefficient is skipped, or belongs to slice r, whose delta is replaced by minus the sum of the other 15. Saturation therefore never writes a clipped value. The corrected ``delta(r)`` is at most 15 x 2^20 in magnitude and fits 25 bits.
 

@@ -20,6 +20,7 @@ The routed top of `make signoff` at 67188ef: tiles grey, SRAMs violet, signal wi
 | routing, DRC, LVS | clean | clean (sign-off) | clean (sign-off: no routing marker, nothing beyond stock in the deck, LVS clean) | as above |
 | electrical | slew, capacitance, port buffers | pass | pass (sign-off, 19 items) | as above |
 | throughput | 1.0 word per cycle | - | 1.0 (bench `workload`) | sign-off bench |
+| snapshot rate | all 32 corrected outputs captured every 512 cycles | - | missed: one capture every 448 to 959 cycles, 702.5 on average, so an epoch and its LMS update come 37% later (11,240 cycles at E = 4, not 8,192) | Corrector plan, "Snapshot" |
 | latency | tile at most 15, pins at most 19, equal for all positions | 11 at order 2 | 15 pins to pins, all 32 positions | bench `latency`, tests/tile_latency |
 | tile utilization | 58% | 58.45% of the core on the final database | - | `make targets`, 67188ef |
 | outline | die-area goals 6,700 and 98,000 um2, about 3:1 | 6,669 um2 (134.2 x 49.7 um) | 96,995 um2 (179.2 x 541.4 um), 3.02:1 | sign-off goals; `make targets` |
@@ -68,6 +69,7 @@ Closed:
 - Release 1.6's tile: SIGNOFF PASS on the build of 3def7f3, with the power, IR and outline above; the product-tree test (`make product-tree`, 20,315 pairs against their products) and its fault case pass in CI.
 
 Open:
+- The snapshot rate misses the requirement of one capture every 512 cycles: the interval is drawn from 448 to 959 cycles, 702.5 on average, because it must exceed the estimator's time of about 270 cycles a snapshot and spread the captures over every phase of a 512-cycle period (design review R3 and R12), and no schedule that does both at a mean of 512 cycles has been built.
 - Release 1.6 is not signed off. Its top fails routing, drc and electrical on the build of e81c7a5 (table above). Its ECO'd top fails the same three (37 routing markers, among them an end-of-line keep-out between `_06850_` and `net1597` like the one that eco/reroute.txt served on release 1.5's base) and reads +4.8 ps setup and +2.7 ps hold in sign-off: the ECO's new hold repair to 6.5 ps did not keep the flow's 5 ps margin through its route. Its goals (41 cells added, 101 nets routed again) pass. The next step is to fix those and then run one `make signoff` from an empty build folder.
 - The post-route stage's repair rounds did not see the 19 corner-spacing markers above, all on nets that it routed again: its `drt::check_drc` windows round the routed nets miss them, which is the window dependence below.
 - Release 1.6's power rests on the workload's coefficients, near the identity; a part whose coefficients stand far from it draws more in the recoded trees (review R19). The bench is locked, so no off-identity power run was made.
@@ -76,7 +78,7 @@ Open:
 - The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8 and +12.3 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
 - Repeatability was shown at 14 threads only (three builds).
-- The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). Sign-off reads the tile's netlist and is not affected.
+- The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). The top's sign-off times the tile edges on these views too; flat timing, a step of `make signoff`, reads both netlists and their parasitics and is the check of the tile edges.
 
 The RTL, frozen at 3456fce, changed at 62c7404 (the AXI slave's reset pin register, the master copy's write register), 1ee12be (the snapshot's residue blocks, review item R3) and, for release 1.6's power, at 32b915d and 0b1ac15, with reasons in the Corrector plan ("RTL freeze").
 
