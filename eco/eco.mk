@@ -84,7 +84,7 @@ $(ECO)/eco_3_splice.odb: $(ECO)/eco_3_splice.hash
 $(ECO)/eco_3_splice.def: $(ECO)/eco_3_splice.odb
 
 # The router checks no corner spacing against the held special wires, so
-# drt::check_drc runs round the first pass's wires (flow/eco/check_routes.tcl)
+# drt::check_drc runs over the die after the first pass (flow/eco/check_routes.tcl)
 # and its new markers are the first repair round's blockages. The held nets
 # that the first pass's own markers name may move in the repair rounds
 # (eco_3_movable.nets).
@@ -116,8 +116,8 @@ $(ECO)/eco_4_splice.odb: $(ECO)/eco_4_repair.hash
 
 $(ECO)/eco_4_repair.def $(ECO)/eco_4_repair.nets: $(ECO)/eco_4_splice.odb
 
-# drt::check_drc around every net that the ECO routed must find no marker
-# that the released top lacks there (flow/eco/check_routes.tcl). Before the
+# drt::check_drc over the die must find no marker on a net that the ECO
+# routed that the released top lacks (flow/eco/check_routes.tcl). Before the
 # repair rounds this check found 14 corner-spacing markers beside the patch
 # (runs/2026-12-26-functional-eco.rst).
 ECO_ROUTE_CHECK := $(ECO)/reports/check_routes

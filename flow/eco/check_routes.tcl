@@ -1,120 +1,115 @@
-# drt::check_drc in windows around the ECO's routed nets. The checker flags
-# about 400 spots of the released route that sign-off and the deck pass, so a
-# marker counts only if the released database lacks it in the same window and
-# it names a routed net. First run: IN is the spliced database, and the
-# windows and its markers are written. Second run: IN is the released
-# database, WINDOWS and COMPARE name the first run's files, and the markers
-# that count go to OUT; the run fails if there is one.
+# drt::check_drc over the whole die, round the ECO's routed nets. The checker
+# flags spots that sign-off and the deck pass, at the edges of its tiles of
+# seven gcells: on the routed tile of release 1.6, 354 markers with the
+# database's gcells of 0.57 um, 51 with gcells of 12/7 um and 7 with 15/7 um,
+# and none that two of those grids share. Each check therefore runs with
+# gcells of 12/7 and 15/7 um, and a marker counts only if both find it.
+# Windows round the routed nets, used before, missed the 19 corner-spacing
+# markers of the post-route stage on the build of e81c7a5, which sign-off
+# found. First run: IN is the spliced database; its markers and the window
+# (the die) are written. Second run: IN is the released database, WINDOWS and
+# COMPARE name the first run's files, and the markers on a routed net that
+# the released database lacks go to OUT; the run fails if there is one. The
+# second run checks the released database only when the first found a marker
+# on a routed net.
 read_db $::env(IN)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set names [split [string trim [read [open $::env(NETS)]]] \n]
+set routed {}
+foreach name $names {
+  dict set routed "net:$name" 1
+}
 
-# each routed net's wire box, 1 um wider, merged where they overlap
+set die [$block getDieArea]
+set boxes [list [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 if {[info exists ::env(WINDOWS)]} {
-  set boxes [read [open $::env(WINDOWS)]]
+  if {[read [open $::env(WINDOWS)]] ne "$boxes\n"} {
+    error "$::env(WINDOWS) is not this die's window"
+  }
 } else {
-  set margin [$block getDbUnitsPerMicron]
-  set boxes {}
   foreach name $names {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "routed net $name has no wire"
     }
-    set x0 ""
-    set paths [odb::dbWirePathItr]
-    $paths begin $wire
-    set path [odb::dbWirePath]
-    while {[$paths getNextPath $path]} {
-      set step [odb::dbWirePathShape]
-      while {[$paths getNextShape $step]} {
-        set shape [odb::dbWirePathShape_shape_get $step]
-        if {$x0 eq ""} {
-          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-        }
-        set x0 [expr {min($x0, [$shape xMin])}]
-        set y0 [expr {min($y0, [$shape yMin])}]
-        set x1 [expr {max($x1, [$shape xMax])}]
-        set y1 [expr {max($y1, [$shape yMax])}]
-      }
-    }
-    lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-  }
-  set merged 1
-  while {$merged} {
-    set merged 0
-    set result {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set joined 0
-      for {set i 0} {$i < [llength $result]} {incr i} {
-        lassign [lindex $result $i] a0 b0 a1 b1
-        if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-          lset result $i [list [expr {min($a0, $x0)}] [expr {min($b0, $y0)}] [expr {max($a1, $x1)}] [expr {max($b1, $y1)}]]
-          set joined 1
-          set merged 1
-          break
-        }
-      }
-      if {!$joined} {
-        lappend result $box
-      }
-    }
-    set boxes $result
   }
   set out [open $::env(OUT).windows w]
   puts $out $boxes
   close $out
 }
-puts "[llength $names] routed nets in [llength $boxes] windows"
+puts "[llength $names] routed nets, checked over the whole die"
 
-set found {}
-set index 0
-foreach box $boxes {
-  set report $::env(OUT).$index.rpt
-  drt::check_drc -box $box -output_file $report
-  set type ""
-  set sources ""
-  foreach line [split [read [open $report]] \n] {
-    if {[regexp {violation type: (.*)$} $line -> type]} {
-      continue
+# the markers that the checker finds with gcells of tile/7 um, for a tile of
+# 12 and of 15 um, which both find
+proc check_die {label} {
+  global block die
+  set found {}
+  foreach tile {12 15} {
+    set step [expr {round($tile * [$block getDbUnitsPerMicron] / 7.0)}]
+    set grid [$block getGCellGrid]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step}] $step
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step}] $step
+    set report $label.$tile.rpt
+    set start [clock seconds]
+    drt::check_drc -output_file $report
+    set type ""
+    set sources ""
+    set markers {}
+    foreach line [split [read [open $report]] \n] {
+      if {[regexp {violation type: (.*)$} $line -> type]} {
+        continue
+      }
+      if {[regexp {srcs: (.*)$} $line -> sources]} {
+        continue
+      }
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+        lappend markers [list [string trim $type] [lsort [split [string trim $sources]]] $x0 $y0 $x1 $y1 $layer]
+      } elseif {[string trim $line] ne ""} {
+        error "unparsed line in $report: $line"
+      }
     }
-    if {[regexp {srcs: (.*)$} $line -> sources]} {
-      continue
-    }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-      lappend found [list [string trim $type] [lsort [split [string trim $sources]]] $x0 $y0 $x1 $y1 $layer]
-    } elseif {[string trim $line] ne ""} {
-      error "unparsed line in $report: $line"
+    set markers [lsort -unique $markers]
+    puts "[llength $markers] markers with gcells of $tile/7 um ([expr {[clock seconds] - $start}] s)"
+    dict set found $tile $markers
+  }
+  set both {}
+  foreach marker [dict get $found 12] {
+    if {[lsearch -exact -sorted [dict get $found 15] $marker] >= 0} {
+      lappend both $marker
     }
   }
-  incr index
+  puts "[llength $both] markers found with both grids"
+  return $both
 }
-set found [lsort -unique $found]
-puts "[llength $found] markers in the windows"
 
 if {![info exists ::env(COMPARE)]} {
+  set found [check_die $::env(OUT)]
   set out [open $::env(OUT).markers w]
   puts $out [join $found \n]
   close $out
   exit
 }
 
-# markers of the spliced database that the released one lacks, on routed nets
-set routed {}
-foreach name $names {
-  dict set routed "net:$name" 1
-}
-set new {}
+# markers of the spliced database on routed nets that the released one lacks
+set candidates {}
 foreach marker [split [string trim [read [open $::env(COMPARE)]]] \n] {
-  if {[lsearch -exact $found $marker] >= 0} {
-    continue
-  }
   foreach source [lindex $marker 1] {
     if {[dict exists $routed $source]} {
-      lappend new $marker
+      lappend candidates $marker
       break
     }
+  }
+}
+set found {}
+if {[llength $candidates]} {
+  set found [check_die $::env(OUT).released]
+}
+set new {}
+foreach marker $candidates {
+  if {[lsearch -exact $found $marker] < 0} {
+    lappend new $marker
   }
 }
 set out [open $::env(OUT) w]

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Repair rounds after the ECO's first route pass (eco/eco.mk). The detailed
 # router does not report corner spacing between its wires and the held ones,
-# so drt::check_drc round the routed nets (check_routes.tcl, against the
-# released database in the same windows) finds the markers, and each round
+# so drt::check_drc over the die (check_routes.tcl, against the released
+# database) finds the markers on the routed nets, and each round
 # routes again from the first pass's spliced database with every marker found
 # so far as a routing blockage (route.py, BLOCKS). Only the ECO's nets and the
 # held nets named by the first pass's own markers (eco_3_movable.nets) may

@@ -102,7 +102,7 @@ $(TOP)/9_3_eco.def $(TOP)/9_3_eco.guide $(TOP)/9_3_eco.nets: $(TOP)/9_3_eco.odb
 
 # The nets that the post-route stage changed are routed alone, with every
 # other wire held, as the functional ECO routes its own (flow/eco): a first
-# pass, drt::check_drc round its wires against the route before, and repair
+# pass, drt::check_drc over the die against the route before, and repair
 # rounds with the new markers as blockages (flow/eco/repair.sh).
 $(TOP)/9_4_route.hash: FORCE $(TOP)/9_3_eco.odb
 	@$(STAMP) $@ $(TOP)/9_3_eco.def $(TOP)/9_3_eco.guide $(TOP)/9_3_eco.nets flow/eco/route.py
@@ -148,8 +148,8 @@ $(TOP)/9_4_eco_route.odb: $(TOP)/9_4_repair.hash
 
 $(TOP)/9_4_eco_route.def $(TOP)/9_4_eco_route.nets: $(TOP)/9_4_eco_route.odb
 
-# drt::check_drc round every net that the post-route stage routed must find
-# no marker that the route before it lacks there
+# drt::check_drc over the die must find no marker on a net that the
+# post-route stage routed that the route before it lacks
 TOP_ROUTE_CHECK := $(TOP)/reports/check_routes
 
 .PHONY: top-route-check
