@@ -112,6 +112,53 @@ def wire_shapes(net):
 gcell = 570
 layers = block.getDataBase().getTech()
 before = {}
+# FRESH (repair pass): nets that a marker of drt::check_drc names lose their
+# wires and are routed again from their guides. The router changes a wire
+# that it reads only where its own check finds a marker, and that check
+# missed 15 of the 19 corner-spacing markers of the post-route stage (build
+# of bb43109) with both nets kept as ordinary wires; a wire that it lays is
+# checked in full against ordinary wires, but not for corner spacing against
+# special ones. Every held net with a wire within two gcells of a fresh net's
+# guides or old wire is therefore movable too: routed afresh against held
+# neighbours alone, the fresh nets met new held ones in every round.
+fresh = set(open(os.environ["FRESH"]).read().split()) if repair and "FRESH" in os.environ else set()
+if fresh - routed - movable:
+    raise SystemExit(f"nets to route afresh that are neither routed nor movable: {sorted(fresh - routed - movable)[:10]}")
+if fresh:
+    bucket = 10 * gcell
+    region = {}
+    for name in sorted(fresh):
+        net = block.findNet(name)
+        boxes = [(g.getBox().xMin(), g.getBox().yMin(), g.getBox().xMax(), g.getBox().yMax()) for g in net.getGuides()]
+        if net.getWire() is not None:
+            boxes += [(x0, y0, x1, y1) for _, x0, y0, x1, y1 in wire_shapes(net)]
+        for x0, y0, x1, y1 in boxes:
+            box = (x0 - 2 * gcell, y0 - 2 * gcell, x1 + 2 * gcell, y1 + 2 * gcell)
+            for bx in range(box[0] // bucket, box[2] // bucket + 1):
+                for by in range(box[1] // bucket, box[3] // bucket + 1):
+                    region.setdefault((bx, by), []).append(box)
+    near = set()
+    for net in block.getNets():
+        name = net.getName()
+        if name in routed or name in movable or net.isSpecial() or net.getWire() is None:
+            continue
+        for _, x0, y0, x1, y1 in wire_shapes(net):
+            hit = False
+            for bx in range(x0 // bucket, x1 // bucket + 1):
+                for by in range(y0 // bucket, y1 // bucket + 1):
+                    for a0, b0, a1, b1 in region.get((bx, by), ()):
+                        if x0 <= a1 and x1 >= a0 and y0 <= b1 and y1 >= b0:
+                            hit = True
+                            break
+                    if hit:
+                        break
+                if hit:
+                    break
+            if hit:
+                near.add(name)
+                break
+    movable |= near
+    print(f"{len(near)} held nets beside the {len(fresh)} fresh ones are movable too")
 for name in sorted(routed | movable):
     net = block.findNet(name)
     if net is None:
@@ -160,6 +207,11 @@ changing = set(routed)
 if repair:
     print(f"repair pass: {len(routed)} routed nets and {len(movable)} movable ones keep their wires: {sorted(movable)}")
     routed |= movable
+    for name in sorted(fresh):
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    print(f"{len(fresh)} nets routed afresh: {sorted(fresh)}")
 
 start = time.time()
 held = 0

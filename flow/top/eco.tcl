@@ -77,11 +77,54 @@ source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
 buffer_far_ports 20 BUFx4_ASAP7_75t_R 60 BUFx6f_ASAP7_75t_R
 
 # repair
-# Sign-off's extraction read 320.8 ps of slew at SS on tile_valid's inverter,
-# which drives all eight tiles, where this stage's extraction had it under
-# the 320 ps limit (build of e81c7a5). Slew and capacitance are therefore
-# repaired to 5% under their limits.
 repair_design -slew_margin 5 -cap_margin 5
+
+# tile_valid's inverter, an INVx4 that drives all eight tiles, read 320.8 ps
+# of slew at SS against the limit of 320 ps in sign-off and here (builds of
+# e81c7a5 and bb43109), and repair_design counted it and changed nothing. A
+# driver still over 95% of the limit therefore takes the smallest stronger
+# cell of its kind that brings it under (INVx5, 260.2 ps, when tried on the
+# final database of bb43109).
+proc upsize_slow_drivers {fraction limit_ps} {
+  set limit [expr {$fraction * $limit_ps}]
+  set resized 0
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set inst [get_cells -of_objects $pin]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $cell -> base drive suffix vt]} {
+      puts "slew: $name ($cell) $slew ps, no stronger cell of its kind"
+      continue
+    }
+    set stronger {}
+    foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+      set other [get_property $lib_cell name]
+      if {[regexp "^${base}x(\[0-9\]+)${suffix}_ASAP7_75t_${vt}\$" $other -> size] && $size > $drive} {
+        dict set stronger $size $other
+      }
+    }
+    set done 0
+    foreach size [lsort -integer [dict keys $stronger]] {
+      replace_cell [get_full_name $inst] [dict get $stronger $size]
+      set after [get_property $pin slew_max]
+      if {$after <= $limit} {
+        puts "slew: $name $slew ps, $cell to [dict get $stronger $size], $after ps"
+        set done 1
+        incr resized
+        break
+      }
+    }
+    if {!$done} {
+      puts "slew: $name $slew ps, no stronger cell of its kind brings it under $limit ps"
+    }
+  }
+  return $resized
+}
+puts "[upsize_slow_drivers 0.95 320.0] drivers resized for slew"
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
