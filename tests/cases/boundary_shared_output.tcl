@@ -2,9 +2,9 @@
 # (flow/top/boundary_buffers.tcl): the boundary buffers of the top before the
 # clock tree's repair stage, with the buffer that would give s_axi_awready a
 # net of its own left out. s_axi_awready and s_axi_wready share one net
-# there, so s_axi_awready's net then still leads to s_axi_wready's
-# repeaters, and buffer_far_ports must stop with an error that names
-# s_axi_awready.
+# there (planted below where synthesis gave them two), so s_axi_awready's net
+# then still leads to s_axi_wready's buffer, and buffer_far_ports must stop
+# with an error that names s_axi_awready.
 source $::env(TIC_ROOT)/flow/top/corners.tcl
 
 read_db $::env(IN)
@@ -17,7 +17,19 @@ source $::env(TIC_ROOT)/flow/top/boundary_buffers.tcl
 
 set block [ord::get_db_block]
 set port [$block findBTerm s_axi_awready]
-if {$port eq "NULL" || ![shared_output $port]} {
+if {$port eq "NULL"} {
+  error "no port s_axi_awready in $::env(IN)"
+}
+# From release 1.6 the netlist at this stage gives the two ports nets that
+# do not meet, so where they do not the case moves s_axi_wready onto
+# s_axi_awready's net first.
+if {![shared_output $port]} {
+  set other [$block findBTerm s_axi_wready]
+  $other disconnect
+  $other connect [$port getNet]
+  puts "planted: s_axi_wready moved onto s_axi_awready's net"
+}
+if {![shared_output $port]} {
   error "s_axi_awready does not share its net with another output's path in $::env(IN): the case plants nothing"
 }
 
