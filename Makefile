@@ -179,9 +179,13 @@ model-tests:
 product-tree:
 	tests/product_tree/run.sh $(BUILD)/tests/product_tree/good
 
+# a wrong -1 digit, and a -0 digit whose row is not quiet (sign-off's mutant
+# of that rule survives its bench, since the product is the same)
 product-tree-faults:
 	! tests/product_tree/run.sh $(BUILD)/tests/product_tree/fault tests/cases/product_tree_negative_digit.sed
 	grep -q "^checked [0-9]*, errors [1-9]" $(BUILD)/tests/product_tree/fault/run.log
+	! tests/product_tree/run.sh $(BUILD)/tests/product_tree/quiet tests/cases/product_tree_quiet_digit.sed
+	grep -q "digit [0-9]* of -0 not quiet" $(BUILD)/tests/product_tree/quiet/run.log
 
 # Every step runs even after one fails, so that a landing shows all of its faults.
 CI_STEPS := function-tile function-top mutants-tile mutants-top coverage-tile coverage-top model-tests product-tree product-tree-faults place-tile early-tile views-tile early-top check-floorplan check-floorplan-faults

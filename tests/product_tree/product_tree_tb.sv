@@ -1,6 +1,8 @@
 // Product trees of the tile in each configuration that tic_position uses:
 // corner operands and 20,000 random pairs, each sum and carry pair against
-// the product modulo 2^WIDTH.
+// the product modulo 2^WIDTH. Each pair also checks that a Booth digit of -0
+// (window 111) leaves its row quiet (negative 0, design review R18), which
+// the product cannot show, since such a row adds zero either way.
 module product_tree_tb;
   // gain: 17 x 16 -> 32, skew 15 x 16 -> 30, step1 16 x 16 -> 32, step2 16 x 18 -> 33
   logic [16:0] g_mc; logic [15:0] g_mp; logic [31:0] g_s, g_c;
@@ -22,7 +24,16 @@ module product_tree_tb;
     if (32'(e) !== 32'(got)) begin errs++; if (errs<10) $display("step1 %0d x %0d", $signed(a_mc), $signed(a_mp)); end
     e = $signed({1'b0,b_mc[16:0]}) * $signed(b_mp) + 131072; got = 33'(b_s + b_c);
     if (33'(e) !== 33'(got)) begin errs++; if (errs<10) $display("step2 %0d x %0d", $signed(b_mc), b_mp); end
+    quiet();
     n++;
+  endtask
+  task quiet;
+    for (int d = 0; d < 9; d++) begin
+      if (d < 8 && ug.window[2*d +: 3] == 3'b111 && ug.negative[d] !== 1'b0) begin errs++; if (errs<10) $display("gain: digit %0d of -0 not quiet", d); end
+      if (d < 8 && uk.window[2*d +: 3] == 3'b111 && uk.negative[d] !== 1'b0) begin errs++; if (errs<10) $display("skew: digit %0d of -0 not quiet", d); end
+      if (d < 8 && ua.window[2*d +: 3] == 3'b111 && ua.negative[d] !== 1'b0) begin errs++; if (errs<10) $display("step1: digit %0d of -0 not quiet", d); end
+      if (d < 8 && ub.window[2*d +: 3] == 3'b111 && ub.negative[d] !== 1'b0) begin errs++; if (errs<10) $display("step2: digit %0d of -0 not quiet", d); end
+    end
   endtask
   longint c17[] = '{-65536,-65535,-32768,-1,0,1,32767,65471,65472,65535};
   longint c16[] = '{-32768,-32767,-16384,-1,0,1,16384,16385,32767};
