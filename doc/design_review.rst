@@ -119,8 +119,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - A digit of -0 (111) gives a row of all ones with its negation bit set, so a recoded operand near zero, or a coefficient's sign extension, keeps whole rows toggling for no value.
      - low
      - ``negative = bits[2] & ~(bits[1] & bits[0])``: a -0 digit counts as +0 and its row stays at zero. Exact in the review's model on 20,000 vectors a configuration; the data-recoded trees then toggle 10 to 30% less.
-     - ``make product-tree`` (the four configurations against their products), fault case ``make product-tree-faults`` (negation from ``bits[2] & ~bits[1]``)
-     - 20,315 pairs, 0 errors; the fault case gives 61,302 errors and fails, as it must
+     - ``make product-tree`` (the four configurations against their products, and every -0 digit's row quiet), fault cases ``make product-tree-faults`` (negation from ``bits[2] & ~bits[1]``, and from ``bits[2]``, sign-off's mutant 29, which the bench cannot see)
+     - 20,315 pairs, 0 errors; the fault cases give 61,302 and 73,565 errors and fail, as they must
    * - R19
      - The workload runs with the coefficients near the identity, the best case for a recoded coefficient: gain 16,384 has one nonzero digit, skew 0 and c2 0 none. Off the identity the four trees toggle more. In the review's model, with the change as first proposed (h1 recoded, R17), they toggled 1,183 times a cycle in release 1.5 and 127 times with the change at the identity, and 1,192 and 808 times at gain 16,901, skew -500, c2 300. The power goal and the IR check at 1.25 times the workload rest on the workload.
      - medium

@@ -126,7 +126,7 @@ Clocks
 
 The block contains no clock divider. ``s_axi_aclk`` must be divided by two from ``clk`` outside the block, so that its rising edges fall on every other rising edge of ``clk`` at the block's pins. The constraints give both clocks their first rising edge at 0 and ``axi_clk`` a 50% duty cycle, and the testbench makes ``axi_clk`` by toggling it at every rising edge of ``clk``. In ``shift`` both clocks are timed at 10 ns with their rising edges together, so ``s_axi_aclk`` then runs at the frequency of ``clk``, as the scan testbench drives it.
 
-Paths between the two clocks are timed as synchronous, with no exception and no synchronizer. An AXI access crosses to ``clk`` and back through registers that hold it until the other side has taken it, and every such path has at least one period of ``clk``. Note that ``clk`` enters on the west edge and ``s_axi_aclk`` on the north edge, and any offset between them at the pins counts against those paths as skew. Inside the block the ``axi_clk`` registers are balanced against the mean arrival of the ``clk`` registers on estimated wires. On the extracted wires of the routed top at 035ec7a the mean arrivals at SS are 459.9 ps on ``clk`` and 430.6 ps on ``axi_clk``, counted from the clock pins. Every clock is timed with 30 ps of setup and 8 ps of hold uncertainty.
+Paths between the two clocks are timed as synchronous, with no exception and no synchronizer. An AXI access crosses to ``clk`` and back through registers that hold it until the other side has taken it, and every such path has at least one period of ``clk``. Note that ``clk`` enters on the west edge and ``s_axi_aclk`` on the north edge, and any offset between them at the pins counts against those paths as skew. Inside the block the ``axi_clk`` registers are balanced against the mean arrival of the ``clk`` registers on estimated wires. On the extracted wires of release 1.6's final database (build of 22fb0cf, read by the flat session of ``make views-model``; run record "Release 1.6: the post-route stage's markers and slew, and the sign-off of tile and top") the mean arrivals at SS are 534.8 ps on ``clk`` and 553.5 ps on ``axi_clk``, counted from the clock pins. No figure was read on release 1.5's final database. The model check takes its own from the flat netlist of the build that it checks. Every clock is timed with 30 ps of setup and 8 ps of hold uncertainty.
 
 ``cal_pgood`` is asynchronous and passes a two-stage synchronizer on ``clk``.
 
@@ -301,7 +301,7 @@ The static drop is held within 3% on VDD and on VDD_CAL at 1.25 times the power 
 Power
 -----
 
-The figures below are at TT on the bench's sustained workload (``+test=workload``: full-scale random codes on every position, one word a cycle, calibration running, the coefficients starting at the identity and moved by the LMS engine, 23,235 ns), as the sign-off command's power check computes them on the final netlist with extracted parasitics, split by supply with the instances' power nets (scripts/instance_supplies.tcl and scripts/power_breakdown.py). They come from the build of 3def7f3 (tile) and e81c7a5 (top), recorded in the run record "Release 1.6: the builds that found the power changes' faults"; that build is not yet signed off at the top (under "Status"). Each SRAM counts as its Liberty view gives it plus the specification's 3 mW, so every figure on VDD_CAL is an estimate. ``caloff`` has no run of its own on this workload: its VDD figure is the ``func`` figure of the always-on cells and the tiles, whose activity the region does not drive apart from the refresh streams, and VDD_CAL is off, so both are estimates.
+The figures below are at TT on the bench's sustained workload (``+test=workload``: full-scale random codes on every position, one word a cycle, calibration running, the coefficients starting at the identity and moved by the LMS engine, 23,235 ns), as the sign-off command's power check computes them on the final netlist with extracted parasitics, split by supply with the instances' power nets (scripts/instance_supplies.tcl and scripts/power_breakdown.py). They come from the build of 3def7f3 (tile) and e81c7a5 (top), recorded in the run record "Release 1.6: the builds that found the power changes' faults"; the signed-off build of 22fb0cf reads the same totals in sign-off (114.16 mW at the top, 11.37 mW a tile) and was not split by supply. Each SRAM counts as its Liberty view gives it plus the specification's 3 mW, so every figure on VDD_CAL is an estimate. ``caloff`` has no run of its own on this workload: its VDD figure is the ``func`` figure of the always-on cells and the tiles, whose activity the region does not drive apart from the refresh streams, and VDD_CAL is off, so both are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,7 @@ No model is written for ``caloff`` or ``shift``. The chip times the models at th
 
 The late model's clock-to-output arcs carry no derate, because the chip's late derate would then be applied to them twice, 5% of the arc or about 33 ps on ``jtx_data`` at SS. Its setup checks carry the derates, because the chip has no other way to apply them: with checks written at 1.0, as in release 1.5, the model check below reads the worst input of each group 34 to 64 ps kinder in setup than flat timing at sign-off's derates. A chip that times at other derates than 0.95 and 1.05 must add the difference to the checks itself. A model has no reference register, so when the top's model is used, each port delay must be counted from the block's mean clock arrival at SS, given under "Clocks". A model has one table for each arc, so early and late paths to the same output share the late value there, and hold slack at an output would be overstated by the spread between its shortest and longest paths (94.6 ps on ``scan_out[19]`` at SS and 49.4 ps at FF on the build of beca553): time hold with the early companion. ``write_timing_model`` also ends an output arc at the boundary cell and starts an input arc there, so the wire between that cell and the pin is in no arc. The top's clock-tree repair stage (8_cts) therefore puts a buffer beside each pin whose boundary cell stands more than 20 um from it (150 ports on the build of beca553 and 151 from release 1.5 on, most of them ``jtx_data`` on the east edge and the AXI and scan ports on the north edge), ahead of the timing repairs and the route. Until release 1.4 the post-route stage put them in and then routed the whole top again. Each new net whose farthest load stands more than 60 um from its driver gets BUFx6f repeaters, evenly spaced so that no stretch is longer than 60 um, and one more beside a driver weaker than a BUFx6f (71 repeaters on 36 nets on the build of 92b1050), so that those nets meet the slew limit wherever the router takes them. ``write_timing_model`` times each output with every other output unloaded, so an output whose net also leads to another output would get an arc without that output's load. Such an output gets its own buffer beside its pin too (``s_axi_awready``, whose net fed ``s_axi_wready``), and the stage stops if any output's net still leads to another output. The post-route stage runs the same step again, which adds a buffer only where a repair since then left a boundary cell far from its pin, and repeats that check.
 
-``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides are timed at the constraints' derates and uncertainty, as sign-off times the block. The flat side derates the top's cells and nets and the tiles' arcs by 0.95 early and 1.05 late (the SRAMs by 0.90 and 1.10), and the wrapper derates the model's delay arcs by 0.95 and 1.05, as the chip does. Both sides count the port delays from the mean arrivals above. The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group. They come from the final databases of release 1.5 (``make signoff`` from an empty build folder at 67188ef, final DEF of the top 3d497c77), with the views of both levels written again by ``make views`` once the models' checks carried the derates. The second pair of columns gives the views of release 1.5 from the same run, whose checks hold no derate, in the same check.
+``make views-model`` times the top's SS model in a wrapper netlist against the top's own netlist and SPEF, with the tiles as their SS models, on the functional constraints. The wrapper reads the model for late paths and its early companion for early ones (``read_liberty -max`` and ``-min``). Both sides are timed at the constraints' derates and uncertainty, as sign-off times the block. The flat side derates the top's cells and nets and the tiles' arcs by 0.95 early and 1.05 late (the SRAMs by 0.90 and 1.10), and the wrapper derates the model's delay arcs by 0.95 and 1.05, as the chip does. Both sides count the port delays from the mean arrivals that the flat session reads on the netlist it checks (under "Clocks"). The tolerance is 30 ps on every port's setup and hold slack. ``cal_pgood`` is not compared, because its bound ignores clock latency, which an arc related to ``clk`` can't carry. The differences below are the model's slack less the flat slack, worst of each group. They come from the final databases of release 1.5 (``make signoff`` from an empty build folder at 67188ef, final DEF of the top 3d497c77), with the views of both levels written again by ``make views`` once the models' checks carried the derates. The second pair of columns gives the views of release 1.5 from the same run, whose checks hold no derate, in the same check.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +536,7 @@ The patch's 17 gates and 15 repeaters (12 on the base of release 1.3) stand besi
 Status
 ------
 
-Release 1.5, below, is the signed-off release, and these notes describe it except where release 1.6 is named. Release 1.6 (the power recovery, the smaller outline and bump columns above, the hand-off derates) is built but not signed off: on the build of 3def7f3 and e81c7a5 the tile passes sign-off, and the top passes every check but routing, drc and electrical (19 corner-spacing markers on nets of the post-route stage, and 320.8 ps of slew on ``tile_valid`` against 320 ps), with 114.16 mW on the workload (run record "Release 1.6: the builds that found the power changes' faults"). Its hand-off views were not written from a signed-off database, so a chip should take release 1.5's until release 1.6 is signed off.
+Release 1.5, below, is the last release whose every check passed, and these notes describe it except where release 1.6 is named. Release 1.6 (the power recovery, the smaller outline and bump columns above, the hand-off derates) has SIGNOFF PASS at the tile and at the top in release runs of the sign-off command on the build of 22fb0cf, with 114.16 mW on the workload, +14.12 ps of setup at SS and +5.081 ps of hold at FF at the top (run record "Release 1.6: the post-route stage's markers and slew, and the sign-off of tile and top"). It is not complete: the four-state check fails on that build, since ``scan_out[16]`` is unknown for 145 cycles after the resets in ``func``, its ECO'd top was not built, and ``make signoff`` did not run whole. A chip that needs every check passed should take release 1.5's views; release 1.6's are those of a database that the sign-off command passes.
 
 ``make signoff`` ran from an empty build folder at 67188ef, in one run (Release 1.5: one run that signs off the tile, the top and the ECO'd top). The tile passes the sign-off command (SIGNOFF PASS, 28 checks), and so do the top (SIGNOFF PASS, 30 checks: setup +12.3 ps at SS, hold +5.1 ps at FF, electrical, routing, drc, lvs, clocks, IR drop of all three supplies and power) and the ECO'd top of release 1.4's functional ECO on it (SIGNOFF PASS, 31 checks: setup +12.7 ps, hold +4.6 ps, 33 cells added, 84 nets routed again). Release runs of the sign-off command passed on all three. All 47 steps of that run passed, each project check with its fault cases, the model check of both tops' Liberty included (worst port ``jtx_data``, +10.0 ps setup and -7.3 ps hold against 30 ps, both sides then at derates of 1.0). The top's final DEF is the one that the base flow's first run at 6234dda and its second build wrote (Release 1.5: a base flow that repeats, routes its post-route changes alone and reads the tiles' hold checks as flat timing does); that run's ECO'd top failed one pin's slew (``eco13566/A1``, 320.5 ps against 320 ps at SS), which the ECO's branch rule of 7f29e6b fixed: a new load more than 40 um from its net's nearest old pin gets a branch of its own.
 

@@ -3,6 +3,58 @@ Release notes
 
 Each release of Beetleweed-TIC is given with the builds whose figures it reports, their run records and the sign-off command's verdict, newest release first. The sections are kept as they were written for their release. Where they refer to "Open" or to a list "above", they mean the section "Closed and open" of the project README (Beetleweed-TIC), in which the misses that they name are now closed. signoff/pending is empty.
 
+Release 1.6
+-----------
+
+Release 1.6 recovers power at its causes, found by a breakdown of release 1.5's power by unit and by kind (runs/2026-12-26-power-breakdown.rst): the tile's gain, skew and first Horner trees Booth-recode their coefficient and a -0 digit counts as +0 (design review R16 to R20); each SRAM, each coefficient's part of the LMS store and each beat of the estimator's sample buffer has a clock gate; the tile's gate buffers are BUFx4. The tile's outline and the top's floorplan are derived again from the smaller tile, the tile's M5 pairs are centred, and the top's M7 straps keep clear of the tile edges. The post-route stage checks its routes over the whole die with two gcell grids, routes the marked nets afresh among movable neighbours, and upsizes a driver over 95% of the slew limit. The hand-off's models carry sign-off's derates on their checks. The builds that found the faults are in runs/2026-12-27-release-1.6-builds.rst; the build that this section reports, made by make stage by stage in one build folder at 14 threads and signed off by the sign-off command's release runs after record runs, is in runs/2026-12-27-release-1.6-signoff.rst. It is not one ``make signoff`` from an empty build folder, the ECO'd top was not built on it, and the four-state check fails on it, so release 1.6 is not complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.6 (build of 22fb0cf)
+     - release 1.5 (67188ef)
+   * - top power on the workload (sign-off)
+     - 114.16 mW
+     - 145.10 mW
+   * - tile power (sign-off)
+     - 11.37 mW
+     - 14.45 mW
+   * - tile, setup at SS / hold at FF (sign-off)
+     - +30.32 ps / +10.34 ps
+     - +32.11 ps / +9.46 ps
+   * - top, setup at SS / hold at FF (sign-off)
+     - +14.12 ps / +5.081 ps
+     - +12.26 ps / +5.075 ps
+   * - tile outline, utilization
+     - 131.490 x 48.600 um, 59.06%
+     - 134.244 x 49.680 um, 58.45%
+   * - top outline
+     - 176.418 x 532.710 um, 93,980 um2
+     - 179.172 x 541.350 um, 96,995 um2
+   * - tile IR drop (sign-off), together at 1.25x (``make targets``)
+     - 0.23%; VDD 1.37%, VDD_CAL 0.92%
+     - 0.29%; VDD 1.41%, VDD_CAL 1.34%
+   * - placed instances, taps and fill apart (``make targets``)
+     - 238,138
+     - 256,060
+   * - post-route stage: cells
+     - 3 hold buffers, 13 resized (1 for slew)
+     - 6 hold buffers, 3 threshold swaps
+   * - post-route stage: nets routed again
+     - 209 (35 changed, 174 moved by 2 repair rounds)
+     - 19
+   * - sign-off
+     - tile SIGNOFF PASS (record and release runs, 27 and 28 checks); top SIGNOFF PASS in its release run (30 checks)
+     - SIGNOFF PASS on all three, release runs pass
+   * - ECO'd top
+     - not built on this base
+     - SIGNOFF PASS (31 checks)
+   * - project checks
+     - four-state fails (``scan_out[16]``); the others pass, one by one: flat timing +14.1 / +5.1 ps (+20.0 ps hold across tile edges), edge timing, model check, scan, power cycle, clamps, UPF, floorplan, targets, route check, each with its fault cases
+     - 47 of 47 steps of ``make signoff`` passed
+
 Release 1.5
 -----------
 

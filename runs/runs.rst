@@ -469,3 +469,33 @@ Every implementation run that decided something, in order. Timing is the flow's 
      - 2026-12-27-release-1.6-builds.rst
 
 The static drop estimate of the placed top (review item R11) is in 2026-12-23-top-floorplan.rst. The sign-off tool's figures for the tile are in signoff.csv.
+   * - tile
+     - 53a0071 (inputs unchanged to the head)
+     - the tile of 3def7f3 built again on another machine; sign-off with ``--record``, release run
+     - +30.3 ps (sign-off)
+     - 0
+     - +10.3 ps (sign-off)
+     - 0
+     - every sign-off figure that of 3def7f3; SIGNOFF PASS (27 checks, record), release run passes (28)
+     - 3,606 um2 of cells
+     - 2026-12-27-release-1.6-signoff.rst
+   * - top
+     - 629f139, bb43109 from the post-route stage
+     - slew and capacitance repaired to 5% under their limits; route checks over the whole die with two gcell grids
+     - +12.8 ps (sign-off, ``--only``)
+     - 0
+     - +5.1 ps (sign-off, ``--only``)
+     - 0
+     - the 19 corner-spacing markers found and not repaired (blockages left 7 shorts); slew 320.8 ps on ``tile_valid`` again
+     - 5,648.8 um2 of the top's cells
+     - 2026-12-27-release-1.6-signoff.rst
+   * - top
+     - 22fb0cf
+     - marked nets routed afresh among movable neighbours (2 rounds, 209 nets); a driver over 95% of the slew limit upsized; sign-off with ``--record``, release run
+     - +14.1 ps (sign-off)
+     - 0
+     - +5.1 ps (sign-off)
+     - 0
+     - SIGNOFF PASS, release run (30 checks); 114.16 mW; four-state fails on ``scan_out[16]``
+     - 5,648.8 um2 of the top's cells, 238,138 placed instances
+     - 2026-12-27-release-1.6-signoff.rst

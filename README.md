@@ -2,11 +2,11 @@
 
 Beetleweed-TIC is the interleaving mismatch and nonlinearity corrector of a 32 GS/s time-interleaved RF-sampling ADC, in ASAP7 at 1.0 GHz. Every cycle it takes one word of 32 ten-bit codes and delivers 32 corrected 12-bit samples, with the same latency for every position. Eight hardened tiles (`tic_tile`, `u_tile0` to `u_tile7`) correct offset, gain, timing skew and a per-slice Horner polynomial. The top level (`tic_top`) feeds them, captures snapshots of the corrected stream, and runs a background LMS calibration on the switchable supply VDD_CAL, with two `fakeram7_128x64` SRAMs, an always-on master coefficient copy and an AXI4-Lite register interface.
 
-The specification is in doc/ (Corrector plan, Interface, Design review, Integration notes). Release 1.5 is signed off by one `make signoff` from an empty build folder at 67188ef, and the targets table below is its. The head of main holds release 1.6, a power recovery that is built and measured but not yet signed off (under "Release 1.6").
+The specification is in doc/ (Corrector plan, Interface, Design review, Integration notes). Release 1.5 is signed off by one `make signoff` from an empty build folder at 67188ef, and the targets table below is its. The head of main holds release 1.6, a power recovery: its tile and top each have SIGNOFF PASS in a release run of the sign-off command on the build of 22fb0cf, but the four-state check fails on that build and its ECO'd top was not built, so release 1.6 is not complete (under "Release 1.6" and "Open").
 
 ![routed top level](runs/img/tic_top_routed.png)
 
-The routed top of `make signoff` at 67188ef: tiles grey, SRAMs violet, signal wires M2 blue, M3 green, M4 orange, M5 red, M6 cyan and M7 pink, straps red (VDD), blue (VSS) and orange (VDD_CAL).
+The routed top of release 1.6 (build of 22fb0cf, `make picture-top`): tiles grey, SRAMs violet, signal wires M2 blue, M3 green, M4 orange, M5 red, M6 cyan and M7 pink, straps red (VDD), blue (VSS) and orange (VDD_CAL).
 
 ## Targets and results
 
@@ -33,25 +33,29 @@ The routed top of `make signoff` at 67188ef: tiles grey, SRAMs violet, signal wi
 
 ## Release 1.6
 
-Release 1.6 finds where release 1.5's power goes (runs/2026-12-26-power-breakdown.rst) and recovers it at its causes: the tile's gain, skew and first Horner trees Booth-recode their coefficient, which holds still, and a -0 digit counts as +0 (review items R16 to R20); each SRAM, each coefficient's part of the LMS store and each beat of the estimator's sample buffer has a clock gate; the tile's gate buffers are BUFx4. The tile's outline and the top's floorplan are derived again from the smaller tile. Its builds are in runs/2026-12-27-release-1.6-builds.rst; none is yet the release's one run.
+Release 1.6 finds where release 1.5's power goes (runs/2026-12-26-power-breakdown.rst) and recovers it at its causes: the tile's gain, skew and first Horner trees Booth-recode their coefficient, which holds still, and a -0 digit counts as +0 (review items R16 to R20); each SRAM, each coefficient's part of the LMS store and each beat of the estimator's sample buffer has a clock gate; the tile's gate buffers are BUFx4. The tile's outline and the top's floorplan are derived again from the smaller tile. The post-route stage checks its routes over the whole die and routes the marked nets afresh among movable neighbours, and upsizes a driver over 95% of the slew limit. The builds that found the faults are in runs/2026-12-27-release-1.6-builds.rst, and the build signed off, made by make stage by stage in one build folder at 14 threads (tile from 53a0071, top from 629f139 to 22fb0cf, with the same inputs at the head), in runs/2026-12-27-release-1.6-signoff.rst. It is not one `make signoff` from an empty build folder: the ECO's chain was not run, and the other steps ran one by one.
 
-| item | release 1.5 (67188ef) | release 1.6 build (3def7f3 tile, e81c7a5 top) |
+| item | release 1.5 (67188ef) | release 1.6 (build of 22fb0cf) |
 |---|---|---|
-| top power on the workload (sign-off, goal at most 130.6 mW) | 145.10 mW | 114.16 mW (-21.3%); VDD 102.44, VDD_CAL 11.72 (estimate) |
+| top power on the workload (sign-off, goal at most 130.6 mW) | 145.10 mW | 114.16 mW (-21.3%); VDD 102.44, VDD_CAL 11.72 (estimate, on the build of e81c7a5, whose total was the same) |
 | tile power (sign-off) | 14.45 mW | 11.37 mW (-21.3%): product trees 8.76 to 5.94 mW |
-| top's own cells (sign-off's instances) | 23.50 mW | 17.23 mW: SRAMs 5.73 to 1.66, LMS store 1.24 to 0.11, sample buffer 0.46 to 0.06 |
-| tile: setup / hold, sign-off | +32.1 / +9.5 ps, SIGNOFF PASS | +30.3 / +10.3 ps, SIGNOFF PASS (27 checks; its run recorded its figures, which were not kept, since the release run records its own) |
-| top: setup / hold, sign-off | +12.26 / +5.075 ps | +12.80 / +5.094 ps |
+| tile: setup / hold, sign-off | +32.1 / +9.5 ps | +30.3 / +10.3 ps |
+| top: setup / hold, sign-off | +12.26 / +5.075 ps | +14.12 / +5.081 ps |
 | tile outline, utilization | 134.244 x 49.680 um, 58.45% | 131.490 x 48.600 um (279 um2 less), 59.06% |
 | top outline | 179.172 x 541.350 um, 96,995 um2 | 176.418 x 532.710 um, 93,980 um2 (3,015 um2 less), 3.02:1 |
-| tile IR drop (sign-off) | 0.29% | 0.23% |
-| top sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: routing and drc (19 corner-spacing markers on M2 and M3, all on nets that the post-route stage routed again), electrical (`_10646_/Y`, 320.8 ps of slew against 320 ps at SS) |
+| static IR drop | tile 0.29%; together at 1.25x VDD 1.41%, VDD_CAL 1.34% | tile 0.23%; together at 1.25x VDD 1.37%, VDD_CAL 0.92% (`make targets`) |
+| placed instances (`make targets`) | 256,060 | 238,138 (top 35,288 cells and 2 SRAMs, 8 tiles of 25,356), taps and fill apart |
+| post-route stage | 6 hold buffers, 3 swaps, 19 nets | 3 hold buffers, 13 resized (1 for slew: `tile_valid`'s INVx4 to INVx5, 320.8 to 260.2 ps), 35 nets, then 2 repair rounds; 209 nets routed |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, record run (27 checks) and release run (28 checks) |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, release run (30 checks, record compared); the record run before it failed only `levels`, which read the tile's earlier run |
+| project checks, run one by one | all pass | four-state fails (`scan_out[16]` unknown for 145 cycles after reset); the others pass: flat timing +14.1 / +5.1 ps (+20.0 ps hold across tile edges), edge timing, model check (worst `jtx_data` +11.1 / -7.6 ps), scan, power cycle, clamps, UPF, floorplan, targets, route check, each with its fault cases |
+| ECO'd top | SIGNOFF PASS | not built on this base (under "Open") |
 
 ## Closed and open
 
 Closed:
 - The specification, review (fifteen cases), integration notes and both levels' hand-off views (`make views`: GDS, LEF, Liberty at SS, TT and FF with early companions, netlists with and without supplies, SPEF, SDC per mode, UPF).
-- The reference model, both levels' RTL and the bench: function, mutants (30 of 30, 20 of 20 per level) and coverage (99.78% lines, 99.76% branches on the top) pass in sign-off. R3's coherent tone converges to 0.28 LSB at E = 4, and R5's busy-estimator assertion is bound into the estimator.
+- The reference model, both levels' RTL and the bench: function, mutants (sign-off's mutants check passes at every level; release 1.6's survivor is under "Open") and coverage (99.78% lines, 99.76% branches on the top) pass in sign-off. R3's coherent tone converges to 0.28 LSB at E = 4, and R5's busy-estimator assertion is bound into the estimator.
 - `make signoff` in one run from an empty build folder, first at 92b1050 (earlier clean runs passed only in a second pass or failed the top).
 - The top's Liberty model check. write_timing_model leaves the other outputs unloaded, so an output whose net leads to another gets its own buffer (`s_axi_wready` +38.1 ps at 5e0c9ea, then +5.1 ps).
 - Electrical at the top: evenly spaced BUFx6f repeaters on the boundary buffers' long nets, one beside a weak driver, no driver resized.
@@ -66,18 +70,21 @@ Closed:
 - Derates in the hand-off's Liberty: the models' setup tables and the early companions' hold tables carry the constraints' 0.95 and 1.05 on the block's own paths, and the clock-to-output arcs carry none, since the chip derates those as cell delays. The model check times both sides at sign-off's derates; on the release 1.5 build every port passes (worst `jtx_data`, +10.4 ps setup, -6.8 ps hold), where release 1.5's views fail 781 ports by up to 63.6 ps (Integration notes, "Hand-off views").
 
 - The cause of release 1.5's ECO'd hold (+4.613 ps against the released +5.075 ps): coupling. The ECO rerouted `net5442` off the M4 tracks beside `clk_root_out`'s trunk, whose far node lost 0.291 fF at 1,661 ohm, 0.48 ps. From 3def7f3 the ECO's patch stage repairs hold at FF to 6.5 ps on the released top's extracted wires (run record of the release 1.6 builds).
-- Release 1.6's tile: SIGNOFF PASS on the build of 3def7f3, with the power, IR and outline above; the product-tree test (`make product-tree`, 20,315 pairs against their products) and its fault case pass in CI.
+- Release 1.6's tile and top: SIGNOFF PASS in release runs on the build of 22fb0cf, after record runs that wrote runs/signoff.csv (table above); the tile's flow gave the build of 3def7f3 again to the last digit on another machine. The product-tree test (`make product-tree`, 20,315 pairs against their products, and a quiet row for every -0 digit) and its two fault cases pass in CI.
+- Release 1.6's route checks and repair (runs/2026-12-27-release-1.6-signoff.rst). `drt::check_drc` over the whole die with two gcell grids, counting a marker that both find, found the 19 corner-spacing markers that sign-off had found where windows round the routed nets found none. The repair rounds route the marked nets afresh, with every held net within two gcells of them as an ordinary wire, since the router checks corner spacing against ordinary wires only: two rounds, no marker, and sign-off's routing and deck pass.
+- Release 1.6's slew on `tile_valid` (320.8 ps against 320 ps): `repair_design` counted it and changed nothing, so the post-route stage gives a driver over 95% of the limit the smallest stronger cell of its kind (INVx4 to INVx5, 260.2 ps).
+- Fault cases that no longer planted anything on release 1.6's netlist: the shared output net (`make eco-output-nets-faults`) now joins `s_axi_wready` to `s_axi_awready`'s net where the two do not meet, and the floating `s_axi_bvalid` (`make fourstate-faults`) also deletes the port's assign.
 
 Open:
 - The snapshot rate misses the requirement of one capture every 512 cycles: the interval is drawn from 448 to 959 cycles, 702.5 on average, because it must exceed the estimator's time of about 270 cycles a snapshot and spread the captures over every phase of a 512-cycle period (design review R3 and R12), and no schedule that does both at a mean of 512 cycles has been built.
-- Release 1.6 is not signed off. Its top fails routing, drc and electrical on the build of e81c7a5 (table above). Its ECO'd top fails the same three (37 routing markers, among them an end-of-line keep-out between `_06850_` and `net1597` like the one that eco/reroute.txt served on release 1.5's base) and reads +4.8 ps setup and +2.7 ps hold in sign-off: the ECO's new hold repair to 6.5 ps did not keep the flow's 5 ps margin through its route. Its goals (41 cells added, 101 nets routed again) pass. The next step is to fix those and then run one `make signoff` from an empty build folder.
-- The post-route stage's repair rounds did not see the 19 corner-spacing markers above, all on nets that it routed again: its `drt::check_drc` windows round the routed nets miss them, which is the window dependence below.
+- The four-state check (`make fourstate`) fails on release 1.6's build: `scan_out[16]` is unknown from cycle 9, for 145 cycles after the resets, because scan chain 16 now ends at `u_distributor.wait_count[4]`, a flop without reset that holds its unknown value until a refresh loads it (release 1.5's chain 16 ended at another flop). Ending each chain at a flop with a reset in the scan stitch, or a reset on the distributor's wait counter, would close it; either needs the top built again, and neither was made.
+- The ECO'd top (release 1.4's functional ECO) was not built on release 1.6's signed-off base, and `make signoff` was not run whole. The ECO's goals and frozen exceptions in signoff/tic_top_eco.toml were derived on the build of 65fb3d1, whose post-route stage differs, and must be derived again from the patch stage on the new base. Its repair rounds now take the route checks below, whose 28 GB would meet the top's sign-off in memory where `make signoff` runs them side by side. On the base of e81c7a5 its hold repair to 6.5 ps left +2.7 ps after its route, which was not traced.
 - Release 1.6's power rests on the workload's coefficients, near the identity; a part whose coefficients stand far from it draws more in the recoded trees (review R19). The bench is locked, so no off-identity power run was made.
-- The ECO's bounds on release 1.6's base (41 cells added, 107 nets) come from its patch stage on the build of 65fb3d1, before any sign-off of that ECO.
-- The repair rounds of the ECO and the post-route stage (`make top-route-check`) rest on `drt::check_drc` round the routed nets for the corner-spacing markers that the router misses, and its result depends on the window (a marker between two unchanged nets appeared in one window and not another).
-- The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8 and +12.3 ps.
+- The route checks (flow/eco/check_routes.tcl, `make top-route-check`) count a marker that `drt::check_drc` finds with gcells of both 12/7 and 15/7 um, so a true marker that the checker misses with one of the grids is not counted; a whole-die check of the top took 28.4 GB at 8 threads, and one was killed for memory beside a route. The repair rounds changed the wires of 184 held nets of the top, clock nets among them (`clk_spine_east_ao_out`, the AXI clock taps), after the post-route repair had timed the route before them; the final database reads +14.1 ps setup and +5.1 ps hold in the flow and +14.12 / +5.081 ps in sign-off.
+- The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8, +12.3, +12.8 and +14.1 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
-- Repeatability was shown at 14 threads only (three builds).
+- Repeatability was shown at 14 threads only (three builds of release 1.5, and release 1.6's tile on two machines).
+- Sign-off's mutant 29 of the top (the -0 rule of `tic_product_tree` turned back into `bits[2]`) survives the bench, since a -0 row adds zero either way; the product-tree test kills it (`make product-tree-faults`), and the bench cannot, being locked.
 - The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). The top's sign-off times the tile edges on these views too; flat timing, a step of `make signoff`, reads both netlists and their parasitics and is the check of the tile edges.
 
 The RTL, frozen at 3456fce, changed at 62c7404 (the AXI slave's reset pin register, the master copy's write register), 1ee12be (the snapshot's residue blocks, review item R3) and, for release 1.6's power, at 32b915d and 0b1ac15, with reasons in the Corrector plan ("RTL freeze").
