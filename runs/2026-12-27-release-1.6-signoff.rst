@@ -6,7 +6,7 @@ This record holds the build that closes the top's three failures of release 1.6 
 The tile, repeated
 ------------------
 
-``make gds-tile routed-views-tile NUM_CORES=14`` from an empty build folder at 53a0071 (11:54 to 12:14 UTC) gave the tile of the build of 3def7f3 again: sign-off read the same figures to the last digit (11.366 mW, +30.321 ps setup at SS, +10.337 ps hold at FF, 6,390.4 um2 of die), so the tile's flow repeats at 14 threads across machines as well as within one.
+``make gds-tile routed-views-tile NUM_CORES=14`` from an empty build folder at 53a0071 (11:54 to 12:14 UTC) gave the tile of the build of 3def7f3 again: sign-off read the same figures to the last digit (11.366 mW, +30.321 ps setup at SS, +10.337 ps hold at FF, 6,390.4 um2 of die), so the tile's flow repeated at 14 threads from a second empty build folder.
 
 .. code-block:: text
 

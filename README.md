@@ -70,7 +70,7 @@ Closed:
 - Derates in the hand-off's Liberty: the models' setup tables and the early companions' hold tables carry the constraints' 0.95 and 1.05 on the block's own paths, and the clock-to-output arcs carry none, since the chip derates those as cell delays. The model check times both sides at sign-off's derates; on the release 1.5 build every port passes (worst `jtx_data`, +10.4 ps setup, -6.8 ps hold), where release 1.5's views fail 781 ports by up to 63.6 ps (Integration notes, "Hand-off views").
 
 - The cause of release 1.5's ECO'd hold (+4.613 ps against the released +5.075 ps): coupling. The ECO rerouted `net5442` off the M4 tracks beside `clk_root_out`'s trunk, whose far node lost 0.291 fF at 1,661 ohm, 0.48 ps. From 3def7f3 the ECO's patch stage repairs hold at FF to 6.5 ps on the released top's extracted wires (run record of the release 1.6 builds).
-- Release 1.6's tile and top: SIGNOFF PASS in release runs on the build of 22fb0cf, after record runs that wrote runs/signoff.csv (table above); the tile's flow gave the build of 3def7f3 again to the last digit on another machine. The product-tree test (`make product-tree`, 20,315 pairs against their products, and a quiet row for every -0 digit) and its two fault cases pass in CI.
+- Release 1.6's tile and top: SIGNOFF PASS in release runs on the build of 22fb0cf, after record runs that wrote runs/signoff.csv (table above); the tile's flow gave the build of 3def7f3 again to the last digit from another empty build folder. The product-tree test (`make product-tree`, 20,315 pairs against their products, and a quiet row for every -0 digit) and its two fault cases pass in CI.
 - Release 1.6's route checks and repair (runs/2026-12-27-release-1.6-signoff.rst). `drt::check_drc` over the whole die with two gcell grids, counting a marker that both find, found the 19 corner-spacing markers that sign-off had found where windows round the routed nets found none. The repair rounds route the marked nets afresh, with every held net within two gcells of them as an ordinary wire, since the router checks corner spacing against ordinary wires only: two rounds, no marker, and sign-off's routing and deck pass.
 - Release 1.6's slew on `tile_valid` (320.8 ps against 320 ps): `repair_design` counted it and changed nothing, so the post-route stage gives a driver over 95% of the limit the smallest stronger cell of its kind (INVx4 to INVx5, 260.2 ps).
 - Fault cases that no longer planted anything on release 1.6's netlist: the shared output net (`make eco-output-nets-faults`) now joins `s_axi_wready` to `s_axi_awready`'s net where the two do not meet, and the floating `s_axi_bvalid` (`make fourstate-faults`) also deletes the port's assign.
@@ -83,7 +83,7 @@ Open:
 - The route checks (flow/eco/check_routes.tcl, `make top-route-check`) count a marker that `drt::check_drc` finds with gcells of both 12/7 and 15/7 um, so a true marker that the checker misses with one of the grids is not counted; a whole-die check of the top took 28.4 GB at 8 threads, and one was killed for memory beside a route. The repair rounds changed the wires of 184 held nets of the top, clock nets among them (`clk_spine_east_ao_out`, the AXI clock taps), after the post-route repair had timed the route before them; the final database reads +14.1 ps setup and +5.1 ps hold in the flow and +14.12 / +5.081 ps in sign-off.
 - The post-route setup margin of 10 ps was taken from two builds, and later builds landed at +14.7, +13.8, +12.3, +12.8 and +14.1 ps.
 - write_timing_model gives a different Liberty when its session has timed the design before (up to 76 ps on some ports in a scratch session). The hand-off writes the model first in each session, and the model check compares it with flat timing.
-- Repeatability was shown at 14 threads only (three builds of release 1.5, and release 1.6's tile on two machines).
+- Repeatability was shown at 14 threads only (three builds of release 1.5, and release 1.6's tile in two build folders).
 - Sign-off's mutant 29 of the top (the -0 rule of `tic_product_tree` turned back into `bits[2]`) survives the bench, since a -0 row adds zero either way; the product-tree test kills it (`make product-tree-faults`), and the bench cannot, being locked.
 - The tile's views for the top's flow carry the top's derates on their hold checks only. Their setup checks are written at 1.0, up to 19.5 ps kinder at SS than the tile's derated paths, and the top's hand-off session reads the tile's late view alone, so the top's models are about 15 ps kinder than sign-off in setup and hold on the `scan_in` ports that end at a tile (Integration notes, "Hand-off views"). The top's sign-off times the tile edges on these views too; flat timing, a step of `make signoff`, reads both netlists and their parasitics and is the check of the tile edges.
 
